@@ -1,0 +1,464 @@
+=========================
+Amazonite-NCE design plan
+=========================
+
+Amazonite-NCE is the audio encoder of the smart-glasses chip. It takes four
+24 kHz microphone channels, time-multiplexed on one PCM stream, and turns each
+13.3 ms frame of 320 samples of each channel into four 8-bit codebook indices,
+which leave the block as one 32-bit code word per channel and frame. The block
+is implemented flat in ASAP7 at 850 MHz, with ten SRAM macros and about 50,000
+cells, as the single sign-off level ``nce``.
+
+This plan is the specification. The ports and registers, as seen from outside,
+are tabulated in *Amazonite-NCE interface*, and the duties of the surrounding
+chip are in *Amazonite-NCE integration notes*.
+
+Function
+========
+
+Data flow
+---------
+
+PCM samples arrive on ``pcm_clk`` and cross into ``core_clk`` through an
+asynchronous FIFO. The framer converts each sample to INT8 and packs the four
+channels into one of two frame buffers in the activation memory ``u_act0``.
+When all four channels of a frame are complete and the encoder is enabled, the
+sequencer runs the descriptor table once for each channel, channel 0 first. The
+weights of every layer are streamed again for each channel from the chip's DMA
+over the weight port, into two weight tiles that alternate, so that the next
+layer loads while the present one computes. Each channel's program ends in the
+residual vector quantizer, whose four indices form that channel's code word on
+the code port.
+
+Reference network
+-----------------
+
+The reference network is the program that the model, the testbench and the
+throughput figures use. It is a descriptor program, not fixed hardware.
+
+===== ============================= ======================== =========== ==========
+Step  Operation                     Input                    Output      Passes
+===== ============================= ======================== =========== ==========
+L1    causal conv, kernel 8, stride 4   320 samples, 1 channel   80 x 32     640
+L2    causal conv, kernel 8, stride 4   80 x 32                  20 x 32     5,120
+L3    causal conv, kernel 8, stride 4   20 x 32                  5 x 32      1,280
+L4    causal conv, kernel 8, stride 5   5 x 32                   1 x 32      256
+Q     projection                    32                       2 x 32      64
+K     projection, to the key cache  32                       2 x 32      64
+V     projection, to the value cache 32                      2 x 32      64
+ATTN  scores, softmax, values       Q, 32 cached frames      2 x 32      64 + 64
+O     output projection             64                       32          64
+RVQ   four quantizer stages         32                       4 indices   4 x 256
+===== ============================= ======================== =========== ==========
+
+A causal convolution with kernel 8 and stride S computes output position t from
+input positions ``S*t + k - (8 - S)`` for k = 0 to 7. Positions below zero are
+the last ``8 - S`` positions of the same channel's previous frame, kept in that
+channel's history slot. After reset every history slot holds zero.
+
+Attention has two heads of 32 dimensions. The key and value caches hold one
+32-byte row for each of 32 frame slots, four channels and two heads. Frame ``n``
+(counted from 0 after reset) writes slot ``n mod 32``. The scores of a head
+are taken against all 32 slots, including slots not yet written, which read
+zero after the clearing that follows every reset.
+
+Arithmetic
+==========
+
+Every value is an integer or a bit pattern, and the reference model computes
+exactly what the RTL computes. Bytes are two's complement INT8 unless stated.
+
+Input conversion
+----------------
+
+A sample ``x`` (signed 16 bits, ``pcm_data[15:0]``) becomes
+``clamp(x >>> PCM_SHIFT, -128, 127)``, where ``>>>`` is an arithmetic shift
+(rounding toward minus infinity) and PCM_SHIFT is the register field of that
+name. Values of PCM_SHIFT above 8 act as 8.
+
+Multiply-accumulate
+-------------------
+
+The array has ``LANES`` lanes (32 in this build) and works on 32-byte operands.
+Each lane has a pre-subtractor, a 9 x 9 signed multiplier and a 32-bit
+accumulator, and a 32-input reduction tree sums the lanes.
+
+* Lane mode: ``acc[l] = a * b[l]`` on the first pass of an output and
+  ``acc[l] = acc[l] + a * b[l]`` on the others, where ``a`` is one broadcast
+  byte and ``b`` the 32-byte operand B word. The accumulators are loaded, never
+  cleared.
+* Product mode: ``sum = a[0]*b[0] + ... + a[31]*b[31]``.
+* Distance mode: ``sum = (a[0]-b[0])^2 + ... + (a[31]-b[31])^2``, with the exact
+  9-bit differences. Beside the sum the array carries each lane's saturated
+  difference ``clamp(a[l]-b[l], -128, 127)``.
+
+At 16 lanes each pass takes two cycles, one for each half of the operand, and
+the tree adds the two half sums. The results are the same.
+
+Requantization
+--------------
+
+An accumulator ``acc`` becomes the byte
+``clamp((acc + r) >>> s, -128, 127)``, with ``r = 2^(s-1)`` for ``s > 0`` and
+``r = 0`` for ``s = 0``, computed without overflow. With RELU set, negative
+results become 0. ``s`` is the descriptor's SHIFT.
+
+Softmax
+-------
+
+The softmax of a head turns its 32 scores ``s[j]`` (signed 32-bit) into 32
+probability bytes ``p[j]`` from 0 to 127.
+
+1. Each score becomes a BF16 value ``b[j]``: ``s[j] * 2^-SHIFT`` truncated
+   toward zero to 8 significant bits. A zero score gives +0. For a magnitude
+   whose leading one is bit ``L``, the biased exponent is ``127 + L - SHIFT``
+   and the seven stored mantissa bits are the seven bits below the leading one
+   (zero-filled when ``L < 7``).
+2. The running maximum ``m`` of the ``b[j]`` is kept as the scores arrive.
+3. A fixed-point view ``F(x)`` of a BF16 value is ``sign(x) * floor(|x| * 256)``,
+   saturated to the range -2^24 to 2^24 - 1. The distance to the maximum is
+   ``d[j] = min(F(m) - F(b[j]), 65535)``, an unsigned Q8.8 number.
+4. ``t[j] = d[j] * 369`` (369 is log2(e) in Q8.8). With ``n = t >> 16`` and
+   ``f = (t >> 11) & 31``, the exponential ``e[j]`` is the BF16 value with
+   mantissa ``EXP2[f]`` and biased exponent ``127 - n`` for ``f = 0``, or
+   ``126 - n`` for ``f > 0``. An exponent of 0 or less gives ``e[j] = +0``.
+   ``e[j]`` approximates ``exp(-(m - b[j]))``, and the largest score gives
+   exactly 1.0.
+5. The sum is kept in FP32 as two partial sums, one over even ``j`` and one
+   over odd ``j``, each added in increasing ``j`` from +0.0, and then
+   ``S = even + odd``. Every addition is IEEE 754 binary32 with rounding to
+   nearest even. All operands are non-negative and ``S`` lies between 1 and 32.
+6. For ``S = (1 + M / 2^23) * 2^E`` with ``E`` from 0 to 5, let
+   ``i = M >> 16`` and ``R = floor(32767 / (128 + i))``. With
+   ``q[j] = floor(e[j] * 256)`` (0 to 256), the probability is
+   ``p[j] = min(127, (q[j] * R) >> (9 + E))``.
+
+``EXP2[f]``, the stored mantissa of ``2^(1 - f/32)`` rounded to nearest, for
+f = 0 to 31:
+
+  0, 123, 117, 112, 107, 102, 97, 92, 87, 83, 78, 74, 69, 65, 61, 57, 53,
+  49, 45, 42, 38, 34, 31, 28, 24, 21, 18, 15, 12, 9, 6, 3
+
+The first pass takes the scores and the maximum. The second pass reads the 32
+stored BF16 scores, forms the exponentials and the two partial sums, so the
+FP32 adder loop has two cycles. The third pass forms the probabilities. No
+multicycle path is used.
+
+Residual vector quantizer
+-------------------------
+
+Stage ``k`` (0 to 3) uses codebook bank ``u_cb<k>``, whose word ``c`` holds
+codeword ``c`` (32 bytes). With residual ``r`` (32 bytes), the stage computes
+the distance ``D[c]`` of every codeword in distance mode, takes the index
+``best`` with the smallest distance (the lowest index on a tie), and updates
+``r[l] = clamp(r[l] - C[best][l], -128, 127)`` from the carried saturated
+differences, so the winning codeword is never read again. The stage's index is
+``best``. The code word of a channel is
+``{index3, index2, index1, index0}``, with index 0 in bits 7:0.
+
+Descriptors and sequencing
+==========================
+
+Descriptor format
+-----------------
+
+The table has 16 descriptors of 64 bits. For each channel of a frame the
+sequencer starts at descriptor 0 and runs them in order up to an END. Fields
+that an operation does not use are ignored.
+
+=========== ========= ==========================================================
+Bits        Field     Meaning
+=========== ========= ==========================================================
+3:0         OP        0 END, 1 CONV, 2 PROJ, 3 ATTN, 4 RVQ, 5 LOAD; others are
+                      an error that ends the channel and sets DESC_ERROR
+4           WTILE     weight tile: 0 ``u_wgt0``, 1 ``u_wgt1`` (CONV, PROJ)
+13:5        WWORDS    words to load before the operation, 0 to 256
+18:14       SHIFT     requantizer shift; for ATTN the score scale of the softmax
+19          RELU      clamp negative outputs to zero
+20          SAMPLES   CONV: the input is the frame buffer of samples
+21          IN_MEM    CONV: 0 reads ``u_act0`` and writes ``u_act1``, 1 the reverse
+23:22       STRIDE    CONV: 0 for 4, 1 for 5
+                      PROJ: bits 22 and 23 are NIN (0: 32 inputs, 1: 64) and
+                      NGROUPS (0: 32 outputs, 1: 64)
+                      LOAD: bank number 0 to 3 in bits 23:22
+30:24       NOUT      CONV: output positions, 1 to 127
+                      PROJ: bits 25:24 are DEST (0 ``u_act0``, 1 key cache,
+                      2 value cache)
+38:31       IN_BASE   first word of the input
+46:39       HIST_BASE CONV: first word of the input's history slots;
+                      ATTN: first word of the probabilities
+54:47       OUT_BASE  first word of the output
+63:55       TAIL      CONV: offset from IN_BASE of the tail copied to the
+                      history slot; ATTN: bits 59:55 are VSHIFT, the shift of
+                      the value products
+=========== ========= ==========================================================
+
+Operations
+----------
+
+CONV
+  Kernel 8, stride 4 or 5. With SAMPLES set the input is one byte per position
+  (the frame buffer of the channel, 16 samples a word) and the weights are 8
+  words, word ``k`` holding the tap-``k`` weight of output channel ``l`` in
+  byte ``l``. Otherwise the input has 32 channels, two words a position (bytes
+  0 to 15 of a position's channels in its first word), and the weights are 256
+  words, word ``32*k + i`` holding ``w[l][i][k]`` in byte ``l``. The passes of
+  output ``t`` run over ``k`` and then, for 32 channels, over ``i``. Each output
+  position is written as two words at ``OUT_BASE + 2*t``. Channel ``c`` finds
+  its history slot at ``HIST_BASE + c`` for samples (one word, the last word of
+  the previous frame) and at ``HIST_BASE + 2*(8-S)*c`` otherwise. When the
+  layer ends, the copy path moves the input's tail (``2*(8-S)`` words, or one
+  word for samples, from ``IN_BASE + TAIL``) into that slot, after the layer
+  has read the old history and before anything can overwrite the input.
+PROJ
+  Lane mode with 32 or 64 inputs read from ``u_act0`` at IN_BASE. Weight word
+  ``g*NIN + i`` holds ``W[32*g + l][i]`` in byte ``l``. Output group ``g`` goes
+  to ``u_act0`` at ``OUT_BASE + 2*g``, or to the key or value cache row
+  ``8*slot + 2*c + g``, where ``slot`` is the frame's slot and ``c`` the
+  channel.
+ATTN
+  For head ``h`` = 0 and 1: the 32 product-mode scores of ``Q[h]`` (``u_act0``
+  at ``IN_BASE + 2*h``) against key rows ``8*j + 2*c + h`` for j = 0 to 31, the
+  softmax with SHIFT, the probabilities written to ``HIST_BASE + 2*h``, and the
+  lane-mode products ``sum over j of p[j] * V[8*j + 2*c + h]``, requantized by
+  VSHIFT and written to ``OUT_BASE + 2*h``.
+RVQ
+  Reads the residual from ``u_act0`` at IN_BASE, runs the four stages, and
+  sends the channel's code word to the code output. It waits while the code
+  output FIFO is full.
+LOAD
+  Loads WWORDS words into codebook bank STRIDE (bits 23:22) from word 0.
+  A LOAD runs only on the first pass through the table after RUN is set, and
+  is skipped afterwards.
+END
+  Ends the channel.
+
+Weight loading
+--------------
+
+A loader walks the table ahead of the sequencer, in the same order, over
+channels and frames. For each CONV or PROJ with WWORDS above zero it waits
+until its tile is free, takes ``2*WWORDS`` beats from the weight port into
+words 0 upward (the first beat of a word is bits 127:0), and marks the tile
+full. The operation waits until its tile is full and frees it when its last
+pass has been issued. For a LOAD the loader writes the codebook bank, and an
+RVQ stage waits until its bank has been loaded since reset. The loader runs
+while RUN is set, so the DMA must deliver the beats in exactly this order (see
+*Amazonite-NCE integration notes*).
+
+The reference program uses descriptors 0 to 3 for the four codebook loads,
+then L1, L2, L3, L4, Q, K, V, ATTN, O, RVQ and END. Its eight weighted
+operations alternate between the tiles, starting with tile 0.
+
+Frames
+------
+
+A frame starts when a complete frame buffer is waiting, RUN is set and the
+previous frame has ended. The frame buffer is released when channel 3's L1 has
+copied its tail, and the framer may then fill it with the next frame. The frame
+ends in the cycle in which its fourth code word is accepted on the code port.
+
+Memory map
+==========
+
+Every memory word is cleared to zero after each core reset (256 cycles, all ten
+macros in parallel). Read data is valid in the cycle after a read, and is used
+only under a registered valid, since the macro model drives unknown data while
+its chip enable is low.
+
+===================== ======================================================
+``u_act0`` word       Contents
+===================== ======================================================
+0 to 159              frame buffers: buffer ``b``, channel ``c``, word ``w``
+                      at ``80*b + 20*c + w`` (samples ``16*w`` to ``16*w+15``)
+160 to 199            L2 output, 20 positions
+200 to 231            L2 history slots for L3, 8 words a channel
+232, 233              L4 output (the latent)
+234 to 237            Q, two heads
+238 to 241            probabilities, two heads
+242 to 245            attention output, two heads
+246, 247              O output (the residual for the quantizer)
+248 to 251            sample history slots, one word a channel
+252 to 255            unused
+===================== ======================================================
+
+===================== ======================================================
+``u_act1`` word       Contents
+===================== ======================================================
+0 to 159              L1 output, 80 positions
+160 to 191            L1 history slots for L2, 8 words a channel
+192 to 201            L3 output, 5 positions
+202 to 225            L3 history slots for L4, 6 words a channel
+226 to 255            unused
+===================== ======================================================
+
+``u_act0`` holds 252 of 256 words and ``u_act1`` 226. The weight tiles
+``u_wgt0`` and ``u_wgt1`` hold up to 256 weight words each, the codebook banks
+``u_cb0`` to ``u_cb3`` one codebook each, and the caches ``u_key`` and
+``u_value`` one row at ``8*slot + 2*channel + head``.
+
+The sample history slot of a channel keeps the last word of its previous frame,
+so a long stall cannot let the framer overwrite samples that L1 still needs:
+the frame buffer is never read for history.
+
+Clocks, resets and modes
+========================
+
+=============== ========== =================================================
+Clock           Frequency  Domain
+=============== ========== =================================================
+``core_clk``    850 MHz    everything but the two below
+``apb_pclk``    100 MHz    APB side of the register bridge, ``irq``
+``pcm_clk``     24.576 MHz FIFO write side, ``pcm_ready``
+=============== ========== =================================================
+
+The clocks are asynchronous to each other. PCM data crosses through a Gray
+pointer FIFO of eight words. An APB access crosses by a request and
+acknowledge toggle pair, and ``apb_pready`` stays low until the core side has
+answered. Every crossing and every reset input is bounded to 1.176 ns, the core
+period.
+
+Resets
+------
+
+Each reset port is asynchronous and active low. Within its own domain a reset
+is asserted asynchronously and released through a two-stage synchronizer. Into
+a foreign domain it passes through a two-stage synchronizer on both edges, so
+that no register of a running domain sees it change near its clock edge. Every
+other register resets synchronously, so that it can be a scan flop, and every
+clock gate is open during its domain's reset.
+
+=============== ======================================= =================
+Reset           Effect                                  Minimum length
+=============== ======================================= =================
+``core_rst_n``  First closes the ports: ``pcm_ready``    8 ``pcm_clk``
+                falls on a ``pcm_clk`` edge, and APB    cycles
+                accesses end with ``apb_pslverr`` on an
+                ``apb_pclk`` edge. Once both sides have
+                reported closed, the core is reset, the
+                FIFO is emptied on both sides, and after
+                release all memories are cleared.
+                ``wgt_ready`` and ``code_valid`` fall at
+                once. The weight stream restarts at a
+                load's first beat, the code stream at
+                channel 0 of a new frame.
+``apb_presetn`` Abandons the access in flight on both    4 ``apb_pclk``
+                sides. The core keeps running.          cycles
+``pcm_rst_n``   Empties the FIFO on both sides and      4 ``pcm_clk``
+                drops the frame being filled. The core  cycles
+                keeps running.
+=============== ======================================= =================
+
+The minimum lengths cover the two-stage synchronizers into the slowest clock
+that the reset must clear, the return of the closing report, and several
+cycles of reset in every domain. Resets may overlap in any order.
+
+The foreign reset's synchronizer must block the core side of a crossing before
+the cleared toggle or pointer can arrive. The request toggle and the FIFO
+pointers therefore pass two more stages after their synchronizer than the
+resets do.
+
+After ``core_rst_n`` or ``pcm_rst_n`` the framer discards samples until one
+with tag 0, and starts every channel at sample 0 of an empty buffer. The source
+sends tags 0, 1, 2, 3 for each sample time. A tag out of that order sets
+PCM_TAG_ERROR, drops the frame being filled, and the framer again waits for
+tag 0 (a tag 0 that arrives out of order starts the new frame).
+
+Modes
+-----
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are low. In ``shift`` mode
+every clock port carries one 100 MHz tester clock and the eight chains shift
+from ``scan_in`` to ``scan_out``. ``scan_mode`` makes each reset port reset its
+domain directly, bypassing the synchronizers and the closing handshake, and
+holds every SRAM chip enable low. ``scan_en`` is the test enable of every clock
+gate. Chains are ordered by domain with a lockup latch where a chain changes
+clock, their lengths are within one flop, and no chain ends on a
+synchronizer's first stage.
+
+Units and pipeline
+==================
+
+============================== ==========================================================
+Module                         Job
+============================== ==========================================================
+``nce``                        top level
+``nce_resets``                 reset synchronizers and the core reset's closing handshake
+``nce_framer``                 FIFO read, tag check, INT8 conversion, packing, buffers
+``nce_async_fifo``             eight-word Gray pointer FIFO from ``pcm_clk``
+``nce_wstream``                beats into words for the tiles and codebooks
+``nce_mem``                    SRAM wrappers, operand B bus, write buses, copy path, clearing
+``nce_sram_256x256``,          wrappers of ``fakeram7_256x256`` and ``fakeram_256x128``,
+``nce_sram_256x128``           instance ``u_sram``
+``nce_mac_array``              pre-subtractors, multipliers, accumulators, tree, requantizer
+``nce_softmax``                BF16 scores, maximum, exponential, FP32 sum, reciprocal
+``nce_rvq``                    residual and best-difference registers, argmin, indices
+``nce_seq``                    descriptor steps, loader, address generators, layer control
+``nce_apb_bridge``             APB4 slave across to ``core_clk``, ``irq``
+``nce_regs``                   control, status, interrupt, descriptors, ID, counters
+``nce_code_out``               code word FIFO and the valid/ready port
+``nce_clock_gate``,            wrappers of the kit's clock gate, synchronizer flops
+``nce_sync``,
+``nce_reset_sync``
+============================== ==========================================================
+
+Operand B is one 256-bit bus fed by all eight 256-bit memories, one read a
+cycle. Operand A is a broadcast byte or a held 32-byte vector from a two-word
+activation window, or the quantizer's residual register in distance mode.
+Cycle by cycle from the read address (cycle 0):
+
+===== ===========================================================================
+Cycle Register
+===== ===========================================================================
+0     address at the SRAM
+1     read data at the macro's output
+2     spine capture register in ``nce_mem``
+3     operand register at the array
+4     pre-subtract register; the saturated difference enters the carry line
+5, 6  multiply (or square) registers
+7     accumulators (lane mode); first tree register
+8     second tree register (the product or distance sum), carried differences
+9     quantizer compare result: best index and residual registers
+===== ===========================================================================
+
+In lane mode the requantizer copies all 32 accumulators into a shadow register
+after an output's last pass and converts four lanes a cycle, so it keeps up with
+L1's output step of eight passes.
+
+The quantizer turnaround is counted from the cycle in which a stage's last
+codebook address is at the SRAM (cycle 0) to the first pre-subtract of the next
+stage on the new residual. The last distance is final in cycle 8, and the new
+residual is in the residual register in cycle 9. The next stage's first codeword
+is addressed in cycle 6, so it is in the operand register in cycle 9 and the
+turnaround is 9 cycles. A stage is then 255 + 6 = 261 cycles from its first
+address to the next stage's first address. At 16 lanes the second half of the
+last distance and the sum of halves add two cycles.
+
+Performance counters
+====================
+
+The counters count core cycles during a frame and are copied to their
+registers in the cycle the frame ends, so they can be read at leisure.
+
+=================== =================================================================
+Counter             Counts
+=================== =================================================================
+CONV_BUSY_n         passes issued to the array in layer n (0 to 3), all four channels
+CONV_TOTAL_n        cycles from each channel's first pass of layer n to its last pass,
+                    both included, summed over the channels
+RVQ_STAGE_MAX       longest stage: cycles from its first codebook address to the next
+                    stage's first (for stage 3, to the cycle its index is final)
+RVQ_TURN_MAX        longest turnaround, as counted above
+FRAME_CYCLES        cycles from the frame's start to its end
+=================== =================================================================
+
+At 32 lanes a pass is a cycle. At 16 lanes CONV_BUSY counts cycles in which
+the array takes half a pass, so the busy share stays comparable.
+
+``conv_busy_pct`` is the lowest ``floor(100 * CONV_BUSY_n / CONV_TOTAL_n)``
+over the four layers. L1 steps are eight passes and L2 to L4 steps are 256, and
+the two-word window, loaded accumulators and the shadow register let every layer
+issue a pass in every cycle between its first and last, except where the window
+waits for a read that the framer's sample writes delayed. The weights of the
+next layer load during the present one, so the array never waits for weights
+within a layer.

@@ -30,7 +30,7 @@ Port            Dir    Width Clock        Meaning
 ``apb_psel``    in     1     apb_pclk     APB4
 ``apb_penable`` in     1     apb_pclk     APB4
 ``apb_pwrite``  in     1     apb_pclk     APB4
-``apb_paddr``   in     12    apb_pclk     byte address; bits 1:0 are ignored
+``apb_paddr``   in     12    apb_pclk     byte address, bits 1:0 ignored
 ``apb_pwdata``  in     32    apb_pclk     APB4
 ``apb_pstrb``   in     4     apb_pclk     byte strobes of a write
 ``apb_pprot``   in     3     apb_pclk     ignored
@@ -90,7 +90,7 @@ All registers reset to 0 except ID. The performance counters hold the last
 ended frame's values.
 
 ``irq`` is an ``apb_pclk`` register. It shows the effect of a write no later
-than the cycle in which that write's ``apb_pready`` rises: the core side
+than the cycle in which that write's ``apb_pready`` rises. The core side
 returns its interrupt level with each answer, and the APB side loads ``irq``
 from it together with ``apb_pready``.
 

@@ -11,7 +11,9 @@ cells, as the single sign-off level ``nce``.
 
 This plan is the specification. The ports and registers, as seen from outside,
 are tabulated in *Amazonite-NCE interface*, and the duties of the surrounding
-chip are in *Amazonite-NCE integration notes*.
+chip are in *Amazonite-NCE integration notes*. The cases that the plan was
+checked against, with the run that covers each, are in *Amazonite-NCE design
+review*.
 
 Function
 ========
@@ -36,20 +38,20 @@ Reference network
 The reference network is the program that the model, the testbench and the
 throughput figures use. It is a descriptor program, not fixed hardware.
 
-===== ============================= ======================== =========== ==========
-Step  Operation                     Input                    Output      Passes
-===== ============================= ======================== =========== ==========
-L1    causal conv, kernel 8, stride 4   320 samples, 1 channel   80 x 32     640
-L2    causal conv, kernel 8, stride 4   80 x 32                  20 x 32     5,120
-L3    causal conv, kernel 8, stride 4   20 x 32                  5 x 32      1,280
-L4    causal conv, kernel 8, stride 5   5 x 32                   1 x 32      256
-Q     projection                    32                       2 x 32      64
-K     projection, to the key cache  32                       2 x 32      64
-V     projection, to the value cache 32                      2 x 32      64
-ATTN  scores, softmax, values       Q, 32 cached frames      2 x 32      64 + 64
-O     output projection             64                       32          64
-RVQ   four quantizer stages         32                       4 indices   4 x 256
-===== ============================= ======================== =========== ==========
+===== ================================== ======================== ========= =========
+Step  Operation                          Input                    Output    Passes
+===== ================================== ======================== ========= =========
+L1    causal conv, kernel 8, stride 4    320 samples, 1 channel   80 x 32   640
+L2    causal conv, kernel 8, stride 4    80 x 32                  20 x 32   5,120
+L3    causal conv, kernel 8, stride 4    20 x 32                  5 x 32    1,280
+L4    causal conv, kernel 8, stride 5    5 x 32                   1 x 32    256
+Q     projection                         32                       2 x 32    64
+K     projection, to the key cache       32                       2 x 32    64
+V     projection, to the value cache     32                       2 x 32    64
+ATTN  scores, softmax, values            Q, 32 cached frames      2 x 32    64 + 64
+O     output projection                  64                       32        64
+RVQ   four quantizer stages              32                       4 indices 4 x 256
+===== ================================== ======================== ========= =========
 
 A causal convolution with kernel 8 and stride S computes output position t from
 input positions ``S*t + k - (8 - S)`` for k = 0 to 7. Positions below zero are
@@ -166,32 +168,64 @@ The table has 16 descriptors of 64 bits. For each channel of a frame the
 sequencer starts at descriptor 0 and runs them in order up to an END. Fields
 that an operation does not use are ignored.
 
-=========== ========= ==========================================================
-Bits        Field     Meaning
-=========== ========= ==========================================================
-3:0         OP        0 END, 1 CONV, 2 PROJ, 3 ATTN, 4 RVQ, 5 LOAD; others are
-                      an error that ends the channel and sets DESC_ERROR
-4           WTILE     weight tile: 0 ``u_wgt0``, 1 ``u_wgt1`` (CONV, PROJ)
-13:5        WWORDS    words to load before the operation, 0 to 256
-18:14       SHIFT     requantizer shift; for ATTN the score scale of the softmax
-19          RELU      clamp negative outputs to zero
-20          SAMPLES   CONV: the input is the frame buffer of samples
-21          IN_MEM    CONV: 0 reads ``u_act0`` and writes ``u_act1``, 1 the reverse
-23:22       STRIDE    CONV: 0 for 4, 1 for 5
-                      PROJ: bits 22 and 23 are NIN (0: 32 inputs, 1: 64) and
-                      NGROUPS (0: 32 outputs, 1: 64)
-                      LOAD: bank number 0 to 3 in bits 23:22
-30:24       NOUT      CONV: output positions, 1 to 127
-                      PROJ: bits 25:24 are DEST (0 ``u_act0``, 1 key cache,
-                      2 value cache)
-38:31       IN_BASE   first word of the input
-46:39       HIST_BASE CONV: first word of the input's history slots;
-                      ATTN: first word of the probabilities
-54:47       OUT_BASE  first word of the output
-63:55       TAIL      CONV: offset from IN_BASE of the tail copied to the
-                      history slot; ATTN: bits 59:55 are VSHIFT, the shift of
-                      the value products
-=========== ========= ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - OP
+     - 0 END, 1 CONV, 2 PROJ, 3 ATTN, 4 RVQ, 5 LOAD. Any other value ends the
+       channel and sets DESC_ERROR
+   * - 4
+     - WTILE
+     - weight tile: 0 ``u_wgt0``, 1 ``u_wgt1`` (CONV, PROJ)
+   * - 13:5
+     - WWORDS
+     - words to load before the operation, 0 to 256
+   * - 18:14
+     - SHIFT
+     - requantizer shift, or for ATTN the softmax's score scale
+   * - 19
+     - RELU
+     - clamp negative outputs to zero
+   * - 20
+     - SAMPLES
+     - CONV: the input is the frame buffer of samples
+   * - 21
+     - IN_MEM
+     - CONV: 0 reads ``u_act0`` and writes ``u_act1``, 1 the reverse
+   * - 23:22
+     - STRIDE
+     - CONV: 0 for 4, 1 for 5
+
+       PROJ: bits 22 and 23 are NIN (0: 32 inputs, 1: 64) and NGROUPS (0: 32
+       outputs, 1: 64)
+
+       LOAD: bank number 0 to 3 in bits 23:22
+   * - 30:24
+     - NOUT
+     - CONV: output positions, 1 to 127
+
+       PROJ: bits 25:24 are DEST (0 ``u_act0``, 1 key cache, 2 value cache)
+   * - 38:31
+     - IN_BASE
+     - first word of the input
+   * - 46:39
+     - HIST_BASE
+     - CONV: first word of the input's history slots
+
+       ATTN: first word of the probabilities
+   * - 54:47
+     - OUT_BASE
+     - first word of the output
+   * - 63:55
+     - TAIL
+     - CONV: offset from IN_BASE of the tail copied to the history slot
+
+       ATTN: bits 59:55 are VSHIFT, the shift of the value products
 
 Operations
 ----------
@@ -217,11 +251,12 @@ PROJ
   ``8*slot + 2*c + g``, where ``slot`` is the frame's slot and ``c`` the
   channel.
 ATTN
-  For head ``h`` = 0 and 1: the 32 product-mode scores of ``Q[h]`` (``u_act0``
-  at ``IN_BASE + 2*h``) against key rows ``8*j + 2*c + h`` for j = 0 to 31, the
-  softmax with SHIFT, the probabilities written to ``HIST_BASE + 2*h``, and the
-  lane-mode products ``sum over j of p[j] * V[8*j + 2*c + h]``, requantized by
-  VSHIFT and written to ``OUT_BASE + 2*h``.
+  For each head ``h`` (0 and 1) the operation takes the 32 product-mode scores
+  of ``Q[h]`` (``u_act0`` at ``IN_BASE + 2*h``) against key rows
+  ``8*j + 2*c + h`` for j = 0 to 31, and runs the softmax with SHIFT. It writes
+  the probabilities to ``HIST_BASE + 2*h``, then forms the lane-mode products
+  ``sum over j of p[j] * V[8*j + 2*c + h]``, requantizes them by VSHIFT and
+  writes them to ``OUT_BASE + 2*h``.
 RVQ
   Reads the residual from ``u_act0`` at IN_BASE, runs the four stages, and
   sends the channel's code word to the code output. It waits while the code
@@ -257,6 +292,11 @@ A frame starts when a complete frame buffer is waiting, RUN is set and the
 previous frame has ended. The frame buffer is released when channel 3's L1 has
 copied its tail, and the framer may then fill it with the next frame. The frame
 ends in the cycle in which its fourth code word is accepted on the code port.
+
+When both frame buffers are taken, the framer stops reading the FIFO. The FIFO
+then fills and ``pcm_ready`` stays low until a buffer is released, so no sample
+is dropped. RUN is set once after each core reset. Clearing it stops new frames
+after the present one, and the chip starts again with a core reset.
 
 Memory map
 ==========
@@ -297,9 +337,38 @@ its chip enable is low.
 ``u_cb0`` to ``u_cb3`` one codebook each, and the caches ``u_key`` and
 ``u_value`` one row at ``8*slot + 2*channel + head``.
 
-The sample history slot of a channel keeps the last word of its previous frame,
-so a long stall cannot let the framer overwrite samples that L1 still needs:
-the frame buffer is never read for history.
+The sample history slot of a channel keeps the last word of that channel's
+previous frame, and L1 never reads the frame buffer for history. A long stall
+therefore cannot let the framer overwrite samples that L1 still needs.
+
+Memory fit
+----------
+
+The sizes follow from the reference network. A word of ``u_act0`` or
+``u_act1`` holds 16 bytes, so one channel's frame of 320 samples takes 20
+words, and two buffers of four channels take 160. A convolution output
+position has 32 channels and takes two words. That gives 160 words for L1's 80
+positions, 40 for L2, 10 for L3 and 2 for L4. A history slot keeps the last
+``8 - S`` positions of a layer's input, which is 8 words at stride 4 and 6 at
+stride 5, so four channels need 32 words for L2 and L3 and 24 for L4. L1 needs
+only one word a channel, since its 4 history samples lie in the last word of
+the previous frame. Q, the probabilities and the attention output take two
+words a head, 12 words in all, and the O output takes two.
+
+===================== ================================== ===============
+Memory                Regions                            Words
+===================== ================================== ===============
+``u_act0``            160 + 40 + 32 + 2 + 12 + 2 + 4     252 of 256
+``u_act1``            160 + 32 + 10 + 24                 226 of 256
+===================== ================================== ===============
+
+A word of the 256x256 macros holds 32 bytes. The largest weight set, a
+convolution over 32 input channels, is 8 taps x 32 inputs = 256 words (8 KB),
+so it fills one tile. L1 needs 8 words, and a projection ``NIN`` words for each
+of its output groups, 64 words for Q, K, V and O alike. A codebook is 256
+entries of 32 bytes, one bank. Each cache holds 32 frame slots x 4 channels x 2
+heads = 256 rows, so the row ``8*slot + 2*channel + head`` runs from 0 to 255
+and fills its macro exactly.
 
 Clocks, resets and modes
 ========================
@@ -328,26 +397,28 @@ that no register of a running domain sees it change near its clock edge. Every
 other register resets synchronously, so that it can be a scan flop, and every
 clock gate is open during its domain's reset.
 
-=============== ======================================= =================
-Reset           Effect                                  Minimum length
-=============== ======================================= =================
-``core_rst_n``  First closes the ports: ``pcm_ready``    8 ``pcm_clk``
-                falls on a ``pcm_clk`` edge, and APB    cycles
-                accesses end with ``apb_pslverr`` on an
-                ``apb_pclk`` edge. Once both sides have
-                reported closed, the core is reset, the
-                FIFO is emptied on both sides, and after
-                release all memories are cleared.
-                ``wgt_ready`` and ``code_valid`` fall at
-                once. The weight stream restarts at a
-                load's first beat, the code stream at
-                channel 0 of a new frame.
-``apb_presetn`` Abandons the access in flight on both    4 ``apb_pclk``
-                sides. The core keeps running.          cycles
-``pcm_rst_n``   Empties the FIFO on both sides and      4 ``pcm_clk``
-                drops the frame being filled. The core  cycles
-                keeps running.
-=============== ======================================= =================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``core_rst_n``
+     - Closes the ports first. ``pcm_ready`` falls on a ``pcm_clk`` edge, and
+       APB accesses end with ``apb_pslverr`` on an ``apb_pclk`` edge. Once both
+       sides have reported closed, the core is reset, the FIFO is emptied on
+       both sides, and after release all memories are cleared. ``wgt_ready``
+       and ``code_valid`` fall at once. The weight stream restarts at a load's
+       first beat, and the code stream at channel 0 of a new frame.
+     - 8 ``pcm_clk`` cycles
+   * - ``apb_presetn``
+     - Abandons the access in flight on both sides. The core keeps running.
+     - 4 ``apb_pclk`` cycles
+   * - ``pcm_rst_n``
+     - Empties the FIFO on both sides and drops the frame being filled. The
+       core keeps running.
+     - 4 ``pcm_clk`` cycles
 
 The minimum lengths cover the two-stage synchronizers into the slowest clock
 that the reset must clear, the return of the closing report, and several
@@ -414,11 +485,11 @@ Cycle Register
 1     read data at the macro's output
 2     spine capture register in ``nce_mem``
 3     operand register at the array
-4     pre-subtract register; the saturated difference enters the carry line
+4     pre-subtract register, and the saturated difference enters the carry line
 5, 6  multiply (or square) registers
-7     accumulators (lane mode); first tree register
+7     accumulators (lane mode) or first tree register
 8     second tree register (the product or distance sum), carried differences
-9     quantizer compare result: best index and residual registers
+9     quantizer compare result in the best index and residual registers
 ===== ===========================================================================
 
 In lane mode the requantizer copies all 32 accumulators into a shadow register
@@ -455,10 +526,205 @@ FRAME_CYCLES        cycles from the frame's start to its end
 At 32 lanes a pass is a cycle. At 16 lanes CONV_BUSY counts cycles in which
 the array takes half a pass, so the busy share stays comparable.
 
+Busy share of the convolutions
+------------------------------
+
 ``conv_busy_pct`` is the lowest ``floor(100 * CONV_BUSY_n / CONV_TOTAL_n)``
-over the four layers. L1 steps are eight passes and L2 to L4 steps are 256, and
-the two-word window, loaded accumulators and the shadow register let every layer
-issue a pass in every cycle between its first and last, except where the window
-waits for a read that the framer's sample writes delayed. The weights of the
-next layer load during the present one, so the array never waits for weights
-within a layer.
+over the four layers. It meets the 90% goal while CONV_TOTAL_n is at most 10/9
+of CONV_BUSY_n, so over the four channels of a frame a layer may spend one
+ninth of its passes, rounded down, in cycles without a pass.
+
+======= ====== ============= ================ ============== ==================
+Layer   Steps  Passes a step Passes a channel Passes a frame Idle cycles allowed
+======= ====== ============= ================ ============== ==================
+L1      80     8             640              2,560          284
+L2      20     256           5,120            20,480         2,275
+L3      5      256           1,280            5,120          568
+L4      1      256           256              1,024          113
+======= ====== ============= ================ ============== ==================
+
+The two-word window, the loaded accumulators and the shadow register let every
+layer issue a pass in every cycle between its first and last. The window's reads
+go ahead of the framer's writes, so the framer never delays the array. The weights of
+the next layer load into the other tile during the present layer, and an
+operation starts only when its tile is full, so the array never waits for
+weights within a layer. Operand B reads nothing but the weight tile during a
+convolution.
+
+The window needs a new word every 32 passes in L1, where four steps of stride 4
+use the 16 samples of one word, and every 16 passes in L2 to L4, where each
+pass takes one byte of a 16-byte word. Only L1 and L3 read ``u_act0``, the
+memory that the framer writes. The framer completes one word for each of the
+four channels every 16 sample times, which is four words for every 64 PCM
+words, or one group every 2,214 core cycles at the port's highest rate of one
+PCM word per ``pcm_clk`` cycle. A packed word can wait many cycles for a free
+one before the channel's next word is complete, so it always finds one between
+the window's reads.
+
+At 16 lanes both counters double, and so does the allowance.
+
+Floorplan
+=========
+
+Macro columns
+-------------
+
+Every macro has all its pins on one vertical edge, on M4, so the macros stand
+in four columns from the north edge with that edge facing the logic. Both macro
+types are 84 um tall. A 256x256 macro is 33.25 um wide (2,793 um2) and a
+256x128 macro 16.72 um wide (1,404 um2).
+
+====== ================== ========= =========================================
+Column Place              Pins face Macros, north to south
+====== ================== ========= =========================================
+A      west edge          east      ``u_wgt0``, ``u_wgt1``, ``u_key``
+B      center, west half  west      ``u_value``, ``u_act0``
+C      center, east half  east      ``u_cb3``, ``u_act1``
+D      east edge          west      ``u_cb0``, ``u_cb1``, ``u_cb2``
+====== ================== ========= =========================================
+
+Columns A and D hold three macros each, which sets the core height to
+3 x 84 = 252 um, plus a south strip of 0 to 20 um. Columns B and C stand back
+to back and hold two macros each, so the band under them is 252 - 2 x 84 =
+84 um tall, or 104 um with the full strip. Stacked macros abut, since they have
+no pins on their top and bottom edges.
+
+The west spine, between columns A and B, holds the local muxes and capture
+registers of the weight tiles, the two caches and ``u_act0``, and the west port
+registers. The east spine, between C and D, does the same for the codebooks and
+``u_act1``. The south band holds the array, softmax, quantizer compare,
+sequencer, registers, framer and code output, so operand B comes down the two
+spines to the array from either side.
+
+Outline
+-------
+
+Utilization counts the standard cells, after scan insertion, and the macros
+together::
+
+    core area = (cell area + macro area) / 0.56
+
+The macros take 8 x 2,793 + 2 x 1,404 = 25,150 um2. The height is 252 um plus
+the strip, and the width is the core area divided by the height. The four
+columns are 4 x 33.25 = 133 um wide, so each spine is (width - 133) / 2 wide.
+We require spines of at least 30 um, which needs a width of 193 um or more,
+and an aspect ratio of at most 1.3 either way.
+
+At our estimate of 7,200 um2 of cells the core area is
+(7,200 + 25,150) / 0.56 = 57,770 um2.
+
+========== ========== ========== ============
+Height     Width      Spines     Aspect ratio
+========== ========== ========== ============
+252 um     229.3 um   48.1 um    1.10
+272 um     212.4 um   39.7 um    1.28
+========== ========== ========== ============
+
+Both heights meet the rules at this estimate, but they allow different ranges
+of cell area. At 252 um the outline holds from about 2,200 to 21,000 um2 of cells, where the
+width reaches 194 um and 328 um and the aspect ratio 1.3. At 272 um the range
+is about 6,700 to 28,700 um2. A 16-lane build, with half of the array's
+estimated 27,000 cells gone, comes to roughly 5,300 um2 and fits only the lower
+outline. The flow computes the real outline from the synthesized cell area at
+the chosen ``LANES``, and the outline is frozen at RTL freeze. The floorplan
+check in CI holds the placed design and the flow's settings to these rules.
+
+Note that the 56% includes the macros. In the example the cells fill 7,200 of
+the 32,620 um2 outside the macros, about 22%, which is well under the 70% local
+density that the frozen design keeps for the kit update.
+
+Pins
+----
+
+====== ===================================================== ===== =====================================
+Edge   Interfaces                                            Pins  Layer
+====== ===================================================== ===== =====================================
+West   weight stream                                         130   M6 over column A, or in the strip
+East   code output                                           34    M6 over column D, or in the strip
+South  PCM, APB, interrupt, core clock and reset, scan       147   M5
+====== ===================================================== ===== =====================================
+
+The clock enters at the center of the south edge. The SRAM clock pins are
+joined to the register tree after the tree is built.
+
+Power grid
+----------
+
+Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 over the
+macros to reach their M4 supply pins, and a mesh on M8 and M9 that forms the
+block's supply pins. The static drop must stay within 3% of 0.7 V, 21 mV, on
+each rail at TT. The analysis adds 3.5 mW for each 256x256 macro and 2 mW for
+each 256x128 macro, 32 mW in all, to the workload's power.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+The core period is 1.176 ns (1/850 MHz is 1.1765 ns). A register-to-register
+stage keeps about 950 ps for logic and wire at SS.
+
+================================================================ ======
+Item                                                             ps
+================================================================ ======
+Period                                                           1,176
+Setup uncertainty                                                -35
+Setup of an SDFHx1 flop                                          -25
+Clock to output of an SDFHx1 flop, 90 ps with the 5% derate      -95
+Clock derate where launch and capture paths part (estimate)      -20
+Left for logic and wire, with their 5% derate                    1,001
+Logic and wire before the derate (1,001 / 1.05)                  953
+================================================================ ======
+
+The flop figures are read from the kit's SS library for the LVT SDFHx1 at
+20 ps slews and a 6 fF load.
+
+A macro read takes 218 ps in the SRAM model. The model has a typical view only,
+so the constraints derate it by 10%, to 240 ps. The stage from the macro's
+clock to the spine capture register keeps 1,176 - 35 - 25 - 20 - 240 = 856 ps,
+or about 815 ps before the derate, for the local mux and the wire to the
+capture register. The address and write data need 50 ps of setup at the macro,
+which leaves about 930 ps in the stage that drives them. The next stage, from
+the capture register down the spine to the operand register at the array, has
+the full 950 ps for the longest wires in the block.
+
+No loop in the pipeline has to close in less than a stage. The quantizer
+turnaround has a register at each step of the pipeline table, and the softmax
+sum keeps two partial sums so that its FP32 adder loop has two cycles.
+
+Port budgets
+------------
+
+A port's budget inside the block is the period less the delay outside, counted
+from the mean clock arrival at the port registers, so the clock tree's latency
+does not reduce it.
+
+=================================================== ======== ========= ================
+Interface                                           Outside  Period    Inside the block
+=================================================== ======== ========= ================
+Weight stream (``wgt_*``)                           590 ps   1,176 ps  586 ps
+Code output (``code_*``)                            470 ps   1,176 ps  706 ps
+PCM (``pcm_valid``, ``pcm_ready``, ``pcm_data``)    16 ns    40.69 ns  24.69 ns
+APB and ``irq``                                     4.5 ns   10 ns     5.5 ns
+Every port in ``shift``                             4.5 ns   10 ns     5.5 ns
+=================================================== ======== ========= ================
+
+On the weight port an input keeps 586 - 35 - 25 = 526 ps, about 500 ps before
+the derate, for its input buffer and the wire to its register in the west
+spine. An output keeps 586 - 35 - 95 = 456 ps, about 434 ps before the derate,
+for the reset gate, the output buffer and the wire. Both hold only with nothing
+else on the path, so the weight port's inputs go straight to port registers and
+its outputs come straight from registers through the reset gate. The code port,
+with 706 ps, is built the same way. The south ports have nanoseconds to spare.
+In ``shift`` every port is held to 4.5 ns, 45% of the 10 ns shift period, which
+is the budget of the slow south pins, because no tester timing is given.
+
+Margins
+-------
+
+The frozen design keeps 40 ps of setup margin at SS and local cell density
+under 70%. Both are for the kit update, which raises wire capacitance by 10% on
+M1 to M3 and 6% on M4 to M7, and bans every logic cell below x1 drive and every
+AOI333 and OAI333 cell. SLVT cells are at most 35% of all cells. LVT carries
+the flops and the clock tree, and RVT may be used where slack allows.

@@ -114,6 +114,8 @@ core_pcm_reset      out 1     ``pcm_rst_n`` in ``core_clk``, both edges synchron
 pcm_reset           out 1     ``pcm_clk`` domain, own reset or the core's
 apb_reset           out 1     ``apb_pclk`` domain, own reset
 apb_core_reset      out 1     the core is in reset or closing, in ``apb_pclk``
+core_stop           out 1     ``core_rst_n`` in ``core_clk``, asserted at once, released after two edges; gates ``wgt_ready`` and ``code_valid``
+core_closing        out 1     ``core_rst_n`` in ``core_clk``, both edges synchronized; stops FIFO pops and new APB requests while the ports close
 =================== === ===== ==============================================================
 
 nce_framer

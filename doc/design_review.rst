@@ -1,0 +1,173 @@
+============================
+Amazonite-NCE design review
+============================
+
+Before design work started, *Amazonite-NCE design plan* was checked by
+working concrete cases through it step by step: normal operation, limits and
+mode changes, and the area, pin and timing budgets, which were recomputed.
+Each fault that could be shown with a failing case is a row below, with the
+change made to the plan or the reason why there is none, and the run that
+covers the case. Cases 14 to 18 were found later, in work on the resets, the
+stalls and the activation memory map, and they were handled in the same way.
+
+Plain names in the last column, such as reset_core, are testbench runs,
+selected with ``+test=NAME``. The other checks are described under the table.
+Results are kept with the run records and the sign-off reports, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 35 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Frame 0 reads K and V rows and causal history that nothing has written,
+       so from an all-ones start the first codes depend on the power-up
+       contents.
+     - High
+     - After every core reset the memory system writes zero to all ten macros
+       (256 cycles), and the model starts from zeros.
+     - workload in gate-level simulation from all ones and from random starts
+       (sign-off ``gatesim``)
+   * - 2
+     - The four bench figures are internal to the block, and the bench cannot
+       measure them at the ports.
+     - High
+     - ID register with ``LANES``, and performance counters with exact start
+       and stop events, read over APB.
+     - workload, which prints the figures and checks the counters against its
+       own cycle count
+   * - 3
+     - Keeping the old and the new history in two slots per channel needs 282
+       words of ``u_act0`` and 278 of ``u_act1``.
+     - High
+     - One slot per channel. A copy path moves the new tail into it after the
+       next layer has read the old history.
+     - workload, model against RTL over three frames
+   * - 4
+     - At 16 lanes a second read of the winning codeword makes the quantizer
+       turnaround 15 cycles, over the limit of 14.
+     - Medium
+     - The saturated differences travel beside the tree and the winner's is
+       kept, so there is no second read (9 cycles at 32 lanes, 11 at 16).
+     - workload (``rvq_turnaround_cycles``) at each lane count that is built
+   * - 5
+     - L1 steps are 8 passes and their window straddles two words, so a serial
+       requantizer or a clearing cycle holds L1 to 53% busy or less.
+     - Medium
+     - Two-word activation window, accumulators loaded on the first pass, and
+       a shadow requantizer that drains within 8 passes.
+     - workload (``conv_busy_pct``, the lowest of the four layers)
+   * - 6
+     - A reset of one domain leaves the far side of a crossing stale. The core
+       reads old FIFO words, or an APB read returns stale data.
+     - High
+     - Every reset reaches each domain that holds crossing state, and both
+       sides stay in reset while either is. A core in reset refuses PCM and
+       weight beats and ends APB accesses with an error.
+     - reset_core, reset_pcm, reset_apb, reset_min
+   * - 7
+     - Registers behind a closed clock gate miss their synchronous reset and
+       stay unknown, and ``wgt_ready`` stays high for one edge into a reset.
+     - High
+     - Clock gates are open during their domain's reset. Ready and valid
+       outputs are gated by the asynchronously asserted reset.
+     - four-state Icarus run (own script, planned), reset_core
+   * - 8
+     - A core reset after 301 of 512 beats of a load shifts every later weight
+       word by 128 bits, and the packetizer files codes under the wrong
+       channel.
+     - High
+     - Both streams restart at a load's first beat and at channel 0 of a new
+       frame. The DMA and the packetizer must restart with ``core_rst_n``.
+     - reset_core, with the DMA and packetizer models restarting
+   * - 9
+     - ``irq`` can still be high after the write that clears it has completed.
+     - Medium
+     - ``irq`` shows a write's effect no later than that write's
+       ``apb_pready``.
+     - regs
+   * - 10
+     - The draft limits gave the resets the data budgets and bounded no
+       crossing, so a 40.69 ns path on a Gray pointer would pass.
+     - Medium
+     - Port budgets name only the data and handshake ports, and a 1.176 ns
+       bound on every crossing and reset input is locked.
+     - ``signoff run --early`` in CI
+   * - 11
+     - A ceiling of 100,000 cells lets the size check pass at 150,000, three
+       times the estimate.
+     - Medium
+     - None. Synthesis settings alone move the count by half, so the ceiling
+       stays, and the die-area goal at RTL freeze holds the outline.
+     - trial-netlist run record, cell count per unit against 50,000
+   * - 12
+     - Scaled by ``LANES / 32``, an 8-lane build gives 259.5 cycles a stage
+       and passes the 270-cycle goal.
+     - High
+     - A locked goal holds ``bench_lanes`` between 16 and 32.
+     - goals check
+   * - 13
+     - A fixed height of 272 um meets 56% and the 1.3 aspect ratio over a
+       narrow range of cell area only, and 16 lanes would break one. The
+       212 um example missed its own 40 um spines.
+     - Medium
+     - Height 252 um plus a 0 to 20 um strip, width from 56%, and spines of
+       (width - 133) / 2, at least 30 um.
+     - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - 14
+     - After a reset of one domain alone the channels can stay misaligned. The
+       first sample after a core reset may carry tag 2.
+     - High
+     - After ``core_rst_n`` or ``pcm_rst_n`` the framer drops the partial
+       frame, waits for tag 0 and starts every channel at sample 0. The tag
+       order 0 to 3 is specified, and a tag out of order sets PCM_TAG_ERROR.
+     - reset_pcm, reset_core, tag_error
+   * - 15
+     - An APB or PCM reset alone reaches the bridge or FIFO registers in
+       ``core_clk`` inside their setup window, which can write a wrong register
+       or pop a bad word.
+     - High
+     - Both edges of ``apb_presetn`` and ``pcm_rst_n`` are synchronized into
+       ``core_clk``. The request toggle and FIFO pointers pass two more stages
+       than the resets, so the reset blocks requests and pops first.
+     - reset_apb, reset_pcm, reset_min
+   * - 16
+     - A core reset changes ``pcm_ready`` and the APB answer asynchronously to
+       their clocks. A source can see half a transfer, and a master can take
+       a lost write as done.
+     - High
+     - These outputs come from registers on their own clocks. The core's
+       internal reset waits until synchronized copies of ``core_rst_n`` have
+       closed both ports, and the minimum reset length includes this.
+     - reset_core, reset_min
+   * - 17
+     - During a long stall the framer can overwrite the previous frame's
+       samples that L1 still needs as history.
+     - High
+     - A one-word sample history slot per channel in ``u_act0``, filled by the
+       copy path after L1 has read the old history.
+     - long_stall
+   * - 18
+     - The sample history slots raise the planned use of ``u_act0`` from 246
+       to 252 words of 256.
+     - Low
+     - The memory map places the slots at words 248 to 251, and every region
+       still fits without overlap.
+     - workload, model against RTL over three frames
+
+The other checks named in the table are these:
+
+* ``gatesim`` runs the testbench on the synthesized and the final netlists,
+  from all ones and from random starts, as part of sign-off.
+* The four-state Icarus run is a short script of our own, still to be written,
+  which fails if any control output is unknown after reset.
+* The floorplan check runs in CI on the placed design and the flow's settings.
+* ``signoff run --early`` runs in CI on every landing and holds the constraints
+  to the specification's limits.
+* The goals check is part of every sign-off run.
+* The trial-netlist run record reports the cell count of each unit after the
+  first synthesis.

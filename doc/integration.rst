@@ -1,0 +1,194 @@
+===============================
+Amazonite-NCE integration notes
+===============================
+
+Amazonite-NCE (``nce``) is the audio encoder of the smart-glasses chip,
+delivered as one flat block. It takes four time-multiplexed microphone channels
+from a PCM stream and sends one 32-bit code word for each channel and 13.3 ms
+frame to the radio packetizer. The chip's DMA streams the network's weights into
+it, and the CPU programs it over APB. These notes give what the chip must do
+around the block. The ports and registers are tabulated in *Amazonite-NCE
+interface*, and the design is specified in *Amazonite-NCE design plan*.
+
+Programming
+===========
+
+Every register but ID is 0 after a core reset, so the CPU programs the block
+after each core reset, in this order:
+
+1. Write the descriptor table (DESC_LO_n and DESC_HI_n of every descriptor in
+   use, up to an END).
+2. Write PCM_SHIFT, the right shift that turns a 16-bit sample into a byte.
+3. Write IRQ_ENABLE.
+4. Set RUN in CTRL.
+
+APB accesses are answered normally once the reset's synchronizers have released
+the domain. After a core reset the block clears its memories for 256 core
+cycles, and STATUS.READY shows when that has ended. The CPU does not have to
+wait for it, because no port takes a transfer that needs a memory before then.
+
+Once RUN is set, the block takes weight beats and starts a frame whenever a
+complete frame buffer is waiting. FRAME_COUNT counts the frames that have
+ended, and the performance counters hold the figures of the last one.
+
+Clearing RUN lets the frame in progress finish and starts no new one. To load
+a different program, the chip resets the core, the DMA channel and the
+packetizer, and the CPU then programs the block again.
+
+Interrupt
+=========
+
+``irq`` is a level output, registered on ``apb_pclk``. It is high while any
+bit of IRQ_STATUS is set together with its enable in IRQ_ENABLE.
+
+FRAME_DONE
+  A frame has ended, and the packetizer has taken its fourth code word.
+PCM_TAG_ERROR
+  A PCM word arrived with a tag out of order, and the frame being filled was
+  dropped.
+DESC_ERROR
+  A descriptor had an unknown operation, which ended its channel.
+
+The handler reads IRQ_STATUS and writes back a 1 to each bit it has handled.
+``irq`` shows the effect of that write by the time the write's ``apb_pready``
+rises, so the handler can return at once without seeing a stale level. An event
+that sets a bit in the same cycle as the clearing write keeps the bit set. An
+interrupt controller on another clock must synchronize ``irq``.
+
+Weight stream
+=============
+
+The DMA channel drives the weight port on ``core_clk`` at the west edge. The
+stream carries no framing, so the block relies on the order of the beats, which
+follows the descriptor table:
+
+1. After RUN is set, the first pass through the table takes the beats of every
+   LOAD at its place in the table, 2 x WWORDS beats each. Later passes skip the
+   LOADs, so the codebooks are sent once.
+2. For every frame, and within it for channels 0 to 3 in turn, one pass through
+   the table takes 2 x WWORDS beats for each CONV and PROJ with WWORDS above
+   zero, in descriptor order.
+
+A memory word is two beats, and the first beat holds bits 127:0. When the LOADs
+come first in the table, as in the reference program, the DMA sends the
+codebook beats once and then repeats one channel program's weight beats for
+every channel of every frame.
+
+In the reference program the codebooks are 4 x 256 words, or 2,048 beats. One
+channel program is 8 + 3 x 256 + 4 x 64 = 1,032 words, or 2,064 beats, so a
+frame needs 8,256 beats (132 KB). That is about 10 MB/s on average over the
+13.3 ms frame.
+
+The DMA channel must restart with ``core_rst_n``. After a core reset the block
+takes the next beat as the first beat of a load, so the DMA drops what is left
+of the old sequence and starts again from the codebooks once the CPU has set
+RUN. ``wgt_ready`` falls as soon as the reset arrives, so no beat is taken
+during the reset.
+
+Code output
+===========
+
+The packetizer takes code words from the code port on ``core_clk`` at the east
+edge. Each frame gives four words, channel 0 first, each holding
+``{index3, index2, index1, index0}`` with index 0 in bits 7:0. The words carry
+no channel number, so the packetizer counts them. It may hold ``code_ready``
+low, and the quantizer then waits with the code FIFO full, so the next frames
+start later. Once both frame buffers are taken the framer stops reading the
+PCM FIFO and ``pcm_ready`` stays low, so the PCM source must hold its samples
+while it is stalled. No sample is dropped.
+
+The packetizer must restart its count with ``core_rst_n``. ``code_valid`` falls
+as soon as the reset arrives, a frame that the reset cuts short is never
+finished, and the next word after the reset is channel 0 of a new frame.
+
+PCM input
+=========
+
+The audio source drives the PCM port on ``pcm_clk``. A word holds the signed
+16-bit sample in bits 15:0 and its channel tag in bits 17:16, and bits 31:18
+are ignored. For each sample time the source sends tags 0, 1, 2 and 3 in that
+order, so at 24 kHz the stream carries 96,000 words a second.
+
+After ``pcm_rst_n`` the source starts again at tag 0. After a core reset the
+framer itself discards words until the next tag 0, so the source need not
+restart. A tag out of order sets PCM_TAG_ERROR and drops the frame being
+filled, and the framer then waits for the next tag 0.
+
+Clocks and resets
+=================
+
+The block needs ``core_clk`` at 850 MHz, ``apb_pclk`` at 100 MHz and
+``pcm_clk`` at 24.576 MHz, asynchronous to each other. Each port is timed to
+its own clock with the budgets in *Amazonite-NCE design plan*, section Timing
+budgets.
+
+The three resets are asynchronous and active low. They may be asserted at any
+time and may overlap in any order. Each must be held for at least its minimum
+length in the reset table of *Amazonite-NCE design plan*, section Resets, and
+all three clocks must run while any reset is asserted. The block needs the
+clocks to pass each reset through its synchronizers, and a core reset first
+closes the PCM and APB ports on their own clocks. With ``pcm_clk`` or
+``apb_pclk`` stopped, the core does not enter reset until that clock runs
+again.
+
+After each reset the chip does the following.
+
+``core_rst_n``
+  The CPU programs the block again, and the DMA channel and the packetizer
+  restart as described above. APB accesses during the reset end with
+  ``apb_pslverr``.
+``apb_presetn``
+  The access in flight is abandoned on both sides, and the core keeps running
+  with its registers. An access that the reset interrupted may or may not have
+  taken effect, so the CPU repeats it.
+``pcm_rst_n``
+  The FIFO is emptied and the frame being filled is dropped. The core keeps
+  running, and the source restarts at tag 0.
+
+Scan
+====
+
+In functional use ``scan_mode`` and ``scan_en`` are held low. For scan test
+``scan_mode`` is high and the tester drives one 100 MHz shift clock onto all
+three clock ports. With ``scan_en`` high the eight chains shift from
+``scan_in[7:0]`` to ``scan_out[7:0]``, and their lengths are within one flop of
+each other. ``scan_mode`` lets each reset port reset its domain directly,
+without the synchronizers and the closing handshake, and holds every SRAM chip
+enable low, so the macros take no part in scan test. ``scan_en`` is the test
+enable of every clock gate. In shift mode every port is timed at 4.5 ns
+outside the block.
+
+The chains are stitched by the flow. The RTL ties ``scan_out`` low, so a
+chip-level RTL simulation sees no chains.
+
+Physical integration
+====================
+
+The block is a rectangle with the weight port on the west edge, the code port
+on the east edge and every other port on the south edge. Its outline is
+derived in *Amazonite-NCE design plan*, section Floorplan, and frozen at RTL
+freeze. Signals use M1 to M7, and the mesh on M8 and M9 is the block's supply
+connection.
+
+The block holds its static IR drop to 3% within its own grid. Drops add from
+level to level, so the chip's grid down to the block's mesh needs a budget of
+its own, taken from the chip's share of the supply tolerance.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the signed-off database, for the frozen
+design and for the kit-update ECO (``nce_eco``). Each set goes out with its
+database, its sign-off configuration and the IR results. None of the views has
+been built yet.
+
+========= ===============================================================
+View      Contents
+========= ===============================================================
+GDS       layout of the block
+LEF       abstract for the chip top: outline, pins and blockages
+Liberty   timing model of the block for the chip top
+Netlist   Verilog netlist of the block, with the scan chains stitched
+SPEF      parasitics extracted from the final layout
+SDC       constraints of the block in ``func`` and ``shift``
+========= ===============================================================

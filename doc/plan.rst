@@ -292,6 +292,9 @@ A frame starts when a complete frame buffer is waiting, RUN is set and the
 previous frame has ended. The frame buffer is released when channel 3's L1 has
 copied its tail, and the framer may then fill it with the next frame. The frame
 ends in the cycle in which its fourth code word is accepted on the code port.
+An unknown OP sets DESC_ERROR and ends its channel without a code word, and
+such a frame ends once channel 3 has ended and the code words that it did
+produce have been accepted.
 
 When both frame buffers are taken, the framer stops reading the FIFO. The FIFO
 then fills and ``pcm_ready`` stays low until a buffer is released, so no sample

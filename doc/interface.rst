@@ -112,6 +112,11 @@ CTRL.RUN cleared during a frame               The frame in progress finishes. No
 Framer write and sequencer access to          The sequencer goes first. The framer's
 ``u_act0`` in one cycle                       packed word waits, at most a few cycles.
 Two resets together                           Each has its own effect, in either order.
-APB access in the cycle a reset ends          Answered normally once the reset's
-                                              synchronizers have released the domain.
+APB access in the first three ``apb_pclk``    May still end with ``apb_pslverr``, reading 0
+cycles after ``core_rst_n`` rises             and writing nothing. From the fourth cycle on
+                                              every access is answered normally.
+APB access after ``apb_presetn`` rises        The first access that can start after two
+                                              ``apb_pclk`` edges is answered normally.
+``pcm_ready`` after ``pcm_rst_n`` rises       Rises no earlier than the third ``pcm_clk``
+                                              edge.
 ============================================= =============================================

@@ -49,8 +49,8 @@ rq_valid        out 1     one cycle: the 32 requantized bytes of an output
 rq_data         out 256   byte l from lane l
 =============== === ===== ==================================================================
 
-``rq_valid`` follows an output's last pass by a fixed number of cycles, at most
-12 at 32 lanes, and outputs leave in order. At 16 lanes the dot outputs come
+``rq_valid`` follows an output's last pass by a fixed 13 cycles
+after its ``in_valid`` at 32 lanes, and outputs leave in order. At 16 lanes the dot outputs come
 two cycles later.
 
 nce_softmax

@@ -3,7 +3,7 @@
 // the toggle four stages later, hands the access to the registers and flips
 // the acknowledge toggle when they answer. apb_pready rises the cycle after
 // the acknowledge arrives, together with the answer's read data, error and
-// interrupt level; while the core is closing or in reset the access ends with
+// interrupt level. While the core is closing or in reset the access ends with
 // apb_pslverr instead.
 
 module nce_apb_bridge (
@@ -131,9 +131,9 @@ module nce_apb_bridge (
     // Interrupt
     // Between accesses irq follows the synchronized level, so that events
     // show without an access. That copy cannot undo the fresher level of an
-    // answer: the core registers the level in the same edge as the answer and
-    // flips the acknowledge one cycle later, so the level has passed its
-    // synchronizer by the time apb_pready has come and gone.
+    // answer, because the core registers the level in the same edge as the
+    // answer and flips the acknowledge one cycle later. The level has passed
+    // its synchronizer by the time apb_pready has come and gone.
     always_ff @(posedge apb_pclk) begin
         if (apb_reset) begin
             irq <= 1'b0;

@@ -64,7 +64,7 @@ module nce_async_fifo #(
     assign write_ready = ready_q & !write_reset;
 
     // Storage
-    // The word gates follow the push alone and stay closed in reset: words
+    // The word gates follow the push alone and stay closed in reset. The words
     // carry no reset, and a write in reset could change a word that the read
     // side is still taking before the reset has reached it.
     for (genvar i = 0; i < DEPTH; i++) begin : g_word

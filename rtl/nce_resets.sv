@@ -100,11 +100,15 @@ module nce_resets (
         .q(apb_closed)
     );
 
+    // A report stays high for a few cycles after its domain has reopened, so
+    // core_rst_n must stay high for four pcm_clk cycles between two resets.
     always_ff @(posedge core_clk) begin
         core_reset_q <= core_request & pcm_closed & apb_closed;
     end
 
     // Outputs and scan bypass
+    // core_stop gates the core's ready and valid outputs at once, and
+    // core_closing stops the core side of the crossings before core_reset.
     assign core_reset = scan_mode ? !core_rst_n : core_reset_q;
     assign core_closing = scan_mode ? !core_rst_n : core_request;
     assign core_apb_reset = !scan_mode & core_apb_request;

@@ -22,8 +22,10 @@ module nce_tb;
 
   // The last PCM word crosses the FIFO (one cycle of phase and the four
   // pointer stages) and is converted, packed and written before the frame
-  // can start. We allow 16 core cycles for all of it.
+  // can start. We allow 16 core cycles for all of it, and the pointer
+  // stages alone take four, less one for a count that includes both ends.
   localparam int START_LATENCY = 16;
+  localparam int CROSSING_CYCLES = 3;
 
   // Clocks and resets
 
@@ -49,6 +51,7 @@ module nce_tb;
   realtime apb_fall_time = 0.0;
   realtime pcm_fall_time = 0.0;
   realtime core_release_time = 0.0;
+  realtime pcm_release_time = 0.0;
   longint core_release_cycle = 0;
 
   // Ports
@@ -160,7 +163,6 @@ module nce_tb;
   // Test case data
 
   string test_name = "workload";
-  string case_name;
   string case_directory;
   logic [63:0] descriptors [16];
   logic [31:0] case_config [8];
@@ -180,7 +182,7 @@ module nce_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30) $display("BENCH FAIL %.3f ns: %s", $realtime, message);
+    if (errors <= 200) $display("BENCH FAIL %.3f ns: %s", $realtime, message);
   endfunction
 
   function automatic void note(input string message);
@@ -306,6 +308,7 @@ module nce_tb;
     avoid_edges();
     note($sformatf("pcm_rst_n %b", level));
     if (!level) pcm_fall_time = $realtime;
+    else pcm_release_time = $realtime;
     pcm_rst_n = level;
   endtask
 
@@ -361,6 +364,8 @@ module nce_tb;
     blocked = !pcm_rst_n || pcm_falls != pcm_falls_seen;
     pcm_falls_seen = pcm_falls;
     if (checks_on && blocked && pcm_ready) fail("pcm_ready high in the cycle of a PCM reset or during it");
+    if (checks_on && !blocked && pcm_ready && $realtime - pcm_release_time < 3.0 * pcm_period)
+      fail("pcm_ready rose before the third pcm_clk edge after a PCM reset");
 
     // A core reset closes the PCM port through a two-stage synchronizer
     if (checks_on && !core_rst_n && !pcm_closed_checked && $realtime - core_fall_time > 3.0 * pcm_period) begin
@@ -374,7 +379,8 @@ module nce_tb;
 
     blocked = !apb_presetn || apb_falls != apb_falls_seen;
     apb_falls_seen = apb_falls;
-    if (checks_on && blocked && apb_pready) fail("apb_pready high in the cycle of an APB reset or during it");
+    if (checks_on && blocked && apb_psel && apb_penable && apb_pready)
+      fail("APB access completed in the cycle of an APB reset or during it");
   end
 
   // Register access
@@ -411,8 +417,7 @@ module nce_tb;
 
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         input logic [3:0] strobe, input bit start_now);
-    int waits;
-    apb.access(write, address, wdata, strobe, start_now, last_rdata, last_error, last_abandoned, last_irq, waits);
+    apb.access(write, address, wdata, strobe, start_now, last_rdata, last_error, last_abandoned, last_irq);
     note($sformatf("%s %s %08h%s%s", write ? "write" : "read", register_name(address), write ? wdata : last_rdata,
                    last_error ? " pslverr" : "", last_abandoned ? " abandoned" : ""));
     if (write && address[11:2] == PCM_SHIFT[11:2] && strobe[0] && !last_abandoned && !last_error)
@@ -452,7 +457,6 @@ module nce_tb;
   // Bring-up
 
   task automatic load_case(input string name);
-    case_name = name;
     case_directory = {"tests/cases/", name};
     $readmemh({case_directory, "/desc.hex"}, descriptors);
     $readmemh({case_directory, "/config.hex"}, case_config, 0, 4);
@@ -541,6 +545,7 @@ module nce_tb;
     program_descriptors(descriptors);
     programmed = 1'b1;
     write(PCM_SHIFT, pcm_shift);
+    pcm.filler = 1'b0;
     write(IRQ_ENABLE, irq_enable);
     write(CTRL, 32'h1);
     dma.enabled = 1'b1;
@@ -566,26 +571,60 @@ module nce_tb;
   endtask
 
   // The first access on each port once a reset has ended. The PCM source
-  // and the DMA offer theirs by themselves, and code_ready is high.
-  task automatic first_access_after_reset(input logic [11:0] address, input logic [31:0] expected);
-    int falls;
+  // and the DMA offer theirs by themselves, and code_ready is high. An APB
+  // access in the first cycle may still meet the reset's synchronizers and
+  // end with apb_pslverr and no effect. A read whose setup phase is sampled
+  // on the fourth apb_pclk edge after the release then answers normally.
+  // A write leaves the register at written if it ended normally, else at kept.
+  task automatic first_access_after_reset(input bit write_access, input logic [11:0] address,
+                                          input logic [31:0] written, input logic [31:0] kept);
+    realtime third_edge;
+    logic [31:0] expected;
+    int core_seen;
+    int apb_seen;
     bit core_running;
+    bit apb_running;
+    bit first_error;
 
+    third_edge = apb_edge + 3.0 * apb_period;
     core_running = core_rst_n;
-    falls = core_falls;
+    apb_running = apb_presetn;
+    core_seen = core_falls;
+    apb_seen = apb_falls;
+    access(write_access, address, written, 4'hF, 1'b1);
+    if (last_abandoned) return;
+    first_error = last_error;
+    if (last_error) begin
+      expected = write_access ? kept : 32'h0;
+      if (!write_access && last_rdata !== 0)
+        fail($sformatf("read of %s in the first cycle after a reset ended with apb_pslverr and %08h",
+                       register_name(address), last_rdata));
+    end else begin
+      expected = written;
+      if (!write_access && last_rdata !== written)
+        fail($sformatf("read of %s in the first cycle after a reset returned %08h, expected %08h",
+                       register_name(address), last_rdata, written));
+    end
+    if (write_access && address[11:2] == PCM_SHIFT[11:2] && !last_error) shift_now = written & 32'hF;
+
+    if ($realtime < third_edge) #(third_edge + 0.1 - $realtime);
     access(1'b0, address, '0, 4'h0, 1'b1);
-    if (last_abandoned || !core_running || core_falls != falls) return;
-    if (last_error) fail($sformatf("read of %s in the first cycle after a reset ended with apb_pslverr", register_name(address)));
-    else if (last_rdata !== expected)
-      fail($sformatf("read of %s in the first cycle after a reset returned %08h, expected %08h",
-                     register_name(address), last_rdata, expected));
+    if (last_abandoned || !core_running || !apb_running || core_falls != core_seen || apb_falls != apb_seen) return;
+    if (last_error)
+      fail($sformatf("read of %s in the fourth cycle after a reset ended with apb_pslverr", register_name(address)));
+    else if (!write_access && last_rdata !== written)
+      fail($sformatf("read of %s in the fourth cycle after a reset returned %08h, expected %08h",
+                     register_name(address), last_rdata, written));
+    else if (write_access && last_rdata !== expected)
+      fail($sformatf("%s reads %08h after a write in the first cycle after a reset that ended %s, expected %08h",
+                     register_name(address), last_rdata, first_error ? "with apb_pslverr" : "normally", expected));
   endtask
 
   task automatic pulse_core_reset(input real length, input bit first_access);
     set_core_reset(1'b0);
     #(length);
     set_core_reset(1'b1);
-    if (first_access) first_access_after_reset(ID, id_value());
+    if (first_access) first_access_after_reset(1'b0, ID, id_value(), '0);
   endtask
 
   // A core reset with accesses during it, once the port has closed
@@ -611,7 +650,7 @@ module nce_tb;
     set_apb_reset(1'b0);
     #(length);
     set_apb_reset(1'b1);
-    first_access_after_reset(address, expected);
+    first_access_after_reset(1'b0, address, expected, '0);
   endtask
 
   task automatic pulse_pcm_reset(input real length, input int restart_word);
@@ -648,6 +687,8 @@ module nce_tb;
     longint start;
     longint stop;
     longint count;
+    longint low;
+    longint high;
     longint layer_sum;
     int scale;
     int pct;
@@ -670,15 +711,22 @@ module nce_tb;
     expect_read(FRAME_COUNT, frame + 1);
 
     // Frame length at the ports
+    // A frame whose samples came in while the previous one ran starts when
+    // that one ends, with no crossing in between.
     start = pcm.accept_cycle[WORDS_PER_FRAME * frame + WORDS_PER_FRAME - 1];
-    if (frame > 0 && packetizer.accept_cycle[4 * frame - 1] > start) start = packetizer.accept_cycle[4 * frame - 1];
+    low = longint'(START_LATENCY);
+    high = longint'(CROSSING_CYCLES);
+    if (frame > 0 && packetizer.accept_cycle[4 * frame - 1] > start) begin
+      start = packetizer.accept_cycle[4 * frame - 1];
+      high = -1;
+    end
     stop = packetizer.accept_cycle[4 * frame + 3];
     count = stop - start;
     $display("frame %0d: FRAME_CYCLES %0d, bench count %0d from its start to its fourth code word",
              frame, frame_cycles, count);
-    if (longint'(frame_cycles) > count || longint'(frame_cycles) < count - longint'(START_LATENCY))
+    if (longint'(frame_cycles) > count - high || longint'(frame_cycles) < count - low)
       fail($sformatf("frame %0d: FRAME_CYCLES %0d outside %0d to %0d, the bench count less the FIFO crossing",
-                     frame, frame_cycles, count - longint'(START_LATENCY), count));
+                     frame, frame_cycles, count - low, count - high));
 
     // Layers
     scale = 32 / lanes;
@@ -755,8 +803,6 @@ module nce_tb;
   // Tests
 
   task automatic test_workload();
-    bit done;
-
     start_encoder(32'h1);
     read_lanes();
     pcm.limit = frames * WORDS_PER_FRAME;
@@ -842,7 +888,6 @@ module nce_tb;
   endtask
 
   task automatic test_reset_core();
-    logic [31:0] value;
     int beat;
 
     dma.offer_in_reset = 1'b1;
@@ -881,7 +926,6 @@ module nce_tb;
   endtask
 
   task automatic test_reset_pcm();
-    logic [31:0] value;
     int word;
 
     start_encoder(32'h0);
@@ -935,8 +979,6 @@ module nce_tb;
   endtask
 
   task automatic test_reset_apb();
-    logic [31:0] value;
-
     start_encoder(32'h1);
     pcm.limit = WORDS_PER_FRAME;
     wait_pcm(WORDS_PER_FRAME);
@@ -977,7 +1019,9 @@ module nce_tb;
       expect_read(descriptor_address(0, 1'b1), programmed ? descriptors[0][63:32] : 32'h0);
     end
     if (source) begin
-      // Two sample times through the FIFO, in order
+      // Two sample times through the FIFO, in order. The shift does not
+      // matter here, so the source need not wait for PCM_SHIFT.
+      pcm.filler = 1'b0;
       wait_pcm(8);
       #(6.0 * pcm_period);
       expect_read(IRQ_STATUS, 32'h0, 32'h2);
@@ -1101,8 +1145,6 @@ module nce_tb;
   endtask
 
   task automatic send_tag_error(input int position, input bit jump, output realtime taken);
-    int previous;
-    previous = pcm.accepted;
     pcm.detour_at = position;
     if (jump) begin
       // A tag 0 in place of tag 2: it starts the frame again
@@ -1145,6 +1187,7 @@ module nce_tb;
 
     program_descriptors(table_words);
     write(PCM_SHIFT, pcm_shift);
+    pcm.filler = 1'b0;
     write(IRQ_ENABLE, 32'h2);
     write(CTRL, 32'h1);
     dma.enabled = 1'b1;
@@ -1209,6 +1252,7 @@ module nce_tb;
   endtask
 
   task automatic make_tag_error(output realtime taken);
+    pcm.filler = 1'b0;
     pcm.restart(0);
     pcm.detour_at = 1;
     pcm.detour_word_valid = 1'b1;
@@ -1337,6 +1381,12 @@ module nce_tb;
     expect_read(IRQ_ENABLE, 32'h2);
     expect_read(descriptor_address(0, 1'b1), pattern[1]);
 
+    // A write in the cycle an APB reset ends
+    set_apb_reset(1'b0);
+    #(apb_reset_ns);
+    set_apb_reset(1'b1);
+    first_access_after_reset(1'b1, PCM_SHIFT, 32'h6, 32'h3);
+
     // Accesses while the core is in reset
     core_reset_with_accesses(core_reset_ns);
     read(STATUS, value);
@@ -1344,6 +1394,14 @@ module nce_tb;
       fail("STATUS.READY set before the memories can be cleared");
     wait_ready();
     expect_read(PCM_SHIFT, 32'h0);
+
+    // A write in the cycle a core reset ends
+    set_core_reset(1'b0);
+    #(core_reset_ns);
+    set_core_reset(1'b1);
+    first_access_after_reset(1'b1, IRQ_ENABLE, 32'h5, 32'h0);
+    wait_ready();
+    write(IRQ_ENABLE, 32'h0);
     expect_read(IRQ_ENABLE, 32'h0);
     expect_read(DESC_BASE, 32'h0);
     expect_read(CTRL, 32'h0);

@@ -54,8 +54,9 @@ module nce_tb_apb_master (
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         input logic [3:0] strobe, input bit start_now,
                         output logic [31:0] rdata, output bit error, output bit abandoned,
-                        output bit irq_at_ready, output int waits);
+                        output bit irq_at_ready);
     int falls;
+    int waits;
     bit first;
 
     while (busy) @(posedge apb_pclk);

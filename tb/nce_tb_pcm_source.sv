@@ -34,6 +34,7 @@ module nce_tb_pcm_source #(
   longint accept_cycle [MAX_WORDS];
   realtime accept_time [MAX_WORDS];
   bit in_detour = 1'b0;
+  bit in_filler = 1'b0;
   realtime detour_time;
 
   int pcm_falls = 0;
@@ -58,14 +59,14 @@ module nce_tb_pcm_source #(
     return value;
   endfunction
 
-  // Next word to present, or none
-  // A detour without a word of its own jumps before the word at detour_at,
+  // The next word to present. A detour without a word of its own jumps before the word at detour_at,
   // one with a word sends that word in its place and then jumps.
   function automatic void present();
     if (index == detour_at && !detour_word_valid) begin
       detour_at = -1;
       index = detour_to;
     end
+    in_filler = filler;
     if (filler) begin
       // Tag 3 words, which the framer discards while it waits for tag 0
       in_detour = 1'b0;
@@ -99,6 +100,8 @@ module nce_tb_pcm_source #(
   // An access in the first cycle after each reset ends
   always @(posedge pcm_rst_n) present();
 
+  // After a core reset PCM_SHIFT is 0 until it is written again, so the
+  // source sends filler words until the test has written it.
   always @(posedge core_rst_n) begin
     if (core_restart) begin
       index = 0;
@@ -119,7 +122,7 @@ module nce_tb_pcm_source #(
     taken = pcm_valid && pcm_ready && !blocked;
 
     if (taken) begin
-      if (filler) begin
+      if (in_filler) begin
         // nothing to count
       end else if (in_detour) begin
         detour_time = $realtime;

@@ -26,7 +26,6 @@ module nce_tb_weight_dma #(
   // Record
   longint beat = 0;
   longint first_take_cycle = -1;
-  longint release_cycle = 0;
 
   int core_falls = 0;
   int core_falls_seen = 0;
@@ -50,8 +49,6 @@ module nce_tb_weight_dma #(
   endfunction
 
   always @(negedge core_rst_n) core_falls++;
-
-  always @(posedge core_rst_n) release_cycle = core_cycle;
 
   // The DMA channel restarts with the core reset, from the first codebook beat
   always @(posedge core_clk) begin

@@ -1,0 +1,143 @@
+# Amazonite-NCE implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := build
+FLOW := $(BUILD)/flow
+REPORTS := $(FLOW)/reports
+LOGS := $(FLOW)/logs
+
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CONSTRAINTS := constraints/func.sdc
+
+# Flops map to DFFHQN so that scan can swap them for SDFH. The platform's list
+# replaces the one in flow/synth.mk, so ORFS gets it on its command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export PLATFORM_DIR := $(ROOT)/$(BUILD)/kit/asap7
+export NCE_ROOT := $(ROOT)
+export NCE_FLOW := $(ROOT)/$(FLOW)
+export NCE_THREADS := $(THREADS)
+export NCE_DONT_USE := $(DONT_USE_CELLS)
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Content stamps: a stamp is rewritten only when the hashes of its inputs change,
+# so stages follow content and not the dates of a fresh checkout.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: ci all kit synth floorplan grid scan global_place resize detail_place place check_floorplan image clean FORCE
+all: detail_place check_floorplan image
+
+# Kit copy
+# The flow runs on its own copy of the platform, so that a kit update can be
+# applied to the copy by script.
+$(BUILD)/kit/asap7/config.mk:
+	mkdir -p $(BUILD)/kit
+	rm -rf $(BUILD)/kit/asap7
+	cp -r $(FLOW_HOME)/platforms/asap7 $(BUILD)/kit/asap7
+
+$(BUILD)/kit/asap7.stamp: $(BUILD)/kit/asap7/config.mk FORCE
+	$(call stamp,$$(find $(BUILD)/kit/asap7 -type f | sort))
+
+kit: $(BUILD)/kit/asap7.stamp
+
+# Synthesis
+SYNTH_WORK := $(BUILD)/synth
+SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/nce/base
+
+$(FLOW)/synth.stamp: $(BUILD)/kit/asap7.stamp FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.mk $<)
+
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	rm -rf $(SYNTH_WORK)
+	mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/synth.mk \
+	  WORK_HOME=$(ROOT)/$(SYNTH_WORK) PLATFORM_DIR=$(PLATFORM_DIR) NCE_RTL_FILES="$(abspath $(RTL_FILES))" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) synth 2>&1 | tee $(LOGS)/synth.log
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+
+$(REPORTS)/synth_cells.txt: $(FLOW)/synth.v flow/cell_count.tcl
+	mkdir -p $(REPORTS)
+	$(OPENROAD) flow/cell_count.tcl 2>&1 | tee $(LOGS)/cell_count.log
+
+synth: $(FLOW)/synth.v $(REPORTS)/synth_cells.txt
+
+# Floorplan, power grid and scan replacement
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v FORCE
+	$(call stamp,flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BUILD)/kit/asap7.stamp $<)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(FLOW)/grid.stamp: $(FLOW)/floorplan.odb FORCE
+	$(call stamp,flow/grid.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/grid.odb: $(FLOW)/grid.stamp
+	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(LOGS)/grid.log
+
+$(FLOW)/scan.stamp: $(FLOW)/grid.odb FORCE
+	$(call stamp,flow/scan.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/scan.odb: $(FLOW)/scan.stamp
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+
+floorplan: $(FLOW)/floorplan.odb
+grid: $(FLOW)/grid.odb
+scan: $(FLOW)/scan.odb
+
+# Placement
+$(FLOW)/global_place.stamp: $(FLOW)/scan.odb FORCE
+	$(call stamp,flow/global_place.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/global_place.odb: $(FLOW)/global_place.stamp
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
+
+$(FLOW)/resize.stamp: $(FLOW)/global_place.odb FORCE
+	$(call stamp,flow/resize.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/resize.odb: $(FLOW)/resize.stamp
+	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(LOGS)/resize.log
+
+$(FLOW)/detail_place.stamp: $(FLOW)/resize.odb FORCE
+	$(call stamp,flow/detail_place.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/detail_place.odb: $(FLOW)/detail_place.stamp
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/detail_place.log
+
+global_place: $(FLOW)/global_place.odb
+resize: $(FLOW)/resize.odb
+detail_place: $(FLOW)/detail_place.odb
+place: detail_place
+
+# Floorplan targets and layout picture
+check_floorplan: $(FLOW)/detail_place.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  --floorplan $(FLOW)/scan.odb --placed $(FLOW)/detail_place.odb --settings flow/settings.tcl
+
+image: $(REPORTS)/detail_place.png
+
+$(REPORTS)/detail_place.png: $(FLOW)/detail_place.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(FLOW)/detail_place.def $@
+
+clean:
+	rm -rf $(FLOW) $(SYNTH_WORK)
+
+FORCE:
+
+# Continuous integration
+ci:
+	scripts/ci.sh

@@ -1,0 +1,61 @@
+"""Layout picture of a stage's DEF, drawn by KLayout from the kit's LEF views."""
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("png_file")
+parser.add_argument("--width", type=int, default=1200)
+args = parser.parse_args()
+
+platform = os.environ["PLATFORM_DIR"]
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = (
+    [f"{platform}/lef/asap7_tech_1x_201209.lef"]
+    + sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    + [f"{platform}/lef/fakeram7_256x256.lef", f"{platform}/lef/fakeram_256x128.lef"]
+)
+lefdef.macro_resolution_mode = 1
+lefdef.produce_cell_outlines = True
+lefdef.produce_obstructions = True
+options.lefdef_config = lefdef
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("inst-visible", "false")
+index = view.load_layout(args.def_file, options, True)
+view.clear_layers()
+
+# Cell outlines, SRAM bodies and pins
+styles = [
+    ("OUTLINE", "#8a8a8a", 1),
+    ("M4.OBS", "#3f6fb5", 0),
+    ("M5.PIN", "#2ca02c", 0),
+    ("M6.PIN", "#ff7f0e", 0),
+]
+layout = view.cellview(index).layout()
+for name, color, dither in styles:
+    for layer_index in layout.layer_indexes():
+        if layout.get_info(layer_index).name != name:
+            continue
+        properties = lay.LayerPropertiesNode()
+        info = layout.get_info(layer_index)
+        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
+        properties.fill_color = int(color[1:], 16)
+        properties.frame_color = int(color[1:], 16)
+        properties.dither_pattern = dither
+        view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+view.zoom_fit()
+box = view.box()
+view.save_image(args.png_file, args.width, int(args.width * box.height() / box.width()))
+print(f"wrote {args.png_file}")

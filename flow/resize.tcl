@@ -1,0 +1,23 @@
+# Design repair on the placed netlist
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $flow_dir/global_place.odb
+setup_design
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Tie cells
+# Synthesis leaves one tie cell for each value, so each load gets its own.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+estimate_parasitics -placement
+repair_design
+global_connect
+estimate_parasitics -placement
+
+check_constraints
+check_supplies global
+report_timing_summary resize
+
+write_db $flow_dir/resize.odb

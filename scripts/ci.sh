@@ -1,0 +1,37 @@
+#!/bin/bash
+# Every landing: model tests, sign-off of the function, the flow through
+# global placement, sign-off's early checks and the floorplan check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - started)) s"
+    fi
+}
+
+step model python3 -m pytest -q tests/test_model.py
+step function signoff run signoff/nce.toml --only "${FUNCTION_CHECKS:-lock,design,bench}" -j "$THREADS" --out build/signoff/ci-function
+step place make THREADS="$THREADS" place
+step early signoff run signoff/nce.toml --early build/flow/detail_place.odb -j "$THREADS" --out build/signoff/ci-early
+step floorplan make THREADS="$THREADS" check_floorplan
+
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))

@@ -129,7 +129,8 @@ all three clocks must run while any reset is asserted. The block needs the
 clocks to pass each reset through its synchronizers, and a core reset first
 closes the PCM and APB ports on their own clocks. With ``pcm_clk`` or
 ``apb_pclk`` stopped, the core does not enter reset until that clock runs
-again.
+again. Between two assertions ``core_rst_n`` must stay high for at least 4
+``pcm_clk`` cycles.
 
 After each reset the chip does the following.
 

@@ -425,7 +425,11 @@ clock gate is open during its domain's reset.
 
 The minimum lengths cover the two-stage synchronizers into the slowest clock
 that the reset must clear, the return of the closing report, and several
-cycles of reset in every domain. Resets may overlap in any order.
+cycles of reset in every domain. Resets may overlap in any order. Between two
+assertions ``core_rst_n`` must stay high for at least 4 ``pcm_clk`` cycles,
+because a domain that has already reopened its port can otherwise still be
+reporting the previous closing, and the core would then enter reset with that
+port open.
 
 The foreign reset's synchronizer must block the core side of a crossing before
 the cleared toggle or pointer can arrive. The request toggle and the FIFO

@@ -82,7 +82,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=stalls",

@@ -135,7 +135,6 @@ module nce_tb;
   nce_tb_weight_dma dma (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
-    .core_cycle (core_cycle),
     .wgt_ready  (wgt_ready),
     .wgt_valid  (wgt_valid),
     .wgt_data   (wgt_data)

@@ -6,7 +6,6 @@ module nce_tb_weight_dma #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  longint       core_cycle,
   input  logic         wgt_ready,
   output logic         wgt_valid,
   output logic [127:0] wgt_data
@@ -25,7 +24,6 @@ module nce_tb_weight_dma #(
 
   // Record
   longint beat = 0;
-  longint first_take_cycle = -1;
 
   int core_falls = 0;
   int core_falls_seen = 0;
@@ -59,15 +57,11 @@ module nce_tb_weight_dma #(
 
     if (blocked) begin
       beat = 0;
-      first_take_cycle = -1;
       enabled = offer_in_reset;
       wgt_valid <= offer_in_reset;
       wgt_data <= beat_data(0);
     end else begin
-      if (wgt_valid && wgt_ready) begin
-        if (first_take_cycle < 0) first_take_cycle = core_cycle;
-        beat++;
-      end
+      if (wgt_valid && wgt_ready) beat++;
       if (wgt_valid && !wgt_ready) begin
         wgt_valid <= 1'b1;
       end else if (enabled && !stall && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin

@@ -124,9 +124,14 @@ detail_place: $(FLOW)/detail_place.odb
 place: detail_place
 
 # Floorplan targets and layout picture
+CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+  --floorplan $(FLOW)/scan.odb --placed $(FLOW)/detail_place.odb --settings flow/settings.tcl
+
 check_floorplan: $(FLOW)/detail_place.odb
-	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --floorplan $(FLOW)/scan.odb --placed $(FLOW)/detail_place.odb --settings flow/settings.tcl
+	$(CHECK_FLOORPLAN)
+
+check_floorplan_selftest: $(FLOW)/detail_place.odb
+	$(CHECK_FLOORPLAN) --selftest
 
 image: $(REPORTS)/detail_place.png
 

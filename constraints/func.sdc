@@ -75,8 +75,8 @@ set_output_delay {*}$apb -min 0 $apb_out
 # Resets
 set resets [get_ports {core_rst_n apb_presetn pcm_rst_n}]
 # The resets are asynchronous inputs with no hold requirement. Their bound is
-# one core period to the synchronizers, the only registers with a reset pin.
-set_max_delay 1176 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+# one core period to the synchronizers, which are the only registers they reach.
+set_max_delay 1176 -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
 # Crossings

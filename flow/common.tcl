@@ -44,9 +44,20 @@ proc read_constraints {} {
 }
 
 # Timing checks
+# check_setup counts an endpoint that only an asynchronous input reaches as
+# unconstrained, even where a set_max_delay bounds it, so we take those out.
 proc check_constraints {} {
-    tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
-    if {[string trim $setup_log] ne ""} {
+    tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set open {}
+    foreach line [split [string trim $setup_log] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+        set pin [sta::find_pin $line]
+        if {$pin ne "NULL" && $pin ne "" && [llength [find_timing_paths -to $pin]]} continue
+        lappend open $line
+    }
+    if {[llength $open]} {
+        puts [join $open \n]
         error "check_setup is not clean"
     }
 }

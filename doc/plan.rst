@@ -81,9 +81,11 @@ name. Values of PCM_SHIFT above 8 act as 8.
 Multiply-accumulate
 -------------------
 
-The array has ``LANES`` lanes (32 in this build) and works on 32-byte operands.
-Each lane has a pre-subtractor, a 9 x 9 signed multiplier and a 32-bit
-accumulator, and a 32-input reduction tree sums the lanes.
+The array has ``LANES`` lanes and works on 32-byte operands. This build has 16
+lanes, chosen from the trial synthesis (run record *Trial netlist*). Each lane
+has a pre-subtractor and a 9 x 9 signed multiplier, the array keeps one 32-bit
+accumulator for each of the 32 output channels, and a reduction tree sums the
+lanes.
 
 * Lane mode: ``acc[l] = a * b[l]`` on the first pass of an output and
   ``acc[l] = acc[l] + a * b[l]`` on the others, where ``a`` is one broadcast

@@ -1,7 +1,7 @@
 // Amazonite-NCE encoder top level
 
 module nce #(
-    parameter int LANES = 32
+    parameter int LANES = 16
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

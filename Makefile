@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place resize detail_place place check_floorplan image clean FORCE
+.PHONY: ci all kit synth floorplan grid scan global_place resize detail_place place check_floorplan check_floorplan_selftest image clean FORCE
 all: detail_place check_floorplan image
 
 # Kit copy

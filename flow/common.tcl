@@ -91,8 +91,8 @@ proc report_timing_summary {stage} {
     report_tns -digits 1 >> $file
     report_wns -digits 1 >> $file
     report_worst_slack -max -digits 1 >> $file
-    report_design_area >> $file
+    tee -quiet -append -file $file {report_design_area}
+    report_worst_slack -max -digits 1
     report_tns -digits 1
-    report_wns -digits 1
     report_design_area
 }

@@ -16,7 +16,6 @@ check_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lib [[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a]
 
 # Areas
 # Each flop counts at the size of the scan flop that will replace it.
@@ -45,6 +44,7 @@ set south_strip [expr {max(0.0, sqrt($total_area / ($utilization * $max_aspect_r
 if {$south_strip > $max_south_strip} {
     error "a south strip of [format %.1f $south_strip] um is over the $max_south_strip um allowed"
 }
+
 # The height steps by 2.16 um, a whole number of rows (0.27 um) and of M4
 # tracks (0.048 um), so that the macros' pins from the north edge are on track.
 set height_step 2.16
@@ -55,6 +55,7 @@ set aspect_ratio [expr {max($core_width / $core_height, $core_height / $core_wid
 if {$aspect_ratio > $max_aspect_ratio} {
     error "aspect ratio [format %.3f $aspect_ratio] is over $max_aspect_ratio"
 }
+
 # The die margin keeps the edge rails inside the die, and it is a whole number
 # of rows and of M1 to M4 tracks, so that the grids line up with the die's.
 set die_width [expr {$core_width + 2 * $die_margin}]

@@ -47,7 +47,8 @@ The tools' own lines:
 
    Error: floorplan.tcl, 138 u_mem/u_act0/u_sram is off the M4 track grid
 
-   [WARNING PSM-0038] Unconnected shape on net VSS at (35.262um, -0.009um) - (197.532um, 0.009um), layer: M1.
+   [WARNING PDN-0195] Removing 5355 via(s) between M1 and M2 at (131.6520 um, 0.0010 um) for VSS
+   [WARNING PSM-0038] Unconnected shape on net VSS at (35.262um, -0.009um) - (228.042um, 0.009um), layer: M1.
    [ERROR PSM-0069] Check connectivity failed on VSS.
 
 The overlap is caught by ``place_macro`` before the flow's own overlap test,

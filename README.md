@@ -41,7 +41,10 @@ commit (`make place`, detailed placement), recorded in *Trial netlist* under
 
 Closed: the specification, reference model, RTL, testbench and the placed
 trial netlist. Open: the mutant survivors listed in `tb/pending`, and every
-stage from the clock tree on.
+stage from the clock tree on. Two weaknesses are known and not yet fixed:
+`wgt_valid` reaches the weight stream's clock-gate enable without passing a
+port register, and `apb_pready` falls on the `apb_pclk` edge after
+`apb_presetn` asserts rather than at once.
 
 ## Use
 

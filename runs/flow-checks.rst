@@ -6,8 +6,9 @@ The flow through placement stops on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro placement and a supply pin off the
 grid. Each of these checks was run once on a damaged copy, and each stopped
 its stage with a non-zero exit. The floorplan check script was run on damaged
-databases by its own self-test. RTL from commit ``e463a67`` (``LANES`` = 32),
-flow from ``5587558``.
+databases by its own self-test. The stage checks ran on the netlist of RTL
+``e463a67`` (``LANES`` = 32) with the flow of ``5587558``, and the self-test on
+the databases of run trial-16.
 
 Stage checks
 ============
@@ -64,17 +65,17 @@ Floorplan check
 damages a fresh copy for each case, and expects the named check to fail. It
 also expects a missing database to fail. All seven cases were caught:
 
-============== ==================================================== ==============
-Case           Damage                                               Check that failed
-============== ==================================================== ==============
+============== ==================================================== ==================
+Case           Damage                                               Checks that failed
+============== ==================================================== ==================
 shift_macro    ``u_act1`` moved 2 um down                           columns, keepouts
 flip_macro     ``u_cb0`` turned to MY, pins to the east             columns, keepouts
 crowd_macro    a cell placed against ``u_value``                    keepouts
 move_pin       ``code_valid`` moved to the west edge                pins
-grow_cells     every SDFHx1 swapped for SDFHx4                      utilization
+grow_cells     every SDFHx1 swapped for SDFHx4 (utilization 0.5756) utilization
 widen_layers   signal layers M2 to M8                               layers
 missing input  a database that does not exist                       (read fails)
-============== ==================================================== ==============
+============== ==================================================== ==================
 
 The check also exits 1 when it crashes, since OpenROAD's Python returns the
 script's exit status.

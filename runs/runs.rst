@@ -11,11 +11,11 @@ Run       RTL      Flow    Stage reached WNS    TNS   Hold   Overflow  DRC    Ar
 ========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
 flow-1    e463a67  54fc727 floorplan     not    not   not    not run   not    not run   *Reset ports and
                            (stopped)     run    run   run              run              unconstrained endpoints*
-trial-32  e463a67  5587558 detail place  +132.0 0     +0.8   0 (global not    12,586    *Trial netlist*
-                                                             route)    run
+trial-32  e463a67  5587558 detail place  +132.0 0     not    0 (global not    12,586    *Trial netlist*
+                                                      read   route)    run
 flow-3    e463a67  5587558 global place  +150.9 0     not    not run   not    12,414    *Global placement
                                                       run              run              without routability*
-trial-16  0d8333d  5587558 detail place  +182.1 0     +0.8   not run   not    9,568     *Trial netlist*
+trial-16  0d8333d  5587558 detail place  +182.1 0     -6.3   not run   not    9,568     *Trial netlist*
                                                                        run
 ========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
 

@@ -68,7 +68,7 @@ Utilization at floorplan        56.0%                  56.0%
 Utilization after placement     57%                    57%
 Worst setup slack, SS           +132.0 ps              +182.1 ps
 Total negative slack, SS        0                      0
-Worst hold slack, FF            +0.8 ps                +0.8 ps
+Worst hold slack, FF            not read               -6.3 ps (no repair)
 =============================== ====================== ======================
 
 Every flop but the six of the reset synchronizers, which have an asynchronous
@@ -104,15 +104,18 @@ It leaves 132 ps, but it goes against the plan's rule that the weight port's
 inputs go straight to port registers, and the clock tree will take some of the
 slack, so the enable should come from the port register.
 
-An earlier placement of a partial RTL had its worst path from the sequencer's
-descriptor index through the descriptor read multiplexer into the requantizer
-shift of a lane (+52 ps). No path from the descriptor index is among the
-worst 25 core_clk paths of this run. The others start at ``scan_en`` (timed
+The other worst core_clk paths of trial-32 start at ``scan_en`` (timed
 against ``core_clk`` in the flow, held by case analysis in sign-off), the
-requantizer's step counter and the softmax score store.
+requantizer's step counter and the softmax score store. The commit message of
+``54fc727`` quotes a core of 232.8 um, 7,095 scan flops and +52 ps of slack.
+Those came from a development netlist outside the repository, not from this
+RTL. The real trial-32 figures are in the table above.
 
-Hold at FF before the tree is +0.8 ps on the APB bridge's address hold
-registers, with ideal clocks. Hold repair comes after the clock tree.
+Hold at FF in trial-16 is -6.3 ps before any repair, from the weight
+stream's registers into the data pins of ``u_wgt1``, with ideal clocks. The
+SRAM inputs need about 50 ps of hold, and hold repair comes after the clock
+tree. For trial-32 only the first path group's hold (+0.8 ps) was read, not
+the worst over all groups.
 
 What was not run
 ================

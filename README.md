@@ -23,7 +23,7 @@ commit (`make place`, detailed placement), recorded in *Trial netlist* under
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Core clock at SS, setup | 1.176 ns, WNS >= 0 | +182 ps placed | placed only |
-| Hold at FF | >= 0 | +0.8 ps placed | placed only |
+| Hold at FF | >= 0 | -6.3 ps placed, before hold repair (into the SRAM data pins) | open |
 | Cells | about 50,000 (ceiling 100,000) | 61,941 synthesized at LANES = 16 (83,523 at 32) | |
 | Lanes | 16 to 32 | 16 | bench |
 | Conv busy share | >= 90% | 100% | bench |

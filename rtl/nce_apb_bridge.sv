@@ -42,6 +42,7 @@ module nce_apb_bridge (
     localparam int REQUEST_STAGES = 4;
 
     logic        waiting;
+    logic        pready_q;
     logic        refusing;
     logic        idle;
     logic        start;
@@ -68,7 +69,7 @@ module nce_apb_bridge (
     // APB side access state
     // An access starts on the sampled psel of its setup phase, so apb_pready
     // cannot rise before the second access cycle.
-    assign idle = !waiting & !refusing & !apb_pready;
+    assign idle = !waiting & !refusing & !pready_q;
     assign start = idle & apb_psel;
     assign answered = waiting & (acknowledge_synced == request_toggle) & !apb_core_reset;
     assign refused = refusing | (waiting & apb_core_reset);
@@ -78,15 +79,18 @@ module nce_apb_bridge (
         if (apb_reset) begin
             waiting <= 1'b0;
             refusing <= 1'b0;
-            apb_pready <= 1'b0;
+            pready_q <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
             waiting <= (start & !apb_core_reset) | (waiting & !finish);
             refusing <= start & apb_core_reset;
-            apb_pready <= finish;
+            pready_q <= finish;
             apb_pslverr <= refused | (answered & answer_error);
         end
     end
+
+    // apb_pready falls at once when apb_presetn arrives
+    assign apb_pready = pready_q & !apb_reset;
 
     // The core side is reset too while the core is in reset, so the toggle
     // returns to zero on both sides.

@@ -3,6 +3,8 @@
 // wgt_ready is high only while that load still needs beats. The two halves of
 // a word are port registers, so the word is written from them in the cycle
 // after its second beat, before the next word's second beat can arrive.
+// The half registers are opened by registered state alone and take wgt_data
+// in every ready cycle, so wgt_valid reaches no clock gate.
 
 module nce_wstream (
     input  logic         clk,
@@ -101,14 +103,14 @@ module nce_wstream (
 
     nce_clock_gate u_low_gate (
         .clk(clk),
-        .enable(reset | (beat & !high)),
+        .enable(reset | (ready_q & !high)),
         .test_enable(scan_en),
         .gated_clk(low_clk)
     );
 
     nce_clock_gate u_high_gate (
         .clk(clk),
-        .enable(reset | (beat & high)),
+        .enable(reset | (ready_q & high)),
         .test_enable(scan_en),
         .gated_clk(high_clk)
     );

@@ -702,6 +702,34 @@ No loop in the pipeline has to close in less than a stage. The quantizer
 turnaround has a register at each step of the pipeline table, and the softmax
 sum keeps two partial sums so that its FP32 adder loop has two cycles.
 
+Clock trees
+-----------
+
+Each clock has a tree of its own from its south pin, built from LVT BUFx12
+buffers on M5 and above, whose resistance per um is about a third of the
+platform's estimate for clock wires. The ten SRAM clock pins are joined to the
+register tree after it is built, near their own capture registers, so that a
+macro is clocked with the registers it talks to and not on a tree of its own.
+
+We hold each tree to the budgets below, measured at SS and FF over every
+register clock pin and SRAM clock pin of the clock, with propagated clocks and
+extracted parasitics.
+
+=============== ================ ====================================================
+Clock           Skew             Insertion delay
+=============== ================ ====================================================
+``core_clk``    at most 60 ps    at most 400 ps
+``apb_pclk``    at most 100 ps   at most 400 ps
+``pcm_clk``     at most 100 ps   at most 400 ps
+=============== ================ ====================================================
+
+The core skew limit is 5% of the period. Skew adds to the delay of a path
+whose capture register is clocked early. The worst placed paths had about
++180 ps with ideal clocks (run trial-16), so 60 ps of skew still leaves more
+than the 40 ps margin. The insertion limit is what the chip top has to balance
+against its own registers at the block's clock pins. The two slow clocks have
+nanoseconds of slack, so their skew limit only guards the hold side.
+
 Port budgets
 ------------
 

@@ -51,6 +51,19 @@ set height_step 2.16
 set site_x 0.054
 set core_height [expr {ceil(($column_height + $south_strip) / $height_step) * $height_step}]
 set core_width [expr {round($total_area / ($utilization * $core_height) / $site_x) * $site_x}]
+
+# Frozen outline
+# From RTL freeze the outline is fixed, and a later netlist must still come
+# within two points of the starting utilization in it.
+if {[info exists frozen_core]} {
+    puts "outline from the cell area: [format {%.3f x %.3f} $core_width $core_height] um"
+    lassign $frozen_core core_width core_height
+    set frozen_utilization [expr {$total_area / ($core_width * $core_height)}]
+    if {abs($frozen_utilization - $utilization) > 0.02} {
+        error "the frozen outline gives [format %.1f [expr {100 * $frozen_utilization}]]% utilization, not [expr {100 * $utilization}]% +/- 2"
+    }
+}
+
 set aspect_ratio [expr {max($core_width / $core_height, $core_height / $core_width)}]
 if {$aspect_ratio > $max_aspect_ratio} {
     error "aspect ratio [format %.3f $aspect_ratio] is over $max_aspect_ratio"

@@ -92,12 +92,14 @@ proc find_macro {name} {
     return [lindex $found 0]
 }
 
-# Pins are on the macro's west edge in R0, and MY turns them east. Each column
-# is aligned on the edge that faces its spine, and stacked macros abut.
+# Pins are on the macro's west edge in R0, and MY turns them east. Columns A
+# and D are aligned on the die's edges. Columns B and C are aligned back to
+# back, so the narrow activation macros leave their notches on the spine side
+# and no logic is caught between them, cut off from both spines.
 set columns {
     A MY west {u_wgt0 u_wgt1 u_key}
-    B R0 west {u_value u_act0}
-    C MY east {u_cb3 u_act1}
+    B R0 east {u_value u_act0}
+    C MY west {u_cb3 u_act1}
     D R0 east {u_cb0 u_cb1 u_cb2}
 }
 set columns_width 0.0
@@ -113,8 +115,8 @@ if {$spine_width < $min_spine_width} {
     error "spines of [format %.1f $spine_width] um are under $min_spine_width um"
 }
 set edge(A) $die_margin
-set edge(B) [expr {$die_margin + $width(A) + $spine_width}]
-set edge(C) [expr {$die_margin + $core_width - $width(D) - $spine_width}]
+set edge(B) [expr {$die_margin + $width(A) + $spine_width + $width(B)}]
+set edge(C) [expr {$die_margin + $core_width - $width(D) - $spine_width - $width(C)}]
 set edge(D) [expr {$die_margin + $core_width}]
 foreach {column orient align names} $columns {
     set top [expr {$die_margin + $core_height}]

@@ -93,7 +93,9 @@
       "+test=reset_min",
       "+test=regs",
       "+test=edge",
-      "+test=tag_error"
+      "+test=tag_error",
+      "+test=softmax",
+      "+test=run_clear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -290,10 +290,12 @@ module nce_seq #(
     logic [3:0] bank_loaded;
     logic       tile_free;
 
+    // A frame in progress keeps the loader going after RUN is cleared, since
+    // its later layers still need their weights.
     nce_seq_loader u_loader (
         .clk(clk),
         .reset(reset),
-        .run(run),
+        .run(run | busy),
         .ready(ready),
         .desc_index(desc_index_b),
         .desc(desc_b[23:0]),

@@ -25,7 +25,7 @@ step() {
 }
 
 step model python3 -m pytest -q tests/test_model.py
-step function signoff run signoff/nce.toml --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "$THREADS" --out build/signoff/ci-function
+step function signoff run signoff/nce.toml --only "${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j "$THREADS" --out build/signoff/ci-function
 step place make THREADS="$THREADS" place
 step early signoff run signoff/nce.toml --early build/flow/detail_place.odb -j "$THREADS" --out build/signoff/ci-early
 step floorplan make THREADS="$THREADS" check_floorplan

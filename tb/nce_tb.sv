@@ -455,8 +455,8 @@ module nce_tb;
 
   // Bring-up
 
-  task automatic load_case(input string name);
-    case_directory = {"tests/cases/", name};
+  task automatic load_case(input string directory);
+    case_directory = directory;
     $readmemh({case_directory, "/desc.hex"}, descriptors);
     $readmemh({case_directory, "/config.hex"}, case_config, 0, 4);
     pcm_shift = case_config[0];
@@ -465,14 +465,14 @@ module nce_tb;
     codebook_beats = case_config[3];
     if (frames < 1 || frames > 12 || weight_beats < 1 || weight_beats > 4096 || codebook_beats < 1 || codebook_beats > 4096) begin
       fail($sformatf("case %s: config.hex not readable (frames %0d, beats %0d, codebook beats %0d)",
-                     name, frames, weight_beats, codebook_beats));
+                     directory, frames, weight_beats, codebook_beats));
       finish_run();
     end
     pcm.load(case_directory, frames * WORDS_PER_FRAME);
     dma.load(case_directory, codebook_beats, weight_beats);
     packetizer.load(case_directory, frames * 4);
-    $display("case %s: %0d frames, PCM_SHIFT %0d, %0d weight beats a channel, %0d codebook beats",
-             name, frames, pcm_shift, weight_beats, codebook_beats);
+    $display("case %s: %0d frames, PCM_SHIFT %0d, %0d weight beats repeated, %0d codebook beats",
+             directory, frames, pcm_shift, weight_beats, codebook_beats);
   endtask
 
   // Parallel branches are joined by a count, because a fork with a
@@ -1226,12 +1226,69 @@ module nce_tb;
     end
   endtask
 
-  task automatic test_edge();
+  // A vector set run from end to end
+  task automatic test_vectors();
     start_encoder(32'h0);
     pcm.limit = frames * WORDS_PER_FRAME;
     wait_codes(4 * frames);
     expected_codes = 4 * frames;
     expect_read(FRAME_COUNT, frames);
+  endtask
+
+  // Directed softmax cases, with frame 0's last code word held at the port
+  task automatic test_softmax();
+    logic [31:0] value;
+
+    start_encoder(32'h1);
+    pcm.limit = frames * WORDS_PER_FRAME;
+    wait_codes(3);
+    packetizer.hold_low = 1'b1;
+    if (packetizer.index != 3) fail("the bench missed frame 0's third code word");
+    while (!code_valid) @(posedge core_clk);
+    wait_core_cycles(500);
+
+    // The frame ends only when its fourth code word is accepted
+    read(STATUS, value);
+    if (!value[0]) fail("STATUS.BUSY low while the fourth code word of frame 0 waits");
+    expect_read(FRAME_COUNT, 0);
+    expect_read(IRQ_STATUS, 32'h0);
+    packetizer.hold_low = 1'b0;
+    wait_codes(4);
+    expect_irq_rise($realtime, "the end of frame 0");
+    expect_read(FRAME_COUNT, 1);
+    write(IRQ_STATUS, 32'h1);
+
+    wait_codes(4 * frames);
+    expected_codes = 4 * frames;
+    expect_read(FRAME_COUNT, frames);
+  endtask
+
+  // RUN cleared in the last frame: that frame finishes, the loader stops
+  // after the load in progress, and a frame that waits later never starts
+  task automatic test_run_clear();
+    logic [31:0] value;
+    longint beats;
+    int channel;
+
+    start_encoder(32'h0);
+    pcm.limit = frames * WORDS_PER_FRAME;
+    channel = $urandom_range(3);
+    wait_codes(4 * (frames - 1) + channel);
+    do read(STATUS, value); while (!value[0]);
+    write(CTRL, 32'h0);
+    beats = dma.beat;
+    wait_codes(4 * frames);
+    expect_read(FRAME_COUNT, frames);
+
+    pcm.restart(0);
+    pcm.limit = WORDS_PER_FRAME;
+    wait_pcm(WORDS_PER_FRAME);
+    #2000;
+    expect_read(STATUS, 32'h6);
+    expect_read(FRAME_COUNT, frames);
+    $display("RUN cleared in frame %0d at channel %0d: %0d weight beats after the write", frames - 1, channel,
+             dma.beat - beats);
+    expected_codes = 4 * frames;
   endtask
 
   // Register test, with no frames
@@ -1343,6 +1400,10 @@ module nce_tb;
     check_read_only(FRAME_COUNT, 32'h0);
     for (int a = CONV_BUSY_0; a <= FRAME_CYCLES; a += 4) check_read_only(12'(a), 32'h0);
 
+    // Writes that share a descriptor word's low address bits leave it alone
+    for (int k = 0; k < 32; k++) check_unmapped(12'h180 + 12'(4 * k));
+    foreach (pattern[i]) expect_read(DESC_BASE + 12'(4 * i), pattern[i]);
+
     // W1C with the interrupt masked
     make_tag_error(taken);
     #300;
@@ -1427,11 +1488,15 @@ module nce_tb;
     apb_reset_ns = 4.0 * apb_period;
     pcm_reset_ns = 4.0 * pcm_period;
 
-    load_case(test_name == "edge" ? "edge" : "workload");
+    case (test_name)
+      "edge": load_case("tests/cases/edge");
+      "softmax", "run_clear": load_case("tests/cases/softmax");
+      default: load_case("tests/cases/workload");
+    endcase
 
     case (test_name)
       "workload": watchdog_us = 150.0 * frames + 100.0;
-      "edge": watchdog_us = 150.0 * frames + 100.0;
+      "edge", "softmax", "run_clear": watchdog_us = 150.0 * frames + 100.0;
       "regs": watchdog_us = 100.0;
       "long_stall": watchdog_us = 600.0;
       default: watchdog_us = 450.0;
@@ -1458,7 +1523,9 @@ module nce_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "regs": test_regs();
-      "edge": test_edge();
+      "edge": test_vectors();
+      "softmax": test_softmax();
+      "run_clear": test_run_clear();
       "tag_error": test_tag_error();
       default: fail($sformatf("no test named %s", test_name));
     endcase

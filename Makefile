@@ -39,8 +39,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place resize detail_place place check_floorplan check_floorplan_selftest image clean FORCE
-all: detail_place check_floorplan image
+.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish check_floorplan check_floorplan_selftest scan_shift scan_shift_selftest image clean FORCE
+all: finish check_floorplan image
 
 # Kit copy
 # The flow runs on its own copy of the platform, so that a kit update can be
@@ -99,14 +99,20 @@ floorplan: $(FLOW)/floorplan.odb
 grid: $(FLOW)/grid.odb
 scan: $(FLOW)/scan.odb
 
-# Placement
+# Placement and scan chains
 $(FLOW)/global_place.stamp: $(FLOW)/scan.odb FORCE
 	$(call stamp,flow/global_place.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
 
 $(FLOW)/global_place.odb: $(FLOW)/global_place.stamp
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
 
-$(FLOW)/resize.stamp: $(FLOW)/global_place.odb FORCE
+$(FLOW)/stitch.stamp: $(FLOW)/global_place.odb FORCE
+	$(call stamp,flow/stitch.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/stitch.odb: $(FLOW)/stitch.stamp
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
+
+$(FLOW)/resize.stamp: $(FLOW)/stitch.odb FORCE
 	$(call stamp,flow/resize.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
 
 $(FLOW)/resize.odb: $(FLOW)/resize.stamp
@@ -119,9 +125,46 @@ $(FLOW)/detail_place.odb: $(FLOW)/detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/detail_place.log
 
 global_place: $(FLOW)/global_place.odb
+stitch: $(FLOW)/stitch.odb
 resize: $(FLOW)/resize.odb
 detail_place: $(FLOW)/detail_place.odb
 place: detail_place
+
+# Clock tree and routing
+$(FLOW)/cts.stamp: $(FLOW)/detail_place.odb FORCE
+	$(call stamp,flow/cts.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(FLOW)/global_route.stamp: $(FLOW)/cts.odb FORCE
+	$(call stamp,flow/global_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log
+
+$(FLOW)/detail_route.stamp: $(FLOW)/global_route.odb FORCE
+	$(call stamp,flow/detail_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/detail_route.odb: $(FLOW)/detail_route.stamp
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
+
+cts: $(FLOW)/cts.odb
+global_route: $(FLOW)/global_route.odb
+detail_route: $(FLOW)/detail_route.odb
+route: detail_route
+
+# Fill, final database, netlist, GDS and parasitics
+# The GDS is streamed with the ORFS scripts under FLOW_HOME at run time.
+$(FLOW)/finish.stamp: $(FLOW)/detail_route.odb FORCE
+	$(call stamp,flow/finish.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BUILD)/kit/asap7.stamp $<)
+
+$(FLOW)/final.odb: $(FLOW)/finish.stamp
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+$(FLOW)/final.gds: $(FLOW)/final.odb
+
+finish: $(FLOW)/final.odb
 
 # Floorplan targets and layout picture
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
@@ -138,6 +181,15 @@ image: $(REPORTS)/detail_place.png
 $(REPORTS)/detail_place.png: $(FLOW)/detail_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(FLOW)/detail_place.def $@
 
+# Scan shift simulation of the final netlist
+FINAL_ODB ?= $(FLOW)/final.odb
+
+scan_shift:
+	scripts/scan_shift.sh $(FINAL_ODB)
+
+scan_shift_selftest:
+	scripts/scan_shift.sh --selftest $(FINAL_ODB)
+
 clean:
 	rm -rf $(FLOW) $(SYNTH_WORK)
 
@@ -146,3 +198,29 @@ FORCE:
 # Continuous integration
 ci:
 	scripts/ci.sh
+
+# Own sign-off scripts
+# Signal layers and the static drop of each rail are judged by the signoff
+# command itself (routing and ir), so no own script covers them.
+CHECK_FINAL ?= $(FLOW)/final.odb
+CHECK_TARGETS := openroad -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_targets.py \
+  --floorplan $(FLOW)/scan.odb --final $(CHECK_FINAL) \
+  --spef '$(BUILD)/signoff/nce/parasitics/{CORNER}.spef' --spef '$(FLOW)/final.{corner}.spef'
+
+.PHONY: signoff check_targets check_targets_selftest
+
+# The flow to GDS, the signoff command, then check_targets, scan_shift and
+# four_state. It goes on past a failure and fails at the end.
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
+
+# The plan measures the trees with extracted parasitics, so sign-off needs a SPEF.
+check_targets:
+	$(CHECK_TARGETS) --require-spef
+
+check_targets_selftest:
+	$(CHECK_TARGETS) --selftest
+
+.PHONY: four_state
+four_state:
+	scripts/four_state.sh

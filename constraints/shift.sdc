@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Chains shift on every edge
+# Chains shift on every edge, and scan_en holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]
 # Reset ports drive every reset directly, and the SRAMs are disabled
 set_case_analysis 1 [get_ports scan_mode]

@@ -1,7 +1,7 @@
 # Design repair on the placed netlist
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/global_place.odb
+read_db $flow_dir/stitch.odb
 setup_design
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

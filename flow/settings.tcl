@@ -29,13 +29,15 @@ set place_density 0.55
 # Scan
 set scan_chains 8
 set scan_lockup_cell DLLx1_ASAP7_75t_L
-set scan_band_height 5.4
+set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_strip_height 27.0
 
 # Clock tree
 # Tree buffers are LVT, and the tree's wires are estimated on M5.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set sram_clock_radius 40.0
+set sram_clock_radius 150.0
+set sram_clock_trials 4
 
 # Timing repair, in ps
 set setup_margin_ps 50
@@ -44,3 +46,19 @@ set hold_margin_ps 15
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# Nets cross the narrow act0 and act1 macros on M6, the only free horizontal
+# layer over them, and their M4 pin edges are half blocked. Those two layers
+# keep almost all their tracks, since M6 is little used elsewhere.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.05 M7 0.10}
+set route_congestion_iterations 30
+
+# Detailed routing starts only from these slacks at global route, in ps
+set route_min_setup_ps 0
+set route_min_hold_ps -5
+
+# Fill
+# Each Vt has fillers of its own, since the filler next to a cell must match its implant.
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

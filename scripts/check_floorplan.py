@@ -1,4 +1,4 @@
-"""Floorplan targets of nce, held against the flow's databases and settings (run under openroad -python)."""
+"""Floorplan and scan targets of nce, held against the flow's databases and settings (run under openroad -python)."""
 
 import argparse
 import os
@@ -19,6 +19,9 @@ EAST_PORTS = re.compile(r"^code_")
 UTILIZATION_TOLERANCE = 0.005
 PHYSICAL_TYPES = {"CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_ANTENNACELL"}
 ALLOWED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+CLOCK_PORTS = ("pcm_clk", "core_clk", "apb_pclk")
+SCAN_FLOP = re.compile(r"^SDFH")
+SYNCHRONIZER_REGISTER = re.compile(r"^stage\\\[")
 
 
 class Failure(Exception):
@@ -34,7 +37,8 @@ def read_settings(path):
                 value = match.group(2).strip("{}").split()
                 settings[match.group(1)] = value[0] if len(value) == 1 else value
     for name in ("utilization", "max_aspect_ratio", "min_spine_width", "macro_halo",
-                 "edge_pin_layer", "south_pin_layer", "signal_layers", "clock_layers"):
+                 "edge_pin_layer", "south_pin_layer", "signal_layers", "clock_layers",
+                 "scan_chains", "scan_lockup_cell", "scan_out_gate"):
         if name not in settings:
             raise Failure(f"{path} does not set {name}")
     return settings
@@ -193,7 +197,239 @@ def check_layers(block, settings):
     return f"signal layers {'-'.join(settings['signal_layers'])}, clock {'-'.join(settings['clock_layers'])}, {wires} routed nets within M7"
 
 
+# Scan chains
+# A chain is traced from its scan_out back to its scan_in, through buffers and
+# inverters, flops (QN to SI) and lockup latches (Q to D).
+
+def master_name(inst):
+    return inst.getMaster().getName()
+
+
+def net_driver(net):
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def through_buffers(iterm):
+    """Driver of a pin's net, back through buffers and inverters, and the number of inverters."""
+    net, inverters = iterm.getNet(), 0
+    while net is not None:
+        driver = net_driver(net)
+        if isinstance(driver, odb.dbITerm) and re.match(r"^(BUF|INV)", master_name(driver.getInst())):
+            inverters += master_name(driver.getInst()).startswith("INV")
+            net = driver.getInst().findITerm("A").getNet()
+            continue
+        return driver, inverters
+    return None, inverters
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        driver = net_driver(net)
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName()
+        if driver is None:
+            break
+        inst = driver.getInst()
+        if master_name(inst).startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif master_name(inst).startswith("BUF"):
+            net = inst.findITerm("A").getNet()
+        else:
+            break
+    raise Failure(f"the clock of {iterm.getInst().getName()} comes from no port")
+
+
+def first_stages(flops):
+    """Synchronizer first stages: in a scope whose registers are all stage[...] (nce_sync), each register
+    whose D does not come, through buffers and inverters, from another register of that scope."""
+    scopes = {}
+    for inst in flops:
+        scopes.setdefault(inst.getName().rpartition("/")[0], []).append(inst)
+    found = set()
+    for registers in scopes.values():
+        names = [inst.getName().rpartition("/")[2] for inst in registers]
+        if len(registers) < 2 or not all(SYNCHRONIZER_REGISTER.search(name) for name in names):
+            continue
+        members = {inst.getName() for inst in registers}
+        for inst in registers:
+            driver, _ = through_buffers(inst.findITerm("D"))
+            if not isinstance(driver, odb.dbITerm) or driver.getInst().getName() not in members:
+                found.add(inst.getName())
+    return found
+
+
+class Scan:
+    """The chains of a block, traced once, with the first failure found on the way."""
+
+    def __init__(self, block, settings):
+        self.block = block
+        # Repair may resize the lockup latches and scan_out gates, so any drive
+        # and Vt of their cells counts.
+        self.lockup_cell = settings["scan_lockup_cell"]
+        family = re.sub(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$", "", self.lockup_cell)
+        self.lockup = re.compile(rf"^{re.escape(family)}x\d+(p\d+)?_ASAP7_75t_[A-Z]+$")
+        family = re.sub(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$", "", settings["scan_out_gate"])
+        self.gate = re.compile(rf"^{re.escape(family)}x\d+(p\d+)?_ASAP7_75t_[A-Z]+$")
+        self.flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(master_name(inst))]
+        self.chains = []
+        self.inverters = 0
+        self.error = None
+        try:
+            self.domains = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in self.flops}
+            for chain in range(int(settings["scan_chains"])):
+                self.chains.append(self.trace(chain))
+        except Failure as failure:
+            self.error = str(failure)
+
+    def trace(self, chain):
+        """Elements from scan_in to scan_out: (inst, kind, reader), where reader is the pin or port
+        that the element's output reaches first on the way to the next element."""
+        port = self.block.findBTerm(f"scan_out[{chain}]")
+        start = self.block.findBTerm(f"scan_in[{chain}]")
+        if port is None or start is None or port.getNet() is None:
+            raise Failure(f"scan_in[{chain}] or scan_out[{chain}] is missing")
+        elements, net, reader, inverters, gated = [], port.getNet(), port, 0, False
+        while True:
+            driver = net_driver(net)
+            if isinstance(driver, odb.dbBTerm):
+                if driver.getName() != f"scan_in[{chain}]":
+                    raise Failure(f"chain {chain} starts at {driver.getName()}")
+                break
+            if driver is None:
+                raise Failure(f"chain {chain} is open after {len(elements)} elements from scan_out")
+            inst, pin = driver.getInst(), driver.getMTerm().getName()
+            master = master_name(inst)
+            if not elements and not gated and (SCAN_FLOP.match(master) or self.lockup.match(master)):
+                raise Failure(f"scan_out[{chain}] is not gated by scan_mode")
+            if SCAN_FLOP.match(master) and pin == "QN":
+                elements.append((inst, "flop", reader))
+                reader = inst.findITerm("SI")
+            elif self.lockup.match(master) and pin == "Q":
+                elements.append((inst, "lockup", reader))
+                reader = inst.findITerm("D")
+            elif re.match(r"^(BUF|INV)", master):
+                inverters += master.startswith("INV")
+                reader = inst.findITerm("A")
+            elif self.gate.match(master) and not elements and not gated:
+                # Repair may swap the gate's inputs.
+                for data, enable in (("A", "B"), ("B", "A")):
+                    source, inverted = through_buffers(inst.findITerm(enable))
+                    if isinstance(source, odb.dbBTerm) and source.getName() == "scan_mode" and not inverted % 2:
+                        break
+                else:
+                    raise Failure(f"{inst.getName()} on scan_out[{chain}] is not opened by scan_mode")
+                gated = True
+                reader = inst.findITerm(data)
+            else:
+                raise Failure(f"chain {chain} passes through {inst.getName()} ({master})")
+            net = reader.getNet()
+            if net is None:
+                raise Failure(f"chain {chain} is open at {reader.getInst().getName()}/{reader.getMTerm().getName()}")
+            if len(elements) > len(self.flops) + 1:
+                raise Failure(f"chain {chain} loops")
+        elements.reverse()
+        self.inverters += inverters
+        return elements
+
+    def require(self):
+        if self.error:
+            raise Failure(self.error)
+
+    def lengths(self):
+        return [sum(kind == "flop" for _, kind, _ in chain) for chain in self.chains]
+
+
+def check_chains(scan):
+    scan.require()
+    seen = {}
+    for index, chain in enumerate(scan.chains):
+        for inst, kind, _ in chain:
+            if kind == "flop":
+                if inst.getName() in seen:
+                    raise Failure(f"{inst.getName()} is on chains {seen[inst.getName()]} and {index}")
+                seen[inst.getName()] = index
+    missing = [inst.getName() for inst in scan.flops if inst.getName() not in seen]
+    if missing:
+        raise Failure(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    return (f"{len(scan.chains)} chains from scan_in to scan_out, gated by scan_mode, hold all {len(seen)} scan flops once, "
+            f"{scan.inverters} inverters outside the flops")
+
+
+def check_chain_lengths(scan):
+    scan.require()
+    lengths = scan.lengths()
+    if max(lengths) - min(lengths) > 1:
+        raise Failure(f"chain lengths {lengths} differ by more than one")
+    return f"chain lengths {lengths}"
+
+
+def check_lockups(scan):
+    scan.require()
+    count = 0
+    for index, chain in enumerate(scan.chains):
+        previous, lockup = None, None
+        for inst, kind, _ in chain:
+            if kind == "lockup":
+                if previous is None or lockup is not None:
+                    raise Failure(f"{inst.getName()} on chain {index} follows no flop")
+                lockup = inst
+                continue
+            if previous is not None:
+                launch, capture = scan.domains[previous.getName()], scan.domains[inst.getName()]
+                if launch != capture and lockup is None:
+                    raise Failure(f"chain {index} changes from {launch} to {capture} at {inst.getName()} without a lockup")
+                if launch == capture and lockup is not None:
+                    raise Failure(f"{lockup.getName()} on chain {index} stands within {launch}")
+                if lockup is not None:
+                    clock = clock_root(lockup.findITerm("CLK"))
+                    if clock != launch:
+                        raise Failure(f"{lockup.getName()} is clocked from {clock}, not the launching {launch}")
+                    count += 1
+            previous, lockup = inst, None
+        if lockup is not None:
+            raise Failure(f"{lockup.getName()} ends chain {index}")
+    on_chains = {element.getName() for chain in scan.chains for element, _, _ in chain}
+    others = [inst.getName() for inst in scan.block.getInsts()
+              if scan.lockup.match(master_name(inst)) and inst.getName() not in on_chains]
+    if others:
+        raise Failure(f"{len(others)} {scan.lockup_cell} cells off the chains, first {others[0]}")
+    return f"{count} lockup latches ({scan.lockup_cell} and its sizes), one at each change of clock and on the launching clock"
+
+
+def check_chain_ends(scan):
+    scan.require()
+    stages = first_stages(scan.flops)
+    if not stages:
+        raise Failure("no synchronizer first stage found")
+    ends = [chain[-1][0].getName() for chain in scan.chains]
+    for index, name in enumerate(ends):
+        if name in stages:
+            raise Failure(f"chain {index} ends on the synchronizer first stage {name}")
+    return f"no chain ends on one of {len(stages)} synchronizer first stages"
+
+
+def check_scan_enable(block):
+    count = 0
+    for inst in block.getInsts():
+        master = master_name(inst)
+        if not (SCAN_FLOP.match(master) or master.startswith("ICG")):
+            continue
+        driver, inverters = through_buffers(inst.findITerm("SE"))
+        if not isinstance(driver, odb.dbBTerm) or driver.getName() != "scan_en" or inverters % 2:
+            raise Failure(f"{inst.getName()}/SE is not on scan_en")
+        count += 1
+    return f"SE of {count} scan flops and clock gates on scan_en"
+
+
 def run_checks(floorplan, placed, settings):
+    scan = Scan(placed, settings)
     checks = [
         ("utilization", lambda: check_utilization(floorplan, settings)),
         ("aspect_ratio", lambda: check_aspect_ratio(placed, settings)),
@@ -201,6 +437,11 @@ def run_checks(floorplan, placed, settings):
         ("keepouts", lambda: check_keepouts(placed, settings)),
         ("pins", lambda: check_pins(placed, settings)),
         ("layers", lambda: check_layers(placed, settings)),
+        ("chains", lambda: check_chains(scan)),
+        ("chain_lengths", lambda: check_chain_lengths(scan)),
+        ("lockups", lambda: check_lockups(scan)),
+        ("chain_ends", lambda: check_chain_ends(scan)),
+        ("scan_enable", lambda: check_scan_enable(placed)),
     ]
     failed = []
     for name, check in checks:
@@ -257,6 +498,91 @@ def grow_cells(block):
             inst.swapMaster(block.getDataBase().findMaster(f"SDFHx4_ASAP7_75t_{match.group(1)}"))
 
 
+def chain_elements(block, settings):
+    scan = Scan(block, settings)
+    scan.require()
+    return scan
+
+
+def reconnect(reader, net):
+    reader.disconnect()
+    reader.connect(net)
+
+
+def break_chain(block, settings):
+    chain = chain_elements(block, settings).chains[3]
+    chain[len(chain) // 2][0].findITerm("SI").disconnect()
+
+
+def drop_lockup(block, settings):
+    chain = next(chain for chain in chain_elements(block, settings).chains if any(kind == "lockup" for _, kind, _ in chain))
+    position = next(index for index, (_, kind, _) in enumerate(chain) if kind == "lockup")
+    lockup, _, reader = chain[position]
+    reconnect(reader, lockup.findITerm("D").getNet())
+    odb.dbInst_destroy(lockup)
+
+
+def add_lockup(block, settings):
+    """A lockup latch between two flops of one clock."""
+    chain = chain_elements(block, settings).chains[2]
+    flop, _, reader = chain[len(chain) // 2]
+    lockup = odb.dbInst_create(block, block.getDataBase().findMaster(settings["scan_lockup_cell"]), "selftest_lockup")
+    lockup.findITerm("D").connect(flop.findITerm("QN").getNet())
+    lockup.findITerm("CLK").connect(flop.findITerm("CLK").getNet())
+    output = odb.dbNet_create(block, "selftest_lockup_q")
+    lockup.findITerm("Q").connect(output)
+    reconnect(reader, output)
+
+
+def unbalance_chains(block, settings):
+    """Move a core flop from one chain into another of the same length."""
+    scan = chain_elements(block, settings)
+    lengths = scan.lengths()
+    first, second = next((a, b) for a in range(len(lengths)) for b in range(a + 1, len(lengths)) if lengths[a] == lengths[b])
+    moved, _, moved_reader = scan.chains[first][-10]
+    reconnect(moved_reader, moved.findITerm("SI").getNet())
+    target = scan.chains[second][-10][0]
+    reconnect(moved.findITerm("SI"), target.findITerm("SI").getNet())
+    reconnect(target.findITerm("SI"), moved.findITerm("QN").getNet())
+
+
+def end_on_synchronizer(block, settings):
+    """Swap a chain's last flop with a synchronizer first stage of the same clock on that chain."""
+    scan = chain_elements(block, settings)
+    stages = first_stages(scan.flops)
+    for chain in scan.chains:
+        last, _, last_reader = chain[-1]
+        candidates = [(index, element) for index, element in enumerate(chain[:-2])
+                      if element[1] == "flop" and element[0].getName() in stages
+                      and scan.domains[element[0].getName()] == scan.domains[last.getName()]]
+        if candidates:
+            break
+    else:
+        raise Failure("no synchronizer first stage shares a chain and clock with a chain's end")
+    _, (stage, _, stage_reader) = candidates[-1]
+    last_input, stage_input = last.findITerm("SI").getNet(), stage.findITerm("SI").getNet()
+    reconnect(last.findITerm("SI"), stage_input)
+    reconnect(stage.findITerm("SI"), last_input)
+    reconnect(stage_reader, last.findITerm("QN").getNet())
+    reconnect(last_reader, stage.findITerm("QN").getNet())
+
+
+def ungate_scan_out(block, settings):
+    gate = block.findInst("scan_out_gate_5")
+    if gate is None:
+        raise Failure("no scan_out_gate_5 to take out")
+    output, source = gate.findITerm("Y").getNet(), gate.findITerm("A").getNet()
+    readers = [iterm for iterm in output.getITerms() if iterm.isInputSignal()] + list(output.getBTerms())
+    for reader in readers:
+        reconnect(reader, source)
+    odb.dbInst_destroy(gate)
+
+
+def move_scan_enable(block, settings):
+    inst = next(inst for inst in block.getInsts() if SCAN_FLOP.match(master_name(inst)))
+    reconnect(inst.findITerm("SE"), block.findBTerm("scan_mode").getNet())
+
+
 def selftest(arguments):
     settings = read_settings(arguments.settings)
     cases = [
@@ -266,6 +592,13 @@ def selftest(arguments):
         ("pins", "placed", move_pin),
         ("utilization", "floorplan", grow_cells),
         ("layers", "settings", widen_layers),
+        ("chains", "scan", break_chain),
+        ("chains", "scan", ungate_scan_out),
+        ("lockups", "scan", drop_lockup),
+        ("lockups", "scan", add_lockup),
+        ("chain_lengths", "scan", unbalance_chains),
+        ("chain_ends", "scan", end_on_synchronizer),
+        ("scan_enable", "scan", move_scan_enable),
     ]
     missed = 0
     for expected, target, damage in cases:
@@ -274,6 +607,8 @@ def selftest(arguments):
         case_settings = dict(settings)
         if target == "settings":
             damage(case_settings)
+        elif target == "scan":
+            damage(placed, case_settings)
         else:
             damage(placed if target == "placed" else floorplan)
         print(f"-- {damage.__name__}")

@@ -1,0 +1,20 @@
+// Clock gate models, which the Liberty gives as a state table only
+
+module ICGx1_ASAP7_75t_L (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    reg enable;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule

@@ -39,8 +39,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish check_floorplan check_floorplan_selftest scan_shift scan_shift_selftest image clean FORCE
-all: finish check_floorplan image
+.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish views check_floorplan check_floorplan_selftest scan_shift scan_shift_selftest image clean FORCE
+all: finish check_floorplan image views
 
 # Kit copy
 # The flow runs on its own copy of the platform, so that a kit update can be
@@ -165,6 +165,22 @@ $(FLOW)/final.odb: $(FLOW)/finish.stamp
 $(FLOW)/final.gds: $(FLOW)/final.odb
 
 finish: $(FLOW)/final.odb
+
+# Hand-off views for the chip top
+# A timing model and parasitics for each corner, each corner in a session of
+# its own, then the abstract, the netlist and the constraints.
+VIEW_CORNERS := SS TT FF
+
+$(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
+	$(call stamp,flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW)/finish.stamp)
+
+$(FLOW)/views/nce.lef: $(FLOW)/views.stamp
+	for corner in $(VIEW_CORNERS); do \
+	  NCE_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/views/
+
+views: $(FLOW)/views/nce.lef
 
 # Floorplan targets and layout picture
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \

@@ -456,6 +456,37 @@ gate. Chains are ordered by domain with a lockup latch where a chain changes
 clock, their lengths are within one flop, and no chain ends on a
 synchronizer's first stage.
 
+Scan chains
+-----------
+
+The chains are stitched after global placement, so that each link is short.
+Every flop except the six asynchronous reset-synchronizer flops is an SDFH scan
+flop. The flops are ordered by domain (``pcm_clk``, ``core_clk``, then
+``apb_pclk``), then by the clock-gate net that clocks them, then by nearest
+neighbour, and the order is cut into eight chains. Keeping the flops of one
+gate together keeps the links between gated branches, whose clocks differ
+most, and their hold buffers down.
+
+============================= ===============================================
+Item                          Value
+============================= ===============================================
+Scan flops                    10,950 (170 ``pcm_clk``, 10,687 ``core_clk``,
+                              93 ``apb_pclk``)
+Chain lengths                 1,369 (six chains) and 1,368 (two)
+Lockup latches                2, DLLx1, transparent while the launching clock
+                              is low (``pcm_clk`` to ``core_clk`` in chain 0,
+                              ``core_clk`` to ``apb_pclk`` in chain 7)
+``scan_out`` gate             AND with ``scan_mode``, so the port is constant
+                              low in ``func``
+============================= ===============================================
+
+The SDFH cell has only an inverted output, so every link inverts, and a
+pattern comes out of a chain inverted once per flop. A synchronizer is a
+group of flops that are all named ``stage``, as in ``nce_sync``, and its first
+stage is the one whose D comes from outside the group. The stitch stage finds
+18 first stages in 12 synchronizers and ends no chain on one, because the
+first stage must feed only the second.
+
 Units and pipeline
 ==================
 

@@ -54,13 +54,13 @@ set core_width [expr {round($total_area / ($utilization * $core_height) / $site_
 
 # Frozen outline
 # From RTL freeze the outline is fixed, and a later netlist must still come
-# within two points of the starting utilization in it.
+# within one point of the starting utilization in it.
 if {[info exists frozen_core]} {
     puts "outline from the cell area: [format {%.3f x %.3f} $core_width $core_height] um"
     lassign $frozen_core core_width core_height
     set frozen_utilization [expr {$total_area / ($core_width * $core_height)}]
-    if {abs($frozen_utilization - $utilization) > 0.02} {
-        error "the frozen outline gives [format %.1f [expr {100 * $frozen_utilization}]]% utilization, not [expr {100 * $utilization}]% +/- 2"
+    if {abs($frozen_utilization - $utilization) > 0.01} {
+        error "the frozen outline gives [format %.1f [expr {100 * $frozen_utilization}]]% utilization, not [expr {100 * $utilization}]% +/- 1"
     }
 }
 

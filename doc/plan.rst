@@ -626,8 +626,11 @@ D      east edge          west      ``u_cb0``, ``u_cb1``, ``u_cb2``
 Columns A and D hold three macros each, which sets the core height to
 3 x 84 = 252 um, plus a south strip of 0 to 20 um. Columns B and C stand back
 to back and hold two macros each, so the band under them is 252 - 2 x 84 =
-84 um tall, or 104 um with the full strip. Stacked macros abut, since they have
-no pins on their top and bottom edges.
+84 um tall, or 104 um with the full strip. Stacked macros stand one M4 track
+(0.048 um) apart. A macro's lowest pin lies 0.048 um above its bottom edge, and
+an abutting macro's M4 obstruction would then be closer to a wire on that pin
+than the 0.072 um that the kit asks, which the router cannot mend. The three
+macros of an edge column with their two gaps take 252.096 um.
 
 The west spine, between columns A and B, holds the local muxes and capture
 registers of the weight tiles, the two caches and ``u_act0``, and the west port

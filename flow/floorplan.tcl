@@ -128,6 +128,7 @@ foreach {column orient align names} $columns {
         set x [expr {$align eq "west" ? $edge($column) : $edge($column) - $macro_width}]
         place_macro -macro_name [$inst getName] -location "$x $top" -orientation $orient -exact
         $inst setPlacementStatus LOCKED
+        set top [expr {$top - $macro_stack_gap}]
     }
 }
 

@@ -7,6 +7,10 @@ set max_south_strip 20.0
 set max_aspect_ratio 1.3
 set min_spine_width 30.0
 set macro_halo 2.0
+# Stacked macros stand one M4 track apart. Each macro's lowest pin is 0.048 um
+# above its bottom edge, and the M4 obstruction of an abutting macro below
+# would stand closer to a wire on that pin than the 0.072 um the kit asks.
+set macro_stack_gap 0.048
 set tap_distance 25
 set die_margin 2.16
 # Core width and height frozen at RTL freeze, from the synthesis of 40ae963

@@ -36,7 +36,7 @@ def read_settings(path):
             if match:
                 value = match.group(2).strip("{}").split()
                 settings[match.group(1)] = value[0] if len(value) == 1 else value
-    for name in ("utilization", "max_aspect_ratio", "min_spine_width", "macro_halo",
+    for name in ("utilization", "max_aspect_ratio", "min_spine_width", "macro_halo", "macro_stack_gap",
                  "edge_pin_layer", "south_pin_layer", "signal_layers", "clock_layers",
                  "scan_chains", "scan_lockup_cell", "scan_out_gate"):
         if name not in settings:
@@ -94,6 +94,7 @@ def check_aspect_ratio(block, settings):
 
 def check_columns(block, settings):
     core = block.getCoreArea()
+    gap = round(float(settings["macro_stack_gap"]) * block.getDbUnitsPerMicron())
     spans = {}
     for column, (names, facing) in COLUMNS.items():
         top = core.yMax()
@@ -102,8 +103,8 @@ def check_columns(block, settings):
             inst = find_macro(block, name)
             box = inst.getBBox()
             if box.yMax() != top:
-                raise Failure(f"{name} does not abut the macro above it or the north edge")
-            top = box.yMin()
+                raise Failure(f"{name} is not one stack gap below the macro above it or at the north edge")
+            top = box.yMin() - gap
             pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
             pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
             side = "east" if pin_x > (box.xMin() + box.xMax()) / 2 else "west"

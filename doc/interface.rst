@@ -28,7 +28,7 @@ Port            Dir    Width Clock        Meaning
 ``apb_pclk``    in     1                  APB clock, 100 MHz
 ``apb_presetn`` in     1     async        APB reset, active low
 ``apb_psel``    in     1     apb_pclk     APB4
-``apb_penable`` in     1     apb_pclk     APB4
+``apb_penable`` in     1     apb_pclk     ignored, an access starts on ``apb_psel``
 ``apb_pwrite``  in     1     apb_pclk     APB4
 ``apb_paddr``   in     12    apb_pclk     byte address, bits 1:0 ignored
 ``apb_pwdata``  in     32    apb_pclk     APB4
@@ -106,9 +106,11 @@ Descriptor write while a frame runs           The sequencer reads a descriptor w
                                               such read. Which one sees it is free.
 IRQ_STATUS write in the cycle an event sets   The event wins: the bit stays set.
 the same bit
-CTRL.RUN cleared during a frame               The frame in progress finishes. No new frame
-                                              starts and the loader stops after the
-                                              load in progress.
+CTRL.RUN cleared during a frame               The frame in progress finishes, and the
+                                              loader goes on fetching its weights. No
+                                              new frame starts. After the frame the
+                                              loader stops once the load in progress
+                                              is done.
 Framer write and sequencer access to          The sequencer goes first. The framer's
 ``u_act0`` in one cycle                       packed word waits, at most a few cycles.
 Two resets together                           Each has its own effect, in either order.

@@ -266,7 +266,8 @@ RVQ
 LOAD
   Loads WWORDS words into codebook bank STRIDE (bits 23:22) from word 0.
   A LOAD runs only on the first pass through the table after RUN is set, and
-  is skipped afterwards.
+  is skipped afterwards. A LOAD of zero words writes nothing but still counts
+  as loading its bank.
 END
   Ends the channel.
 
@@ -280,7 +281,7 @@ words 0 upward (the first beat of a word is bits 127:0), and marks the tile
 full. The operation waits until its tile is full and frees it when its last
 pass has been issued. For a LOAD the loader writes the codebook bank, and an
 RVQ stage waits until its bank has been loaded since reset. The loader runs
-while RUN is set, so the DMA must deliver the beats in exactly this order (see
+while RUN is set or a frame is in progress, so the DMA must deliver the beats in exactly this order (see
 *Amazonite-NCE integration notes*).
 
 The reference program uses descriptors 0 to 3 for the four codebook loads,

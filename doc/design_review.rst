@@ -8,7 +8,8 @@ mode changes, and the area, pin and timing budgets, which were recomputed.
 Each fault that could be shown with a failing case is a row below, with the
 change made to the plan or the reason why there is none, and the run that
 covers the case. Cases 14 to 18 were found later, in work on the resets, the
-stalls and the activation memory map, and they were handled in the same way.
+stalls and the activation memory map, and cases 19 to 22 in the first pass
+through layout. They were handled in the same way.
 
 Plain names in the last column, such as reset_core, are testbench runs,
 selected with ``+test=NAME``. The other checks are described under the table.
@@ -75,7 +76,7 @@ Results are kept with the run records and the sign-off reports, not here.
      - High
      - Clock gates are open during their domain's reset. Ready and valid
        outputs are gated by the asynchronously asserted reset.
-     - four-state Icarus run (own script, planned), reset_core
+     - four-state Icarus run (``make four_state``), reset_core
    * - 8
      - A core reset after 301 of 512 beats of a load shifts every later weight
        word by 128 bits, and the packetizer files codes under the wrong
@@ -158,13 +159,43 @@ Results are kept with the run records and the sign-off reports, not here.
      - The memory map places the slots at words 248 to 251, and every region
        still fits without overlap.
      - workload, model against RTL over three frames
+   * - 19
+     - With the narrow activation macros aligned on the spine side, the placer
+       fills the 33 um notch between them with logic that talks to both
+       spines across the macros. Global routing overflowed over them (509
+       gcells, mostly M6 and M4).
+     - Medium
+     - Columns B and C are aligned back to back on the centre line, so the
+       notches open onto the spines.
+     - global route of every flow run (no overflow)
+   * - 20
+     - Stacked macros that abut leave each upper macro's lowest pin 0.048 um
+       from the lower macro's M4 obstruction, under the 0.072 um spacing. The
+       router leaves one marker at each of the six stacked pairs.
+     - Medium
+     - Stacked macros stand one M4 track (0.048 um) apart.
+     - floorplan check in CI, detailed route of the flow
+   * - 21
+     - Clearing CTRL.RUN during a frame stops the loader, so a later layer of
+       that frame waits for a tile that never fills and the frame never ends.
+     - High
+     - The loader keeps running while a frame is in progress.
+     - run_clear
+   * - 22
+     - In ``shift`` the three clock ports carry one tester clock, but the core
+       tree's insertion is 170 to 380 ps above the slow clocks' trees, so
+       synchronizer first stages fed from another domain miss hold in shift.
+     - Medium
+     - The slow clocks' trees are to be delayed to the core tree's insertion.
+       Not done yet.
+     - sign-off ``slack`` in ``shift`` at SS and FF
 
 The other checks named in the table are these:
 
 * ``gatesim`` runs the testbench on the synthesized and the final netlists,
   from all ones and from random starts, as part of sign-off.
-* The four-state Icarus run is a short script of our own, still to be written,
-  which fails if any control output is unknown after reset.
+* The four-state Icarus run is a short script of our own, which fails if any
+  control output is unknown after the resets.
 * The floorplan check runs in CI on the placed design and the flow's settings.
 * ``signoff run --early`` runs in CI on every landing and holds the constraints
   to the specification's limits.

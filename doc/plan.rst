@@ -677,6 +677,27 @@ Note that the 56% includes the macros. In the example the cells fill 7,200 of
 the 32,620 um2 outside the macros, about 22%, which is well under the 70% local
 density that the frozen design keeps for the kit update.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5e253d8``. The outline was set from the
+synthesis of ``40ae963`` at 16 lanes, whose 9,252.5 um2 of cells (with every
+flop counted as its scan flop) and 25,153 um2 of macros fill the core below
+to 56.0%. The netlist of ``5e253d8`` fills it to 55.99%.
+
+=========== =================== ===================
+Outline     Width               Height
+=========== =================== ===================
+Die         247.428 um          257.040 um
+Core        243.108 um          252.720 um
+=========== =================== ===================
+
+The core is 252 um of macro columns plus a 0.72 um strip, its aspect ratio is
+1.04, and each spine is 55.05 um wide. From the freeze on, the flow takes the
+outline from its settings and fails when a netlist comes more than one point
+off 56% in it, and every RTL change needs a reason from a report, a review or
+a failing test.
+
 Pins
 ----
 

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--routed", action="store_true", help="draw the signal wires of M2 to M7 as well")
 args = parser.parse_args()
 
 platform = os.environ["PLATFORM_DIR"]
@@ -41,6 +42,13 @@ styles = [
     ("M5.PIN", "#2ca02c", 0),
     ("M6.PIN", "#ff7f0e", 0),
 ]
+
+# Wires, lower layers first so that the upper ones stay visible, in place of
+# the cell outlines, which fill cover once the rows are full
+if args.routed:
+    wires = [("M2", "#c7c7c7"), ("M3", "#aec7e8"), ("M4", "#98df8a"),
+             ("M5", "#ffbb78"), ("M6", "#ff9896"), ("M7", "#c5b0d5")]
+    styles = [(layer, color, 0) for layer, color in wires] + [style for style in styles if style[0] != "OUTLINE"]
 layout = view.cellview(index).layout()
 for name, color, dither in styles:
     for layer_index in layout.layer_indexes():

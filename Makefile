@@ -168,7 +168,7 @@ finish: $(FLOW)/final.odb
 
 # Hand-off views for the chip top
 # A timing model and parasitics for each corner, each corner in a session of
-# its own, then the abstract, the netlist and the constraints.
+# its own, the abstract, and copies of the netlist and the constraints.
 VIEW_CORNERS := SS TT FF
 
 $(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
@@ -178,7 +178,7 @@ $(FLOW)/views/nce.lef: $(FLOW)/views.stamp
 	for corner in $(VIEW_CORNERS); do \
 	  NCE_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/views/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/final.v $(FLOW)/views/
 
 views: $(FLOW)/views/nce.lef
 

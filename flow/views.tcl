@@ -31,6 +31,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $view_dir/nce_$corner.spef
+if {![file exists $view_dir/nce_$corner.spef]} {
+    error "no parasitics were extracted from final.odb"
+}
 
 # Timing model
 # The functional constraints are read without their driving cells, which the
@@ -42,8 +45,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name nce_$corner -cell_name nce $view_dir/nce_$corner.lib
 report_checks -path_delay min_max -digits 1 > $view_dir/nce_$corner.timing.txt
 
-# Views that do not depend on the corner
+# The abstract does not depend on the corner
 if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/nce.lef
-    write_verilog $view_dir/nce.v
 }

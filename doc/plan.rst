@@ -792,7 +792,8 @@ Margins
 -------
 
 The frozen design keeps 40 ps of setup margin at SS and local cell density
-under 70%. Both are for the kit update, which raises wire capacitance by 10% on
+under 70%, measured in square bins of 10.8 um, two strap pitches of the M5
+grid. Both are for the kit update, which raises wire capacitance by 10% on
 M1 to M3 and 6% on M4 to M7, and bans every logic cell below x1 drive and every
 AOI333 and OAI333 cell. SLVT cells are at most 35% of all cells. LVT carries
 the flops and the clock tree, and RVT may be used where slack allows.

@@ -1,0 +1,59 @@
+#!/bin/bash
+# Full sign-off: the flow to GDS, the signoff command and the own checks.
+# Every stage runs even when an earlier one failed, and the times go to
+# build/signoff/stages.txt.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+LOG=build/signoff/stages.txt
+mkdir -p build/signoff
+: > "$LOG"
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    local started=$SECONDS
+    local result=passed
+    if ! "$@"; then
+        result=FAILED
+        failures+=("$name")
+    fi
+    local seconds=$((SECONDS - started))
+    printf '%-12s %6d s  %s\n' "$name" "$seconds" "$result" >> "$LOG"
+    echo "=== $name $result in $seconds s"
+}
+
+# Only SIGNOFF PASS counts, so an open verdict fails this stage too.
+signoff_run() {
+    signoff run signoff/nce.toml --record -j "$THREADS" --out build/signoff/nce | tee build/signoff/nce.log
+    tail -n 1 build/signoff/nce.log | grep -q '^SIGNOFF PASS'
+}
+
+step flow make THREADS="$THREADS" all
+step signoff signoff_run
+step targets make THREADS="$THREADS" check_targets
+step scan_shift make THREADS="$THREADS" scan_shift
+step four_state make THREADS="$THREADS" four_state
+
+# Flow stages from the databases' times
+# A stage that make found up to date keeps the time of an earlier run.
+{
+    echo
+    echo "flow databases, each with the time since the one before"
+    previous=$(stat -c %Y build/flow/synth.v 2>/dev/null || echo 0)
+    for database in $(ls -tr build/flow/*.odb 2>/dev/null); do
+        written=$(stat -c %Y "$database")
+        printf '%-32s %s %6d s\n' "$(basename "$database")" "$(date -u -d "@$written" '+%Y-%m-%d %H:%M:%S')" $((written - previous))
+        previous=$written
+    done
+} >> "$LOG"
+
+cat "$LOG"
+if ((${#failures[@]})); then
+    echo "make signoff: failed: ${failures[*]}"
+    exit 1
+fi
+echo "make signoff: every stage passed"

@@ -60,7 +60,7 @@ foreach corner {ss ff} {
 report_timing_summary final
 report_checks -path_delay min -corner ss -format end -digits 1
 report_checks -path_delay min -corner ff -format end -digits 1
-foreach clock {core_clk apb_pclk pcm_clk} {
-    report_clock_skew -setup -clocks $clock -digits 1
-}
+# report_clock_skew stops on -clocks in this OpenROAD, so it reports every clock
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 report_design_area

@@ -17,9 +17,18 @@ flow-3    e463a67  5587558 global place  +150.9 0     not    not run   not    12
                                                       run              run              without routability*
 trial-16  0d8333d  5587558 detail place  +182.1 0     -6.3   not run   not    9,568     *Trial netlist*
                                                                        run
+route-1   df0e39b  (work)  detail route  +85.1  0     -5.1   0         6      10,418    *First pass*
+rel-1     5e253d8  333bb48 sign-off      +3.3   0     +2.6   0         4+139  10,545    *First pass*
 ========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
-Every run used 8 threads but trial-16, which used 6. Stage times of trial-32,
+Every run used 8 threads but trial-16, which used 6, and rel-1, whose
+placement used 5, clock tree 6 and routing 8. Run route-1 was a trial of the
+back-end scripts while they were written, on the unstitched trial-16
+database and the earlier floorplan. For rel-1 the slacks are sign-off's, in
+functional mode with extracted parasitics (setup at SS, hold at FF), and the
+area is sign-off's cell area after routing; shift mode missed hold by 367 ps,
+as its record says. Its DRC column gives the router's markers and the
+kit deck's violations. Stage times of trial-32,
 from its databases' times: synthesis 3 min 30 s, floorplan 21 s, power grid
 1 min 41 s, scan replacement 1 min 55 s, global placement 10 min 50 s, repair
 58 s, detailed placement 1 min 54 s.

@@ -123,6 +123,13 @@ max = 270
 figure = "bench_rvq_turnaround_cycles"
 max = 14
 
+# Outline, fixed at RTL freeze: die 247.428 x 257.040 um, core 243.108 x 252.720 um at 56% utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 63598
+max = 63600
+
 # Power and layers
 
 [power]

@@ -32,10 +32,12 @@ export NCE_DONT_USE := $(DONT_USE_CELLS)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs change,
-# so stages follow content and not the dates of a fresh checkout.
+# so stages follow content and not the dates of a fresh checkout. The thread
+# count is part of every stamp, since the placer and router give results that
+# repeat only at one count.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -3,10 +3,14 @@ include = "signoff/nce.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial build elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Levels
 # The block is closed flat, so nce is its only level: no hardened block,

@@ -41,7 +41,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish views check_floorplan check_floorplan_selftest scan_shift scan_shift_selftest image clean FORCE
+.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE
 all: finish check_floorplan image views
 
 # Kit copy
@@ -193,6 +193,16 @@ check_floorplan: $(FLOW)/detail_place.odb
 
 check_floorplan_selftest: $(FLOW)/detail_place.odb
 	$(CHECK_FLOORPLAN) --selftest
+
+# The same targets on the stitched global placement, for CI
+CHECK_GLOBAL := openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+  --floorplan $(FLOW)/scan.odb --placed $(FLOW)/stitch.odb --settings flow/settings.tcl --global-placement
+
+check_floorplan_global: $(FLOW)/stitch.odb
+	$(CHECK_GLOBAL)
+
+check_floorplan_global_selftest: $(FLOW)/stitch.odb
+	$(CHECK_GLOBAL) --selftest
 
 image: $(REPORTS)/detail_place.png
 

@@ -125,13 +125,21 @@ def check_columns(block, settings):
     return f"columns in place with pins facing the spines, spines {west:.3f} and {east:.3f} um"
 
 
-def check_keepouts(block, settings):
+def check_keepouts(block, settings, legal=True):
     halo = round(float(settings["macro_halo"]) * block.getDbUnitsPerMicron())
     zones = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             box = inst.getBBox()
             zones.append((inst.getName(), box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
+    # Rows are cut round each macro, so no cell can be legalized into a keep-out
+    for row in block.getRows():
+        box = row.getBBox()
+        for name, x0, y0, x1, y1 in zones:
+            if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
+                raise Failure(f"row {row.getName()} reaches within {settings['macro_halo']} um of {name}")
+
     placed = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
@@ -139,11 +147,16 @@ def check_keepouts(block, settings):
         if not inst.isPlaced():
             raise Failure(f"{inst.getName()} is not placed")
         placed += 1
+        if not legal:
+            continue
         box = inst.getBBox()
         for name, x0, y0, x1, y1 in zones:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
                 raise Failure(f"{inst.getName()} lies within {settings['macro_halo']} um of {name}")
-    return f"{placed} cells clear of the {settings['macro_halo']} um keep-outs round {len(zones)} macros"
+    if not legal:
+        return (f"rows clear of the {settings['macro_halo']} um keep-outs round {len(zones)} macros, {placed} cells placed; "
+                "cells are not legalized yet, so their clearance is judged after detailed placement")
+    return f"rows and {placed} cells clear of the {settings['macro_halo']} um keep-outs round {len(zones)} macros"
 
 
 def check_pins(block, settings):
@@ -429,13 +442,13 @@ def check_scan_enable(block):
     return f"SE of {count} scan flops and clock gates on scan_en"
 
 
-def run_checks(floorplan, placed, settings):
+def run_checks(floorplan, placed, settings, legal=True):
     scan = Scan(placed, settings)
     checks = [
         ("utilization", lambda: check_utilization(floorplan, settings)),
         ("aspect_ratio", lambda: check_aspect_ratio(placed, settings)),
         ("columns", lambda: check_columns(placed, settings)),
-        ("keepouts", lambda: check_keepouts(placed, settings)),
+        ("keepouts", lambda: check_keepouts(placed, settings, legal)),
         ("pins", lambda: check_pins(placed, settings)),
         ("layers", lambda: check_layers(placed, settings)),
         ("chains", lambda: check_chains(scan)),
@@ -475,6 +488,13 @@ def crowd_macro(block):
     inst = next(inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE")
     box = find_macro(block, "u_value").getBBox()
     inst.setLocation(box.xMin() - inst.getBBox().getDX(), box.yMin() - inst.getBBox().getDY())
+
+
+def row_into_halo(block):
+    box = find_macro(block, "u_value").getBBox()
+    row = next(iter(block.getRows()))
+    odb.dbRow_create(block, "selftest_row", row.getSite(), box.xMin() - 2 * row.getSite().getWidth(), box.yMin(),
+                     "R0", "HORIZONTAL", 1, row.getSite().getWidth())
 
 
 def move_pin(block):
@@ -590,6 +610,7 @@ def selftest(arguments):
         ("columns", "placed", shift_macro),
         ("columns", "placed", flip_macro),
         ("keepouts", "placed", crowd_macro),
+        ("keepouts", "placed", row_into_halo),
         ("pins", "placed", move_pin),
         ("utilization", "floorplan", grow_cells),
         ("layers", "settings", widen_layers),
@@ -601,6 +622,10 @@ def selftest(arguments):
         ("chain_ends", "scan", end_on_synchronizer),
         ("scan_enable", "scan", move_scan_enable),
     ]
+    # A cell in a keep-out can only be told once cells are legalized
+    if not arguments.legal:
+        cases = [case for case in cases if case[2] is not crowd_macro]
+        print("-- crowd_macro left out: cells are not legalized at global placement")
     missed = 0
     for expected, target, damage in cases:
         floorplan = read_block(arguments.floorplan)
@@ -613,7 +638,7 @@ def selftest(arguments):
         else:
             damage(placed if target == "placed" else floorplan)
         print(f"-- {damage.__name__}")
-        failed = run_checks(floorplan, placed, case_settings)
+        failed = run_checks(floorplan, placed, case_settings, arguments.legal)
         if expected not in failed:
             print(f"MISS {damage.__name__}: expected {expected} to fail, got {failed or 'none'}")
             missed += 1
@@ -632,13 +657,15 @@ def main():
     parser.add_argument("--floorplan", required=True, help="database after scan replacement")
     parser.add_argument("--placed", required=True, help="placed database")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--global-placement", dest="legal", action="store_false",
+                        help="the placed database is not legalized yet")
     parser.add_argument("--selftest", action="store_true", help="damage copies and expect each check to fail")
     arguments = parser.parse_args(sys.argv[1:])
     try:
         if arguments.selftest:
             return 0 if selftest(arguments) else 1
         failed = run_checks(read_block(arguments.floorplan), read_block(arguments.placed),
-                            read_settings(arguments.settings))
+                            read_settings(arguments.settings), arguments.legal)
         return 1 if failed else 0
     except Failure as failure:
         print(f"FAIL: {failure}")

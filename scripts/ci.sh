@@ -1,6 +1,7 @@
 #!/bin/bash
 # Every landing: model tests, sign-off of the function, the flow through
-# global placement, sign-off's early checks and the floorplan check.
+# global placement and scan stitching, sign-off's early checks and the
+# floorplan check on that database.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,9 +27,9 @@ step() {
 
 step model python3 -m pytest -q tests/test_model.py
 step function signoff run signoff/nce.toml --only "${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j "$THREADS" --out build/signoff/ci-function
-step place make THREADS="$THREADS" place
-step early signoff run signoff/nce.toml --early build/flow/detail_place.odb -j "$THREADS" --out build/signoff/ci-early
-step floorplan make THREADS="$THREADS" check_floorplan
+step place make THREADS="$THREADS" stitch
+step early signoff run signoff/nce.toml --early build/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early
+step floorplan make THREADS="$THREADS" check_floorplan_global
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

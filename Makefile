@@ -242,3 +242,4 @@ check_targets_selftest:
 .PHONY: four_state
 four_state:
 	scripts/four_state.sh
+include eco.mk

@@ -175,6 +175,20 @@ The block holds its static IR drop to 3% within its own grid. Drops add from
 level to level, so the chip's grid down to the block's mesh needs a budget of
 its own, taken from the chip's share of the supply tolerance.
 
+Kit update
+==========
+
+The block is delivered twice: the frozen design on the installed kit, and the
+kit-update ECO on the updated one. The update bans every logic cell below x1
+drive and the AOI333 and OAI333 gates, and raises wire capacitance by 10% on
+M1 to M3 and 6% on M4 to M7. The ECO keeps the frozen outline, pins and macro
+placement, so the chip's floorplan does not change between the two. The ECO's
+netlist holds no banned cell, and its views are extracted and timed with the
+updated capacitance, so the chip top must time its own wires to the block
+with the updated rules as well. On the frozen layout the new capacitance alone
+took 35.4 ps of setup slack at SS and no hold slack at FF (run record *Kit
+update*, section Cost on rel-1). The ECO has not been built yet.
+
 Hand-off views
 ==============
 

@@ -1,4 +1,4 @@
-# Kit update and the ECO on the frozen database
+# Kit update
 
 .PHONY: kit_eco check_kit check_kit_selftest
 

@@ -177,8 +177,9 @@ Not run or not checked
   slew and capacitance limits with the new capacitance were not run.
 - ``signoff`` itself has not been run with the updated rules. That waits for
   the ECO's sign-off configuration.
-- A build with ``make KIT=eco BUILD=build/eco`` was only dry-run. Synthesis
-  honouring the Liberty ``dont_use`` marks was not tried. OpenROAD was seen to
+- With ``make KIT=eco BUILD=build/eco`` only the kit step and ``check_kit``
+  were run (PASS). No stage was built with the updated kit, and synthesis
+  was not seen to honour the Liberty ``dont_use`` marks. OpenROAD was seen to
   read them (AOI333xp33, HB1xp67 and INVxp33 dont_use, AO333x1 and INVx1 not).
 - The timing and extraction sessions were scripts in the build folder and
   are not committed.

@@ -1,9 +1,10 @@
 // Memory system: the ten SRAM wrappers, the operand buses and the write buses.
 // After reset we write zero to every word of all macros in parallel, and
-// ready rises when that is done. Operand B is read in cycle 0 and reaches the
-// array from the capture register of its spine in cycle 2, while activation
-// words pass through their own capture registers into the operand A window or
-// back to their macro on the copy path.
+// ready rises when that is done. Each macro column has its own clearing
+// counter. Operand B is read in cycle 0 and reaches the array from the capture
+// register of its spine in cycle 2, while activation words pass through their
+// own capture registers into the operand A window or back to their macro on
+// the copy path.
 
 module nce_mem (
     input  logic         clk,
@@ -66,21 +67,40 @@ module nce_mem (
     localparam int KEY = 6;
     localparam int VALUE = 7;
 
+    // Macro columns
+    localparam int COLUMN_A = 0;
+    localparam int COLUMN_B = 1;
+    localparam int COLUMN_C = 2;
+    localparam int COLUMN_D = 3;
+    localparam int WIDE_COLUMN [8] = '{COLUMN_A, COLUMN_A, COLUMN_D, COLUMN_D, COLUMN_D, COLUMN_C, COLUMN_A, COLUMN_B};
+
     // Clearing after reset
-    logic       clearing;
-    logic [7:0] clear_address;
+    // Each macro column has its own flag and counter, so that they can be
+    // placed by its macros. A single flag had to reach about 870 pins across
+    // the whole core. The four copies always hold the same value, and keep
+    // stops synthesis from merging them.
+    (* keep *) logic [3:0]  clearing;
+    (* keep *) logic [31:0] clear_address;
+
+    for (genvar c = 0; c < 4; c++) begin : column
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                clearing[c] <= 1'b1;
+                clear_address[8*c +: 8] <= 8'd0;
+            end else if (clearing[c]) begin
+                clear_address[8*c +: 8] <= clear_address[8*c +: 8] + 8'd1;
+                if (clear_address[8*c +: 8] == 8'd255) begin
+                    clearing[c] <= 1'b0;
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            clearing <= 1'b1;
-            clear_address <= 8'd0;
             ready <= 1'b0;
-        end else if (clearing) begin
-            clear_address <= clear_address + 8'd1;
-            if (clear_address == 8'd255) begin
-                clearing <= 1'b0;
-                ready <= 1'b1;
-            end
+        end else if (clearing[COLUMN_B] & (clear_address[8*COLUMN_B +: 8] == 8'd255)) begin
+            ready <= 1'b1;
         end
     end
 
@@ -110,13 +130,11 @@ module nce_mem (
     logic [7:0]   wide_address [8];
     logic [255:0] wide_rdata [8];
     logic [7:0]   wide_rvalid;
-    logic [255:0] stream_wdata;
-    logic [255:0] cache_wdata;
-
-    assign stream_wdata = clearing ? 256'd0 : stream_data;
-    assign cache_wdata = clearing ? 256'd0 : result;
+    logic [255:0] wide_wdata [8];
 
     for (genvar m = 0; m < 8; m++) begin : wide
+        localparam int COLUMN = WIDE_COLUMN[m];
+
         logic read_hit;
         logic write_hit;
 
@@ -130,17 +148,23 @@ module nce_mem (
 
         // Writes win, since the loader and the caches never share a macro
         // with an operation that reads it.
-        assign wide_enable[m] = clearing | read_hit | write_hit;
-        assign wide_write[m] = clearing | write_hit;
+        assign wide_enable[m] = clearing[COLUMN] | read_hit | write_hit;
+        assign wide_write[m] = clearing[COLUMN] | write_hit;
 
         always_comb begin
-            if (clearing) begin
-                wide_address[m] = clear_address;
+            if (clearing[COLUMN]) begin
+                wide_address[m] = clear_address[8*COLUMN +: 8];
             end else if (write_hit) begin
                 wide_address[m] = (m == KEY || m == VALUE) ? cache_address : stream_address;
             end else begin
                 wide_address[m] = b_address;
             end
+        end
+
+        if (m == KEY || m == VALUE) begin : cache_data
+            assign wide_wdata[m] = clearing[COLUMN] ? 256'd0 : result;
+        end else begin : stream_data_gate
+            assign wide_wdata[m] = clearing[COLUMN] ? 256'd0 : stream_data;
         end
     end
 
@@ -152,7 +176,7 @@ module nce_mem (
         .enable(wide_enable[WGT0]),
         .write(wide_write[WGT0]),
         .address(wide_address[WGT0]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[WGT0]),
         .read_data(wide_rdata[WGT0]),
         .read_valid(wide_rvalid[WGT0])
     );
@@ -164,7 +188,7 @@ module nce_mem (
         .enable(wide_enable[WGT1]),
         .write(wide_write[WGT1]),
         .address(wide_address[WGT1]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[WGT1]),
         .read_data(wide_rdata[WGT1]),
         .read_valid(wide_rvalid[WGT1])
     );
@@ -177,7 +201,7 @@ module nce_mem (
         .enable(wide_enable[CB0]),
         .write(wide_write[CB0]),
         .address(wide_address[CB0]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[CB0]),
         .read_data(wide_rdata[CB0]),
         .read_valid(wide_rvalid[CB0])
     );
@@ -189,7 +213,7 @@ module nce_mem (
         .enable(wide_enable[CB0+1]),
         .write(wide_write[CB0+1]),
         .address(wide_address[CB0+1]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[CB0+1]),
         .read_data(wide_rdata[CB0+1]),
         .read_valid(wide_rvalid[CB0+1])
     );
@@ -201,7 +225,7 @@ module nce_mem (
         .enable(wide_enable[CB0+2]),
         .write(wide_write[CB0+2]),
         .address(wide_address[CB0+2]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[CB0+2]),
         .read_data(wide_rdata[CB0+2]),
         .read_valid(wide_rvalid[CB0+2])
     );
@@ -213,7 +237,7 @@ module nce_mem (
         .enable(wide_enable[CB0+3]),
         .write(wide_write[CB0+3]),
         .address(wide_address[CB0+3]),
-        .write_data(stream_wdata),
+        .write_data(wide_wdata[CB0+3]),
         .read_data(wide_rdata[CB0+3]),
         .read_valid(wide_rvalid[CB0+3])
     );
@@ -226,7 +250,7 @@ module nce_mem (
         .enable(wide_enable[KEY]),
         .write(wide_write[KEY]),
         .address(wide_address[KEY]),
-        .write_data(cache_wdata),
+        .write_data(wide_wdata[KEY]),
         .read_data(wide_rdata[KEY]),
         .read_valid(wide_rvalid[KEY])
     );
@@ -238,7 +262,7 @@ module nce_mem (
         .enable(wide_enable[VALUE]),
         .write(wide_write[VALUE]),
         .address(wide_address[VALUE]),
-        .write_data(cache_wdata),
+        .write_data(wide_wdata[VALUE]),
         .read_data(wide_rdata[VALUE]),
         .read_valid(wide_rvalid[VALUE])
     );
@@ -324,20 +348,24 @@ module nce_mem (
     assign result_half[1] = act_high[1] ? result[255:128] : result[127:0];
 
     always_comb begin
-        narrow_enable[0] = clearing | act_enable[0] | framer_grant;
-        narrow_write[0] = clearing | (act_enable[0] ? act_write[0] : framer_grant);
-        narrow_enable[1] = clearing | act_enable[1];
-        narrow_write[1] = clearing | act_write[1];
+        narrow_enable[0] = clearing[COLUMN_B] | act_enable[0] | framer_grant;
+        narrow_write[0] = clearing[COLUMN_B] | (act_enable[0] ? act_write[0] : framer_grant);
+        narrow_enable[1] = clearing[COLUMN_C] | act_enable[1];
+        narrow_write[1] = clearing[COLUMN_C] | act_write[1];
 
-        if (clearing) begin
-            narrow_address[0] = clear_address;
-            narrow_address[1] = clear_address;
+        if (clearing[COLUMN_B]) begin
+            narrow_address[0] = clear_address[8*COLUMN_B +: 8];
         end else begin
             narrow_address[0] = act_enable[0] ? act0_address : framer_address;
+        end
+
+        if (clearing[COLUMN_C]) begin
+            narrow_address[1] = clear_address[8*COLUMN_C +: 8];
+        end else begin
             narrow_address[1] = act1_address;
         end
 
-        if (clearing) begin
+        if (clearing[COLUMN_B]) begin
             narrow_wdata[0] = 128'd0;
         end else if (!act_enable[0]) begin
             narrow_wdata[0] = framer_data;
@@ -347,7 +375,7 @@ module nce_mem (
             narrow_wdata[0] = result_half[0];
         end
 
-        if (clearing) begin
+        if (clearing[COLUMN_C]) begin
             narrow_wdata[1] = 128'd0;
         end else if (act_copy[1]) begin
             narrow_wdata[1] = act_capture[1];

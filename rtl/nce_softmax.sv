@@ -159,10 +159,13 @@ module nce_softmax (
     end
 
     // Store
-    logic [15:0] store [32];
-    logic [15:0] push;
-    logic        shifting;
-    logic        clk_store;
+    // Word j is store[16*j +: 16], and word 0 is the one that leaves next.
+    // The store is one packed vector because synthesis renames the bits of an
+    // unpacked array, and the equivalence check then cannot match them.
+    logic [511:0] store;
+    logic [15:0]  push;
+    logic         shifting;
+    logic         clk_store;
 
     assign shifting = converted_valid | (running & ~prob_valid & ((step <= LAST_PUSH) | (step > DIVIDE_END)));
 
@@ -174,10 +177,7 @@ module nce_softmax (
     );
 
     always_ff @(posedge clk_store) begin
-        for (int j = 0; j < 31; j++) begin
-            store[j] <= store[j+1];
-        end
-        store[31] <= push;
+        store <= {push, store[511:16]};
     end
 
     // Exponential pipeline
@@ -192,7 +192,7 @@ module nce_softmax (
 
     nce_softmax_distance u_distance (
         .maximum(maximum),
-        .value(store[0]),
+        .value(store[15:0]),
         .distance(distance),
         .far(distance_far)
     );
@@ -311,7 +311,7 @@ module nce_softmax (
     logic [6:0]  probability;
 
     assign sum_exponent = partial[25:23] + 3'd1;
-    assign scaled = store[0][8:0] * reciprocal;
+    assign scaled = store[8:0] * reciprocal;
     assign probability = 7'(scaled >> (5'd9 + 5'(sum_exponent)));
 
     // Push
@@ -326,7 +326,7 @@ module nce_softmax (
     end
 
     for (genvar j = 0; j < 32; j++) begin : output_byte
-        assign prob_data[8*j +: 8] = store[j][7:0];
+        assign prob_data[8*j +: 8] = store[16*j +: 8];
     end
 
 endmodule

@@ -6,7 +6,7 @@ Amazonite-NCE is the audio encoder of the smart-glasses chip. It takes four
 24 kHz microphone channels, time-multiplexed on one PCM stream, and turns each
 13.3 ms frame of 320 samples of each channel into four 8-bit codebook indices,
 which leave the block as one 32-bit code word per channel and frame. The block
-is implemented flat in ASAP7 at 850 MHz, with ten SRAM macros and about 50,000
+is implemented flat in ASAP7 at 850 MHz, with ten SRAM macros and about 63,600
 cells, as the single sign-off level ``nce``.
 
 This plan is the specification. The ports and registers, as seen from outside,
@@ -546,6 +546,37 @@ turnaround is 9 cycles. A stage is then 255 + 6 = 261 cycles from its first
 address to the next stage's first address. At 16 lanes the second half of the
 last distance and the sum of halves add two cycles.
 
+Planned size
+------------
+
+The block is planned at about 63,600 cells at 16 lanes. This is the
+synthesized netlist of commit ``8a920d8`` in run margin-1, counted after ABC
+mapping and before scan replacement, buffering and repair.
+
+================== ================ ======== =========== ==========
+Unit               Module           Cells    Sequential  Area um2
+================== ================ ======== =========== ==========
+``u_array``        nce_mac_array    28,963   4,602       4,083.0
+``u_regs``         nce_regs         10,787   2,021       1,377.1
+``u_mem``          nce_mem          8,752    1,349       1,061.0
+``u_softmax``      nce_softmax      5,767    759         710.3
+``u_seq``          nce_seq          3,255    548         409.5
+``u_rvq``          nce_rvq          2,381    579         315.5
+``u_framer``       nce_framer       2,019    734         308.6
+``u_wstream``      nce_wstream      671      283         105.6
+``u_code_out``     nce_code_out     523      136         81.4
+``u_apb_bridge``   nce_apb_bridge   367      150         57.1
+``u_resets``       nce_resets       60       21          9.5
+top level          nce              9        0           0.6
+total                               63,554   11,182      8,519.1
+================== ================ ======== =========== ==========
+
+Our first estimate was about 50,000 cells at 32 lanes. The trial synthesis
+found the array and the register file at about twice their estimates, and 16
+lanes were chosen from it (run record *Trial netlist*). Scan replacement, the
+clock trees and timing repair add cells after synthesis, and the final netlist
+of run rel-1 had 75,982.
+
 Performance counters
 ====================
 
@@ -697,6 +728,31 @@ The core is 252 um of macro columns plus a 0.72 um strip, its aspect ratio is
 outline from its settings and fails when a netlist comes more than one point
 off 56% in it, and every RTL change needs a reason from a report, a review or
 a failing test.
+
+Two changes have been made since the freeze. Both stay inside their unit, and
+no port of any unit has changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``50236c9``
+     - ``nce_mem`` has one clearing flag and address counter for each macro
+       column, each with its own write data gate
+     - Sign-off of run rel-1 left +3.3 ps of setup slack at SS, on the path
+       from the single clearing flag to the write data pins of ``u_cb2``
+       (run record *Setup margin at SS*)
+   * - ``8a920d8``
+     - The softmax store is one packed vector of 512 bits
+     - Synthesis renamed the bits of the unpacked store array and gave them
+       names that mean other bits in the RTL, so the sign-off configuration
+       listed the store as retimed and the equivalence checks matched it only
+       by random runs
+
+The netlist of ``8a920d8`` fills the frozen core to 56.11% (run margin-1).
 
 Pins
 ----

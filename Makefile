@@ -41,7 +41,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE
+.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route post_route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE
 all: finish check_floorplan image views
 
 # Kit copy
@@ -156,9 +156,19 @@ global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
 route: detail_route
 
+# Setup repair by Vt on the routed database, with extracted parasitics
+$(FLOW)/post_route.stamp: $(FLOW)/detail_route.odb FORCE
+	$(call stamp,flow/post_route_extract.tcl flow/post_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BUILD)/kit/asap7.stamp $<)
+
+$(FLOW)/post_route.odb: $(FLOW)/post_route.stamp
+	$(OPENROAD) flow/post_route_extract.tcl 2>&1 | tee $(LOGS)/post_route_extract.log
+	$(OPENROAD) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
+
+post_route: $(FLOW)/post_route.odb
+
 # Fill, final database, netlist, GDS and parasitics
 # The GDS is streamed with the ORFS scripts under FLOW_HOME at run time.
-$(FLOW)/finish.stamp: $(FLOW)/detail_route.odb FORCE
+$(FLOW)/finish.stamp: $(FLOW)/post_route.odb FORCE
 	$(call stamp,flow/finish.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BUILD)/kit/asap7.stamp $<)
 
 $(FLOW)/final.odb: $(FLOW)/finish.stamp

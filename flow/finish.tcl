@@ -1,7 +1,7 @@
 # Fill, final database, netlist, GDS, parasitics and the final timing report
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/detail_route.odb
+read_db $flow_dir/post_route.odb
 setup_design
 set ::clock_tree_built 1
 read_constraints

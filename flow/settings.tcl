@@ -60,6 +60,15 @@ set route_congestion_iterations 30
 set route_min_setup_ps 0
 set route_min_hold_ps -5
 
+# Setup repair after routing, on extracted parasitics
+# The frozen design keeps 45.4 ps at SS for the kit update (its measured cost
+# of 35.4 ps plus 10). SLVT stays well under the 35% that the specification
+# allows, and no swap may take hold at FF under the floor.
+set post_route_setup_ps 55
+set post_route_hold_floor_ps 10
+set post_route_max_slvt 0.30
+set post_route_max_swaps 600
+
 # Fill
 # Each Vt has fillers of its own, since the filler next to a cell must match its implant.
 set fill_cells {}

@@ -1,0 +1,108 @@
+# Setup repair on the routed database, with extracted parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $flow_dir/detail_route.odb
+setup_design
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# The same rules and extraction as in the finish stage, so the slack here is
+# the one that the final timing reports. They come from a session of its own.
+foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/post_route.spef
+}
+report_parasitic_annotation
+report_timing_summary post_route_before_repair
+
+proc worst_slacks {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+set slvt_cells 0
+set logic_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [[$inst getMaster] isBlock]} continue
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt_cells }
+}
+
+# Vt repair
+# Routing and estimates put wire capacitance below the extraction's, so the
+# slack that reaches this stage is short of the margin that the kit update
+# needs. The three Vt of a cell share one layout, so a cell swapped to SLVT
+# keeps its wires and the extraction stays exact. Each round swaps the
+# slowest LVT or RVT cell of the worst setup path, and takes the swap back if
+# it costs hold at FF below the hold floor.
+proc stage_delay {pin previous} {
+    set latest {}
+    foreach point [list $pin $previous] {
+        set arrival -1e30
+        foreach vertex [$point vertices] {
+            set path [sta::vertex_worst_arrival_path $vertex max]
+            if {$path ne "NULL"} { set arrival [expr {max($arrival, [$path arrival])}] }
+        }
+        lappend latest $arrival
+    }
+    expr {abs([lindex $latest 0] - [lindex $latest 1])}
+}
+
+lassign [worst_slacks] setup_slack hold_slack
+set hold_floor [expr {min($hold_slack, $post_route_hold_floor_ps)}]
+set swaps {}
+set refused {}
+for {set round 0} {$round < $post_route_max_swaps} {incr round} {
+    if {$setup_slack >= $post_route_setup_ps} break
+    if {$slvt_cells >= $post_route_max_slvt * $logic_cells} {
+        puts "Vt repair stops at the SLVT ceiling"
+        break
+    }
+    set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slowest {}
+    set slowest_delay 0
+    set previous {}
+    foreach pin [[$worst path] pins] {
+        if {$previous ne "" && ![$pin is_top_level_port] && ![$previous is_top_level_port]
+            && [$pin instance] eq [$previous instance]} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base] && ![regexp {^(DFF|SDF|DLL|ICG)} $master]
+                && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"
+                && [$inst getName] ni $refused} {
+                set delay [stage_delay $pin $previous]
+                if {$delay > $slowest_delay} {
+                    set slowest $inst
+                    set slowest_delay $delay
+                }
+            }
+        }
+        set previous $pin
+    }
+    if {$slowest eq ""} {
+        puts "Vt repair: no LVT or RVT cell left on the worst path"
+        break
+    }
+    set master [$slowest getMaster]
+    regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base
+    $slowest swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    lassign [worst_slacks] new_setup new_hold
+    if {$new_hold < $hold_floor} {
+        $slowest swapMaster $master
+        lappend refused [$slowest getName]
+        continue
+    }
+    lappend swaps [format "%s %s %.1f" [$slowest getName] [$master getName] [sta::time_sta_ui $slowest_delay]]
+    set setup_slack $new_setup
+    set hold_slack $new_hold
+    incr slvt_cells
+}
+puts [format "Vt repair: %d cells to SLVT, %d refused for hold, setup %.1f ps, hold %.1f ps, SLVT %.1f%%" \
+    [llength $swaps] [llength $refused] $setup_slack $hold_slack [expr {100.0 * $slvt_cells / $logic_cells}]]
+set report [open $report_dir/post_route.vt_swaps.txt w]
+puts $report [join $swaps \n]
+close $report
+
+report_timing_summary post_route
+check_placement -verbose
+write_db $flow_dir/post_route.odb

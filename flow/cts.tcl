@@ -1,4 +1,4 @@
-# Clock tree, SRAM clocks on the register tree, and timing repair
+# Clock trees, SRAM clocks, and timing repair in both modes
 
 source [file join [file dirname [info script]] common.tcl]
 read_db $flow_dir/detail_place.odb
@@ -13,6 +13,21 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
 
 # SRAM registers
 # Each macro's registers are those that launch into its inputs and capture its
@@ -55,13 +70,234 @@ foreach sram $srams {
     $pin disconnect
 }
 
-# Tree
-# Balancing levels across the clock gates trims the late tail of the ungated
-# registers.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets -balance_levels
-set_propagated_clock [all_clocks]
+# Clock gates split at their registers
+# A clock gate drives its registers directly, so every gated register sits
+# one gate below the tree and none behind a subtree of its own. A gate whose
+# registers spread wider than one cluster is copied, with the same enable and
+# test enable, once for each cluster, and each copy stands at its cluster's
+# centre.
+proc split_sinks {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $::gate_cluster_size && $width + $height <= $::gate_cluster_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates [lmap inst [$block getInsts] { if {[regexp {^ICG} [[$inst getMaster] getName]]} { set inst } else continue }]
+set gate_copies 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[pin_center $iterm]]
+    }
+    if {![llength $sinks]} { error "[$gate getName] drives nothing" }
+    $gate swapMaster $gate_master
+    set index 0
+    foreach cluster [split_sinks $sinks] {
+        set x [mean [lmap sink $cluster { lindex $sink 1 }]]
+        set y [mean [lmap sink $cluster { lindex $sink 2 }]]
+        if {$index == 0} {
+            place_at $gate $x $y
+        } else {
+            set copy [odb::dbInst_create $block $gate_master [$gate getName]_$index]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated getName]_$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach sink $cluster {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            place_at $copy $x $y
+            incr gate_copies
+        }
+        incr index
+    }
+}
+global_connect
+puts "[llength $gates] clock gates, $gate_copies copies"
+detailed_placement
 estimate_parasitics -placement
+
+# Regions of the core clock
+# The centre macro columns stand between the two spines, and the builder's
+# H-tree moves its branch buffers around them, up to 75 ps of wire late. So
+# the core clock gets one tree for each region around them (the west spine,
+# the east spine and the south band), each from a root buffer at the centre
+# of its sinks.
+set core_box [$block getCoreArea]
+set centre {}
+foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box xMin] - [$core_box xMin] < $dbu || [$core_box xMax] - [$box xMax] < $dbu} continue
+    lappend centre [list [$box xMin] [$box yMin] [$box xMax]]
+}
+set centre_west [expr {[tcl::mathfunc::min {*}[lmap box $centre { lindex $box 0 }]] / double($dbu)}]
+set centre_south [expr {[tcl::mathfunc::min {*}[lmap box $centre { lindex $box 1 }]] / double($dbu)}]
+set centre_east [expr {[tcl::mathfunc::max {*}[lmap box $centre { lindex $box 2 }]] / double($dbu)}]
+set centre_x [expr {($centre_west + $centre_east) / 2}]
+
+set core_net [[$block findBTerm core_clk] getNet]
+set region_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_center $iterm] x y
+    set region [expr {$y < $centre_south ? "south" : ($x < $centre_x ? "west" : "east")}]
+    dict lappend region_sinks $region [list $iterm $x $y]
+}
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set region_nets {}
+dict for {region sinks} $region_sinks {
+    set root [odb::dbInst_create $block $root_master core_clk_${region}_root]
+    set net [odb::dbNet_create $block core_clk_$region]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $core_net
+    [$root findITerm Y] connect $net
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+    }
+    place_at $root [mean [lmap sink $sinks { lindex $sink 1 }]] [mean [lmap sink $sinks { lindex $sink 2 }]]
+    lappend region_nets [$net getName]
+    puts [format "core_clk %s region: %d sinks" $region [llength $sinks]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Trees
+# A gate's own net is one cluster and gets no tree. The builder's latency
+# balancing is off, since every register is one gate or one buffer below the
+# tree.
+set roots [concat $region_nets [lmap clock {apb_pclk pcm_clk} { [[$block findBTerm $clock] getNet] getName }]]
+clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffer -root_buf $clock_root_buffer \
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+set_propagated_clock [all_clocks]
+
+# Trunk
+# A root buffer stands at the port, and each region root is reached along
+# the south edge and then straight north, through the spine and never over
+# a macro, with a repeater every trunk step.
+proc add_buffer {master name input x y} {
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $x $y
+    return $net
+}
+set port_box [[lindex [$core_net getBTerms] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {max(([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu, [$core_box yMin] / double($dbu) + 1.0)}]
+set root_loads [lmap iterm [$core_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+set trunk [add_buffer $root_master core_clk_root $core_net $port_x $port_y]
+foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $trunk
+}
+foreach region [dict keys $region_sinks] {
+    set root [$block findInst core_clk_${region}_root]
+    lassign [pin_center [$root findITerm A]] x y
+    set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    set count [expr {int(ceil($length / $trunk_step)) - 1}]
+    set net $trunk
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$length * $index / ($count + 1)}]
+        set run [expr {abs($x - $port_x)}]
+        if {$distance <= $run} {
+            set point [list [expr {$port_x + ($x > $port_x ? 1 : -1) * $distance}] $port_y]
+        } else {
+            set point [list $x [expr {$port_y + $distance - $run}]]
+        }
+        set net [add_buffer $root_master core_clk_${region}_trunk_$index $net {*}$point]
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    puts [format "core_clk %s trunk: %.0f um, %d repeaters" $region $length $count]
+}
+global_connect
+estimate_parasitics -placement
+
+# Ungated registers
+# Registers on the tree's own nets take one buffer of their own, which
+# stands in for the gate that every other register has above it.
+set ungated_master [[ord::get_db] findMaster $ungated_buffer]
+set ungated_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} continue
+        if {[get_property [get_pins [$iterm getName]] is_register_clock]} { lappend registers $iterm }
+    }
+    if {![llength $registers]} continue
+    set x [mean [lmap iterm $registers { lindex [pin_center $iterm] 0 }]]
+    set y [mean [lmap iterm $registers { lindex [pin_center $iterm] 1 }]]
+    set buffered [add_buffer $ungated_master [$net getName]_registers $net $x $y]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    incr ungated_count [llength $registers]
+}
+puts "$ungated_count ungated registers buffered"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Region balance
+# Each region's registers are brought to the latest region's mean arrival at
+# SS by whole buffers in front of its root, a buffer at a time.
+proc delay_loads {name loads count} {
+    set net [[lindex $loads 0] getNet]
+    set x [mean [lmap iterm $loads { lindex [pin_center $iterm] 0 }]]
+    set y [mean [lmap iterm $loads { lindex [pin_center $iterm] 1 }]]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [add_buffer [[ord::get_db] findMaster $::clock_buffer] ${name}_[incr ::delay_count] $net $x $y]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+set delay_count 0
+proc region_of {x y} {
+    expr {$y < $::centre_south ? "south" : ($x < $::centre_x ? "west" : "east")}
+}
+proc region_means {} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock]} continue
+        dict lappend arrivals [region_of {*}[pin_center $iterm]] [get_property $pin arrival_max_rise]
+    }
+    dict map {region values} $arrivals { mean $values }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set means [region_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    puts "core_clk region means: $means"
+    if {$latest - [dict get $means $early] < $region_tolerance_ps} break
+    delay_loads core_clk_${early}_delay [list [[$block findInst core_clk_${early}_root] findITerm A]] 1
+    estimate_parasitics -placement
+}
 
 # SRAM clock pins onto the tree
 # The macros' registers are all behind clock gates, so each macro takes a
@@ -69,9 +305,9 @@ estimate_parasitics -placement
 # the old clock net. The candidates within the radius are ranked by a rough
 # estimate of the arrival through the new buffer, and the first few are tried
 # and timed. The macro keeps the one whose arrival is nearest to the mean of
-# its registers, where a late one counts three times. A late macro clock needs
-# hold buffers on all its inputs against the 50 ps that the macro asks for,
-# and they crowd the pin edge.
+# its registers less the lead, where a late one counts three times. A late
+# macro clock needs hold buffers on all its inputs against the 50 ps that the
+# macro asks for, and they crowd the pin edge.
 proc free_running {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
         if {[$net getName] eq $::sram_clock_net} { return 1 }
@@ -85,10 +321,7 @@ proc free_running {net} {
     }
     return 0
 }
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
+
 set sources {}
 foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
@@ -106,7 +339,7 @@ set wire_rc [expr {0.0193 * 0.1716}]
 set buffer_delay 20.0
 proc sram_target {name} {
     set arrivals [lmap pin $::sram_registers($name) { get_property $pin arrival_max_rise }]
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::sram_clock_lead_ps}
 }
 
 set late_weight 3.0
@@ -170,6 +403,29 @@ close $report
 estimate_parasitics -placement
 puts [read [open $report_dir/cts.sram_clock.txt]]
 
+# Slow clocks at the core clock's insertion
+# In shift the three clock ports carry one tester clock, so apb_pclk and
+# pcm_clk take a short chain at their root that brings their mean arrival at
+# SS to that of core_clk. In func they are asynchronous, and their port
+# budgets count from their own mean arrival.
+set core_insertion [mean_clock_arrival core_clk ss]
+foreach clock {apb_pclk pcm_clk} {
+    set loads [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set count 0
+    while {$core_insertion - [mean_clock_arrival $clock ss] > $region_tolerance_ps && $count < $slow_clock_chain_limit} {
+        delay_loads ${clock}_delay $loads 1
+        set loads [list [[[lindex $loads 0] getNet] getFirstOutput]]
+        set loads [list [[[lindex $loads 0] getInst] findITerm A]]
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "%s root delay %d buffers, insertion %.1f ps against core_clk %.1f ps at SS" $clock $count [mean_clock_arrival $clock ss] $core_insertion]
+}
+
+# New buffers placed legally before the timer judges them
+detailed_placement
+estimate_parasitics -placement
+
 # Constraints against the built tree
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -178,9 +434,34 @@ set_propagated_clock [all_clocks]
 check_constraints
 report_timing_summary cts_before_repair
 
-# Timing repair
+# Timing repair in func
 # Setup is repaired at SS, hold at SS and FF. The fakeram inputs ask for 50 ps
 # of hold, which takes several buffers on each of them.
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Hold in shift
+# The shift constraints time the three clocks as one, and the reset ports
+# against them. clear_sta drops every constraint, so the sign-off helper's
+# record of input delays with a reference pin is emptied with them. Func is
+# read back after, and its hold repaired again if shift repair upset it.
+proc read_mode {sdc} {
+    sta::clear_sta
+    set ::clock_arrival::referenced {}
+    tee -variable sdc_log [list read_sdc $sdc]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_log]
+    if {[llength $unmatched]} {
+        error "constraints match nothing: [join $unmatched {; }]"
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+read_mode $::env(NCE_ROOT)/constraints/shift.sdc
+report_timing_summary cts_shift_before_repair
+repair_timing -hold -hold_margin $hold_margin_ps
+report_timing_summary cts_shift
+
+read_mode $::env(NCE_ROOT)/constraints/func.sdc
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 

@@ -39,9 +39,18 @@ set scan_strip_height 27.0
 # Clock tree
 # Tree buffers are LVT, and the tree's wires are estimated on M5.
 set clock_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set gate_cluster_size 24
+set gate_cluster_span 40.0
+set trunk_step 60.0
+set ungated_buffer BUFx4_ASAP7_75t_L
+set region_tolerance_ps 15.0
 set sram_clock_radius 150.0
 set sram_clock_trials 4
+set sram_clock_lead_ps 20.0
+set slow_clock_chain_limit 16
 
 # Timing repair, in ps
 set setup_margin_ps 50

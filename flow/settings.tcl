@@ -26,6 +26,8 @@ set south_pin_pitch 0.480
 set strap_pitch 10.8
 set mesh_pitch 21.6
 set mesh_width 1.6
+# Five cuts a level give an M6 pad of 0.366 um between the straps and the mesh
+set stack_rows 5
 
 # Placement
 set place_density 0.55

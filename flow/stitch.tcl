@@ -268,6 +268,14 @@ foreach net [lsort -unique $tie_nets] {
         odb::dbNet_destroy $net
     }
 }
+
+# Scan input buffers
+# buffer_ports ran in global placement, when the scan inputs had no loads yet,
+# so each one gets its port buffer here.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    insert_buffer -net "scan_in\[$chain\]" -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
 global_connect
 
 # Chain check, from each scan_out back to its scan_in

@@ -6,23 +6,30 @@ One line for each run of the flow that decided something. Setup slack is at
 the SS corner and hold at FF, in ps, with ideal clocks before the clock tree.
 Area is standard-cell area without macros after detailed placement.
 
-========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
-Run       RTL      Flow    Stage reached WNS    TNS   Hold   Overflow  DRC    Area um2  Record
-========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
-flow-1    e463a67  54fc727 floorplan     not    not   not    not run   not    not run   *Reset ports and
-                           (stopped)     run    run   run              run              unconstrained endpoints*
-trial-32  e463a67  5587558 detail place  +132.0 0     not    0 (global not    12,586    *Trial netlist*
-                                                      read   route)    run
-flow-3    e463a67  5587558 global place  +150.9 0     not    not run   not    12,414    *Global placement
-                                                      run              run              without routability*
-trial-16  0d8333d  5587558 detail place  +182.1 0     -6.3   not run   not    9,568     *Trial netlist*
-                                                                       run
-route-1   df0e39b  (work)  detail route  +85.1  0     -5.1   0         6      10,418    *First pass*
-rel-1     5e253d8  333bb48 sign-off      +3.3   0     +2.6   0         4+139  10,545    *First pass*
-========= ======== ======= ============= ====== ===== ====== ========= ====== ========= ========================
+========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
+Run       RTL      Flow    Threads Stage reached WNS    TNS   Hold   Overflow  DRC    Area um2  Record
+========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
+flow-1    e463a67  54fc727 8       floorplan     not    not   not    not run   not    not run   *Reset ports and
+                                   (stopped)     run    run   run              run              unconstrained endpoints*
+trial-32  e463a67  5587558 8       detail place  +132.0 0     not    0 (global not    12,586    *Trial netlist*
+                                                              read   route)    run
+flow-3    e463a67  5587558 8       global place  +150.9 0     not    not run   not    12,414    *Global placement
+                                                              run              run              without routability*
+trial-16  0d8333d  5587558 6       detail place  +182.1 0     -6.3   not run   not    9,568     *Trial netlist*
+                                                                               run
+route-1   df0e39b  (work)  8       detail route  +85.1  0     -5.1   0         6      10,418    *First pass*
+rel-1     5e253d8  333bb48 5, 6, 8 sign-off      +3.3   0     +2.6   0         4+139  10,545    *First pass*
+margin-1  8a920d8  303c658 2       global route  +50.4  0     not    0         not    not read  *Setup margin at SS*
+                                                              read             run
+integ-1   8a920d8  d131a92 6       global route  +58.7  0     not    0         not    not read  *Clock trees*
+                                                              read             run
+========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
-Every run used 8 threads but trial-16, which used 6, and rel-1, whose
-placement used 5, clock tree 6 and routing 8. Run route-1 was a trial of the
+Since ``303c658`` the thread count is part of every stage's content stamp,
+so a run's stages all use one count. rel-1, before that, used 5 threads for
+placement, 6 for the clock tree and global route and 8 for detailed routing.
+Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in
 functional mode with extracted parasitics (setup at SS, hold at FF), and the

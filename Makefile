@@ -194,6 +194,15 @@ $(FLOW)/views/nce.lef: $(FLOW)/views.stamp
 
 views: $(FLOW)/views/nce.lef
 
+# IR results of each rail from the last sign-off run, beside the views
+SIGNOFF_OUT ?= $(BUILD)/signoff/nce
+
+.PHONY: handoff
+handoff: views
+	test -f $(SIGNOFF_OUT)/ir/VDD.voltage.csv -a -f $(SIGNOFF_OUT)/ir/VSS.voltage.csv
+	mkdir -p $(FLOW)/views/ir
+	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(FLOW)/views/ir/
+
 # Floorplan targets and layout picture
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
   --floorplan $(FLOW)/scan.odb --placed $(FLOW)/detail_place.odb --settings flow/settings.tcl

@@ -192,18 +192,35 @@ update*, section Cost on rel-1). The ECO has not been built yet.
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off database, for the frozen
-design and for the kit-update ECO (``nce_eco``). Each set goes out with its
-database, its sign-off configuration and the IR results. None of the views has
-been built yet.
+``make views`` builds these views from the final database of the frozen
+design into ``build/flow/views``, and ``make handoff`` adds the IR results of
+the last sign-off run. The kit-update ECO gets the same set from its own
+database and sign-off.
 
-========= ===============================================================
-View      Contents
-========= ===============================================================
-GDS       layout of the block
-LEF       abstract for the chip top: outline, pins and blockages
-Liberty   timing model of the block for the chip top
-Netlist   Verilog netlist of the block, with the scan chains stitched
-SPEF      parasitics extracted from the final layout
-SDC       constraints of the block in ``func`` and ``shift``
-========= ===============================================================
+========= ======================== ===========================================
+View      File                     Corner and caveats
+========= ======================== ===========================================
+GDS       ``final.gds``            all corners
+LEF       ``nce.lef``              all corners; outline, pins on M5 and M6,
+                                   supply pins on M8 and M9, and blockages
+Liberty   ``nce_SS.lib``,          one corner each, written in a session of
+          ``nce_TT.lib``,          its own, from the ``func`` constraints
+          ``nce_FF.lib``           without driving cells
+Netlist   ``final.v``              scan chains stitched, fill and taps left out
+SPEF      ``nce_SS.spef``,         one file for each corner; the kit has one
+          ``nce_TT.spef``,         set of extraction rules, so the three hold
+          ``nce_FF.spef``          the same figures
+SDC       ``func.sdc``,            the block's own constraints in both modes
+          ``shift.sdc``
+IR        ``ir/VDD.voltage.csv``,  static drop of each rail at TT, from
+          ``ir/VSS.voltage.csv``   sign-off's IR check
+========= ======================== ===========================================
+
+The SRAM models have one typical view, which serves every corner. Every
+figure of the models at SS and FF, and the IR results, which take the
+macros' power from that view plus the figures that the specification gives
+(run record *Power for the IR check*), are therefore estimates.
+
+The timing models put a port's arrival and required times against the
+block's own clock latency. The chip top must build its clock to the block's
+``core_clk`` pin with the insertion delay that the model's clock arcs give.

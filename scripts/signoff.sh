@@ -34,6 +34,7 @@ signoff_run() {
 
 step flow make THREADS="$THREADS" all
 step signoff signoff_run
+step handoff make THREADS="$THREADS" handoff
 step targets make THREADS="$THREADS" check_targets
 step scan_shift make THREADS="$THREADS" scan_shift
 step four_state make THREADS="$THREADS" four_state

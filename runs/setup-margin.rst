@@ -138,3 +138,34 @@ global route estimates and on the SRAMs' typical-only views. The clock skew
 against the clearing and ``half_3`` paths belongs to the clock tree, which
 this run left as it was. Margin-1 ran at 2 threads and rel-1 at 5 to 8, so
 placement differs between them for that reason as well.
+
+Setup repair after routing
+==========================
+
+In rel-1 the flow's own timing read the worst setup path 50 ps better at
+global route (+53.3 ps) than sign-off did with extracted parasitics
+(+3.3 ps), and the kit update's record shows how strongly these paths follow
+wire capacitance. Estimates therefore cannot be trusted to keep 45.4 ps to
+sign-off, so the flow now has a stage ``post_route`` between detailed routing
+and fill. It extracts the routed database with the kit's rules in a session
+of its own (extraction drops the router's patches from the database it runs
+in), reads that SPEF for both corners, and then swaps the slowest LVT or RVT
+cell of the worst setup path to SLVT until setup at SS reaches 55 ps. The
+three Vt of a cell share one layout, so a swap keeps every wire and the
+extraction stays exact. A swap that takes hold at FF under 10 ps (or under
+the hold slack it started from) is taken back, and the stage stops at 30%
+SLVT.
+
+We tried the stage on rel-1's routed database (flow ``d84a33a``, 2 threads)::
+
+    Found 988 unannotated drivers.
+    worst slack max 3.3
+    Vt repair: 5 cells to SLVT, 0 refused for hold, setup 56.7 ps, hold 2.1 ps, SLVT 21.1%
+
+The five cells are the write-data gates of the old shared clearing flag
+(``u_mem/_10205_``, ``_10182_``, ``_10172_``, ``_10174_``, all AND2x2 RVT) and
+one buffer of its tree. The slack before repair equals sign-off's +3.3 ps
+for rel-1, which confirms that the stage sees what sign-off sees. The 988
+unannotated drivers are the same in sign-off's own parasitics (run record
+*Kit update*). Hold at FF stays at rel-1's figure, which the repair did not
+lower. Run rel-2 is the first whole run with this stage.

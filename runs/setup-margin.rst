@@ -165,7 +165,10 @@ We tried the stage on rel-1's routed database (flow ``d84a33a``, 2 threads)::
 The five cells are the write-data gates of the old shared clearing flag
 (``u_mem/_10205_``, ``_10182_``, ``_10172_``, ``_10174_``, all AND2x2 RVT) and
 one buffer of its tree. The slack before repair equals sign-off's +3.3 ps
-for rel-1, which confirms that the stage sees what sign-off sees. The same 988
-unannotated drivers appear with either kit's rules in the timing of the kit
-update's cost; which nets they are was not listed. Hold at FF stays at rel-1's figure, which the repair did not
+for rel-1, which confirms that the stage sees what sign-off sees. The 988
+unannotated drivers drive no wire: 911 are the outputs of the tree builder's
+dummy loads (``clkload*``), 17 are the unread inputs listed under
+``[[allow]]`` (``pcm_data[31:18]``, ``apb_pprot``, ``apb_penable``) and 59 are
+cell outputs in ``u_regs``, ``u_rvq`` and ``u_apb_bridge`` that drive nothing
+(``report_parasitic_annotation -report_unannotated``). Hold at FF stays at rel-1's figure, which the repair did not
 lower. Run rel-2 is the first whole run with this stage.

@@ -26,8 +26,9 @@ set south_pin_pitch 0.480
 set strap_pitch 10.8
 set mesh_pitch 21.6
 set mesh_width 1.6
-# Five cuts a level give an M6 pad of 0.366 um between the straps and the mesh
-set stack_rows 5
+# Rows of cuts in each stack from the straps to the mesh, the most that keep
+# its M6 pad (0.6 um) under the kit's 0.64 um
+set stack_rows 8
 
 # Placement
 set place_density 0.55

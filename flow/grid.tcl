@@ -13,7 +13,8 @@ set_voltage_domain -power VDD -ground VSS
 # The vias from M5 to M8 pass M6 and M7, whose cuts need more than pdngen's
 # default pitch. A full stack under the 1.6 um mesh would leave M6 pads taller
 # than the kit's 0.64 um limit and V7 cuts at the very ends of their M7, so
-# each stack is held to a few rows of cuts in the middle of the crossing.
+# each stack keeps only the rows of cuts that fit a legal M6 pad, in the
+# middle of the crossing.
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

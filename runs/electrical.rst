@@ -54,7 +54,7 @@ Detailed placement, SS                      rel-1          This run
 =========================================== ============== ==============
 Pins over the slew limit, func              20             0
 Pins over the slew limit, shift             20             0
-Worst slew on the scan_mode net (ps)        1,006.5        122.3
+Worst slew on the scan_mode tree (ps)       1,006.5        122.3
 scan_in ports without a port buffer         8              0
 Slew violations found by repair_design      18             13
 Buffers added by repair_design              33             30
@@ -71,9 +71,10 @@ Not checked
 
 Sign-off's electrical check needs a routed database and was not run. The
 slews above rest on placement parasitics, and the clock tree and routing
-stages were not run, so the figures after routing are still to come. After repair
-the ``scan_mode`` port still drives the eight ``scan_out`` gates and the
-bypass gates of the APB reset synchronizer directly, beside the new BUFx16f
-that feeds the other loads. Sign-off did not ask for a port buffer on
+stages were not run, so the figures after routing are still to come.
+
+After repair the ``scan_mode`` port still drives the eight ``scan_out``
+gates and the bypass gates of the APB reset synchronizer directly, beside
+the new BUFx16f that feeds the other loads. Sign-off did not ask for a port buffer on
 ``scan_mode`` in rel-1, where it had none, but that has not been checked
 again.

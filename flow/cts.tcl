@@ -29,34 +29,10 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# SRAM registers
-# Each macro's registers are those that launch into its inputs and capture its
-# read data. They are found now, while the macro is still clocked.
-set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
-proc register_clock {pin} {
-    set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
-    if {[llength $clock] != 1 || [[[[sta::sta_to_db_pin $clock] getInst] getMaster] isBlock]} { return {} }
-    return $clock
-}
-foreach sram $srams {
-    set name [$sram getName]
-    set registers {}
-    foreach path [find_timing_paths -from [get_pins $name/clk] -group_path_count 1000 -endpoint_path_count 1] {
-        lappend registers {*}[register_clock [get_property $path endpoint]]
-    }
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    foreach path [find_timing_paths -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
-        lappend registers {*}[register_clock [get_property $path startpoint]]
-    }
-    set sram_registers($name) [lsort -unique $registers]
-    if {![llength $sram_registers($name)]} {
-        error "no registers found around $name"
-    }
-}
-
 # SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of their registers, so they join the register tree afterwards.
+set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 set sram_clock_net {}
 foreach sram $srams {
     set pin [$sram findITerm clk]
@@ -131,6 +107,9 @@ global_connect
 puts "[llength $gates] clock gates, $gate_copies copies"
 detailed_placement
 estimate_parasitics -placement
+
+# The copies load the enable and scan_en nets, which are buffered again
+repair_design
 
 # Regions of the core clock
 # The centre macro columns stand between the two spines, and the builder's
@@ -299,15 +278,65 @@ for {set pass 0} {$pass < 8} {incr pass} {
     estimate_parasitics -placement
 }
 
+# Group balance
+# Each gate copy and ungated buffer is sized a step at a time until its
+# registers' mean arrival at SS is within the tolerance of the core clock's
+# median: a smaller cell is later, a larger one earlier. A cell is not made
+# smaller where its registers' clock slew would pass the limit.
+proc balance_groups {target} {
+    set arrivals {}
+    set slews {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        dict lappend arrivals $inst [get_property $pin arrival_max_rise]
+        dict lappend slews $inst [get_property $pin slew_max_rise]
+    }
+    set changed 0
+    dict for {inst values} $arrivals {
+        set master [[$inst getMaster] getName]
+        set sizes [expr {[lsearch $::gate_sizes $master] >= 0 ? $::gate_sizes : $::buffer_sizes}]
+        set index [lsearch $sizes $master]
+        if {$index < 0} continue
+        set offset [expr {[mean $values] - $target}]
+        if {$offset > $::group_tolerance_ps && $index < [llength $sizes] - 1} {
+            incr index
+        } elseif {$offset < -$::group_tolerance_ps && $index > 0
+                  && [tcl::mathfunc::max {*}[dict get $slews $inst]] < 0.8 * $::clock_max_slew_ps} {
+            incr index -1
+        } else {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+        incr changed
+    }
+    return $changed
+}
+proc balance_passes {target passes} {
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changed [balance_groups $target]
+        estimate_parasitics -placement
+        puts "group balance pass $pass: $changed cells resized"
+        if {!$changed} break
+    }
+}
+set arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] { get_property $pin arrival_max_rise }]]
+set core_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "core_clk target %.1f ps at SS" $core_target]
+balance_passes $core_target $group_passes
+
 # SRAM clock pins onto the tree
-# The macros' registers are all behind clock gates, so each macro takes a
-# buffer of its own at its pin, fed from a net that buffers alone lead back to
-# the old clock net. The candidates within the radius are ranked by a rough
-# estimate of the arrival through the new buffer, and the first few are tried
-# and timed. The macro keeps the one whose arrival is nearest to the mean of
-# its registers less the lead, where a late one counts three times. A late
-# macro clock needs hold buffers on all its inputs against the 50 ps that the
-# macro asks for, and they crowd the pin edge.
+# Each macro takes a buffer of its own, fed from a net that buffers alone
+# lead back to the port. The buffer stands at the macro's pin, since the
+# macro's clock pin takes a slow edge from a long wire, and the groups are
+# balanced again after for the load that the wires add to the tree. The
+# candidates within the radius are ranked by an estimate of the arrival
+# through the new buffer from the arrival at the net's nearest pin, and the
+# first few are tried and timed. The macro keeps the one whose arrival is
+# nearest to the target less the lead, where a late one counts three times.
+# The lead is there for the 50 ps of hold that the macro asks for on every
+# input.
 proc free_running {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
         if {[$net getName] eq $::sram_clock_net} { return 1 }
@@ -328,35 +357,39 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || ![free_running $net]} continue
-    set points [lmap iterm [$net getITerms] { pin_center $iterm }]
-    lappend sources [list $net $points [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    set points [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {$arrival eq ""} continue
+        list {*}[pin_center $iterm] $arrival
+    }]
+    if {[llength $points]} { lappend sources [list $net $points] }
 }
 if {![llength $sources]} { error "no free-running clock nets" }
 
-# Rough estimate of the new buffer and its input wire, in ps: M5 has 19 ohm
-# and 0.17 fF a micron in the platform's figures.
-set wire_rc [expr {0.0193 * 0.1716}]
-set buffer_delay 20.0
-proc sram_target {name} {
-    set arrivals [lmap pin $::sram_registers($name) { get_property $pin arrival_max_rise }]
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::sram_clock_lead_ps}
-}
-
+# Estimate of the new buffer and its wire, in ps, from M5's 19 ohm and 0.17 fF
+# a micron. The buffer with the macro's pin and the factor on the wire were
+# fitted to trial arrivals on this tree at SS.
+set wire_rc [expr {1.2 * 0.0193 * 0.1716}]
+set buffer_delay 45.0
+set sram_target [expr {$core_target - $sram_clock_lead_ps}]
 set late_weight 3.0
 
 set report [open $report_dir/cts.sram_clock.txt w]
 puts $report [format "%-22s %-44s %8s %8s %8s" macro source distance target arrival]
 foreach sram $srams {
     set name [$sram getName]
-    set target [sram_target $name]
     set pin [$sram findITerm clk]
     lassign [pin_center $pin] x y
     set candidates {}
     foreach source $sources {
-        lassign $source net points arrival
-        set distance [tcl::mathfunc::min {*}[lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)} }]]
+        lassign $source net points
+        set nearest [lindex [lsort -real -index 0 [lmap point $points {
+            list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point
+        }]] 0]
+        lassign $nearest distance tap_x tap_y arrival
         if {$distance > $sram_clock_radius} continue
-        lappend candidates [list $net $distance [expr {$arrival + $buffer_delay + 0.5 * $wire_rc * $distance * $distance}]]
+        lappend candidates [list $net $distance [expr {$arrival + $buffer_delay + $wire_rc * $distance * $distance}]]
     }
     if {![llength $candidates]} { error "no free-running clock net within $sram_clock_radius um of $name/clk" }
 
@@ -365,20 +398,17 @@ foreach sram $srams {
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -1 : 1}]
     set wrapper [file dirname $name]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $wrapper/sram_clock_buffer]
-    $buffer setLocation [expr {round(($x + $side * 3.0) * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    place_at $buffer [expr {$x + $side * 3.0}] $y
     set buffered [odb::dbNet_create $block $wrapper/sram_clock]
     $buffered setSigType CLOCK
     [$buffer findITerm Y] connect $buffered
     $pin connect $buffered
     global_connect
 
-    # Each trial corrects the estimate of the next by the error of the last
     set best {}
-    set error 0.0
     for {set trial 0} {$trial < $sram_clock_trials && [llength $candidates]} {incr trial} {
         set ranked [lsort -real -index 0 [lmap candidate $candidates {
-            list [expr {abs([lindex $candidate 2] + $error - $target)}] {*}$candidate
+            list [expr {abs([lindex $candidate 2] - $sram_target)}] {*}$candidate
         }]]
         lassign [lindex $ranked 0] cost net distance estimate
         set candidates [lmap candidate $candidates { if {[lindex $candidate 0] eq $net} continue else { set candidate } }]
@@ -386,22 +416,23 @@ foreach sram $srams {
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $net
         estimate_parasitics -placement
-        set target [sram_target $name]
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set error [expr {$arrival - $estimate}]
-        set offset [expr {$arrival <= $target ? $target - $arrival : $late_weight * ($arrival - $target)}]
+        set offset [expr {$arrival <= $sram_target ? $sram_target - $arrival : $late_weight * ($arrival - $sram_target)}]
         if {![llength $best] || $offset < [lindex $best 0]} {
-            set best [list $offset $net $distance $target $arrival]
+            set best [list $offset $net $distance $arrival]
         }
     }
-    lassign $best offset net distance target arrival
+    lassign $best offset net distance arrival
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    puts $report [format "%-22s %-44s %8.1f %8.1f %8.1f" $name [$net getName] $distance $target $arrival]
+    puts $report [format "%-22s %-44s %8.1f %8.1f %8.1f" $name [$net getName] $distance $sram_target $arrival]
 }
 close $report
 estimate_parasitics -placement
 puts [read [open $report_dir/cts.sram_clock.txt]]
+
+# The macros' buffers load the tree a little, so the groups are balanced once more
+balance_passes $core_target $group_passes
 
 # Slow clocks at the core clock's insertion
 # In shift the three clock ports carry one tester clock, so apb_pclk and
@@ -445,25 +476,25 @@ repair_timing -hold -hold_margin $hold_margin_ps
 # against them. clear_sta drops every constraint, so the sign-off helper's
 # record of input delays with a reference pin is emptied with them. Func is
 # read back after, and its hold repaired again if shift repair upset it.
-proc read_mode {sdc} {
+foreach mode {shift func} {
     sta::clear_sta
     set ::clock_arrival::referenced {}
-    tee -variable sdc_log [list read_sdc $sdc]
-    set unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_log]
+    tee -variable mode_log [list read_sdc $::env(NCE_ROOT)/constraints/$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $mode_log]
     if {[llength $unmatched]} {
-        error "constraints match nothing: [join $unmatched {; }]"
+        error "$mode constraints match nothing: [join $unmatched {; }]"
     }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    if {$mode eq "shift"} {
+        report_timing_summary cts_shift_before_repair
+        repair_timing -hold -hold_margin $hold_margin_ps
+        report_timing_summary cts_shift
+    } else {
+        repair_timing -setup -setup_margin $setup_margin_ps
+        repair_timing -hold -hold_margin $hold_margin_ps
+    }
 }
-read_mode $::env(NCE_ROOT)/constraints/shift.sdc
-report_timing_summary cts_shift_before_repair
-repair_timing -hold -hold_margin $hold_margin_ps
-report_timing_summary cts_shift
-
-read_mode $::env(NCE_ROOT)/constraints/func.sdc
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement
 check_placement -verbose

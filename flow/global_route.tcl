@@ -55,37 +55,35 @@ if {$setup_slack < $setup_margin_ps || $hold_slack < 0} {
 }
 
 # Hold in shift
-# Read as at the clock tree, with func read back after. Shift hold is
-# repaired only where the routed estimate misses it, and func is checked
-# again after.
-proc read_mode {sdc} {
+# Read as at the clock tree, shift first and func after, each repaired only
+# where the routed estimate misses hold.
+foreach mode {shift func} {
     sta::clear_sta
     set ::clock_arrival::referenced {}
-    tee -variable sdc_log [list read_sdc $sdc]
-    set unmatched [regexp -all -inline -line {^.*not found.*$} $sdc_log]
+    tee -variable mode_log [list read_sdc $::env(NCE_ROOT)/constraints/$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $mode_log]
     if {[llength $unmatched]} {
-        error "constraints match nothing: [join $unmatched {; }]"
+        error "$mode constraints match nothing: [join $unmatched {; }]"
     }
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
-}
-read_mode $::env(NCE_ROOT)/constraints/shift.sdc
-report_timing_summary global_route_shift_before_repair
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "shift hold slack [format %.1f $shift_hold] ps after global route"
-if {$shift_hold < 0} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin_ps
-    detailed_placement
-    set overflow [route -end_incremental -congestion_report_file $report_dir/global_route.shift.congestion.rpt]
-    if {$overflow > 0} {
-        write_db $flow_dir/global_route-failed.odb
-        error "global route overflows by $overflow after shift hold repair"
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "$mode hold slack [format %.1f $hold_slack] ps after global route"
+    if {$hold_slack < 0} {
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin_ps
+        detailed_placement
+        set overflow [route -end_incremental -congestion_report_file $report_dir/global_route.$mode.congestion.rpt]
+        if {$overflow > 0} {
+            write_db $flow_dir/global_route-failed.odb
+            error "global route overflows by $overflow after $mode hold repair"
+        }
+        estimate_parasitics -global_routing
     }
-    estimate_parasitics -global_routing
+    if {$mode eq "shift"} {
+        report_timing_summary global_route_shift
+    }
 }
-report_timing_summary global_route_shift
-read_mode $::env(NCE_ROOT)/constraints/func.sdc
 
 # Antennas
 # The kit has no antenna rules and no diode cell, so both find nothing today.

@@ -281,8 +281,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # Group balance
 # Each gate copy and ungated buffer is sized a step at a time until its
 # registers' mean arrival at SS is within the tolerance of the core clock's
-# median: a smaller cell is later, a larger one earlier. A cell is not made
-# smaller where its registers' clock slew would pass the limit.
+# median: a smaller cell is later, a larger one earlier. A cell whose
+# registers already see the slew limit at SS is not made smaller.
 proc balance_groups {target} {
     set arrivals {}
     set slews {}
@@ -303,7 +303,7 @@ proc balance_groups {target} {
         if {$offset > $::group_tolerance_ps && $index < [llength $sizes] - 1} {
             incr index
         } elseif {$offset < -$::group_tolerance_ps && $index > 0
-                  && [tcl::mathfunc::max {*}[dict get $slews $inst]] < 0.8 * $::clock_max_slew_ps} {
+                  && [tcl::mathfunc::max {*}[dict get $slews $inst]] < $::clock_max_slew_ps} {
             incr index -1
         } else {
             continue
@@ -334,9 +334,9 @@ balance_passes $core_target $group_passes
 # candidates within the radius are ranked by an estimate of the arrival
 # through the new buffer from the arrival at the net's nearest pin, and the
 # first few are tried and timed. The macro keeps the one whose arrival is
-# nearest to the target less the lead, where a late one counts three times.
-# The lead is there for the 50 ps of hold that the macro asks for on every
-# input.
+# nearest to the registers' median, where a late one counts three times,
+# since a late macro clock needs hold buffers against the 50 ps of hold
+# that the macro asks for on every input.
 proc free_running {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
         if {[$net getName] eq $::sram_clock_net} { return 1 }
@@ -372,7 +372,6 @@ if {![llength $sources]} { error "no free-running clock nets" }
 # fitted to trial arrivals on this tree at SS.
 set wire_rc [expr {1.2 * 0.0193 * 0.1716}]
 set buffer_delay 45.0
-set sram_target [expr {$core_target - $sram_clock_lead_ps}]
 set late_weight 3.0
 
 set report [open $report_dir/cts.sram_clock.txt w]
@@ -408,7 +407,7 @@ foreach sram $srams {
     set best {}
     for {set trial 0} {$trial < $sram_clock_trials && [llength $candidates]} {incr trial} {
         set ranked [lsort -real -index 0 [lmap candidate $candidates {
-            list [expr {abs([lindex $candidate 2] - $sram_target)}] {*}$candidate
+            list [expr {abs([lindex $candidate 2] - $core_target)}] {*}$candidate
         }]]
         lassign [lindex $ranked 0] cost net distance estimate
         set candidates [lmap candidate $candidates { if {[lindex $candidate 0] eq $net} continue else { set candidate } }]
@@ -417,7 +416,7 @@ foreach sram $srams {
         $input connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set offset [expr {$arrival <= $sram_target ? $sram_target - $arrival : $late_weight * ($arrival - $sram_target)}]
+        set offset [expr {$arrival <= $core_target ? $core_target - $arrival : $late_weight * ($arrival - $core_target)}]
         if {![llength $best] || $offset < [lindex $best 0]} {
             set best [list $offset $net $distance $arrival]
         }
@@ -425,7 +424,7 @@ foreach sram $srams {
     lassign $best offset net distance arrival
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    puts $report [format "%-22s %-44s %8.1f %8.1f %8.1f" $name [$net getName] $distance $sram_target $arrival]
+    puts $report [format "%-22s %-44s %8.1f %8.1f %8.1f" $name [$net getName] $distance $core_target $arrival]
 }
 close $report
 estimate_parasitics -placement

@@ -465,8 +465,9 @@ check_constraints
 report_timing_summary cts_before_repair
 
 # Timing repair in func
-# Setup is repaired at SS, hold at SS and FF. The fakeram inputs ask for 50 ps
-# of hold, which takes several buffers on each of them.
+# Setup is repaired at SS, hold at SS and FF. Most hold buffers go on the
+# shift paths from one scan flop to the next, which func times too, since
+# the flow leaves scan_en free.
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 

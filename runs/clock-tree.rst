@@ -55,16 +55,17 @@ spine, with a repeater every 60 um. The regions are then brought to the
 latest one's mean arrival by whole buffers in front of their roots (two for
 the south band and one for the east spine in this placement).
 
-The rest is balanced on the timer. Each gate copy and ungated buffer is resized
-a step at a time (ICGx1 to ICGx5, BUFx2 to BUFx12) until its registers' mean
-arrival at SS is within 4 ps of the core clock's median. A cell whose
-registers already see 44 ps of clock slew at SS is not made smaller. The SRAM clock
-pins join the tree after that, each through a BUFx12 at the macro's pin, fed
-from the free-running net whose trial arrival comes nearest the median, and the
-cells are sized again for the load that those wires add.
+The rest is balanced on the timer. Each gate copy and ungated buffer is
+resized a step at a time (ICGx1 to ICGx5, BUFx2 to BUFx12) until its
+registers' mean arrival at SS is within 4 ps of the core clock's median. A
+cell whose registers already see 44 ps of clock slew at SS is not made
+smaller. The SRAM clock pins join the tree after that, each through a BUFx12
+at the macro's pin, fed from the free-running net whose trial arrival comes
+nearest the median, and the cells are sized again for the load that those
+wires add.
 
-``apb_pclk`` and ``pcm_clk`` keep one small tree each and take a chain of ten
-or eleven buffers at their root that brings their mean arrival to the core
+``apb_pclk`` and ``pcm_clk`` keep one small tree each and take a chain of
+eleven and ten buffers at their root that brings their mean arrival to the core
 clock's. In ``shift`` one tester clock drives all three ports, and in ``func``
 they are asynchronous, with port budgets from their own mean arrival.
 
@@ -73,19 +74,17 @@ reset ports timed against them), and ``func`` is read back and repaired again
 where the ``shift`` repair upset it. Global routing does the same on its own
 estimate, where needed. No exception was added to ``shift``: once the three
 trees arrive together, the synchronizer first stages, the reset
-synchronizers and ``scan_out`` need at most 33 ps of hold repair.
+synchronizers and ``scan_out`` need at most 35 ps of hold repair.
 
 Results
 =======
 
-Skew is the spread of the late arrivals over every register clock pin and the
-ten SRAM clock pins, and insertion the latest of them, measured as the project's
-target check measures them but on the stage's estimate. rel-1 is sign-off's
-figure on extracted parasitics.
-
 The runs are cts-8 (clock tree stage, 25 min 54 s at 5 threads) and grt-8
-(global routing on it, 16 min 4 s at 4 threads). Slacks are the flow's, setup
-at SS, hold as the worst of SS and FF, ``shift`` with removal included.
+(global routing on it, 16 min 4 s at 4 threads). Skew is the spread of the
+late arrivals over every register clock pin and the ten SRAM clock pins,
+measured as the project's target check measures it, but on the stage's
+estimate. Slacks are the flow's, setup at SS, hold as the worst of SS and FF,
+``shift`` with removal included.
 
 .. list-table::
    :header-rows: 1
@@ -143,22 +142,22 @@ the TT libraries. The worst shift path before repair was the removal check of
 ``u_resets/u_core_stop``, as in rel-1, now 35 ps short instead of 99.
 
 Global routing had no overflow (16.56% of tracks) and repaired setup, which
-read +21.1 ps on the routed estimate, and hold, with 410 buffers. The 199 clock
-gates of the netlist stand as 936 cells after the split.
+read +21.1 ps on the routed estimate, and hold, with 410 buffers.
 
 The hold buffers that remain are mostly on scan inputs. Of the 3,294 cells
-named ``hold*`` in grt-8, 2,562 stand in front of an SDFH ``SI`` pin, 228 in
-front of a ``D`` pin, and most of the rest in front of older BUFx2 buffers.
-None stands directly in front of a macro input. A shift path from
-one scan flop to the next has no logic, so it needs a buffer wherever the two
-registers' clocks differ by more than the launching flop's clock-to-output
-less the hold margin of 15 ps, and the flow times these paths in ``func`` too,
-since it leaves ``scan_en`` free.
+named ``hold*`` in grt-8, followed through any buffers after them, 2,562 end
+at an SDFH ``SI`` pin, 701 at a ``D`` pin and 7 at a reset synchronizer's
+``RESETN``. None ends at a macro input. A shift path from one scan flop to
+the next has no logic, so it needs a buffer wherever the two registers'
+clocks differ by more than the launching flop's clock-to-output less the hold
+margin of 15 ps, and the flow times these paths in ``func`` too, since it
+leaves ``scan_en`` free.
 
 Failed attempts
 ===============
 
-Each of these was judged at the clock tree stage on placement estimates.
+Each of these was judged at the clock tree stage on placement estimates, and
+the two trials of cluster sizes also at global routing.
 
 - The whole die as one tree, after the gates were split: the gates' clock pins
   spread over 250 to 335 ps at SS, from the detours around the centre columns.
@@ -182,12 +181,16 @@ Each of these was judged at the clock tree stage on placement estimates.
 - Moving a gate that is late at the largest size up to the input of its tree
   buffer (cts-7): each move upset its neighbours, and the sizing passes did not
   converge (400 to 700 cells changed in every pass). It was dropped.
+- Gates of four registers or fewer left whole, however far they spread
+  (cts-9, with grt-9): the early tail rose by 4 ps, but the skew at global
+  routing stayed at 55.9 ps SS (40.2 FF), the latest arrival went up to
+  386.4 ps, and hold took 4,621 buffers against 4,404. It was not kept.
 - The mode switch written as a Tcl procedure stopped in the full stage with
   ``can't read "sdc": no such variable``, though the same procedure ran in a
   short session. We did not find the cause, and the stage uses a plain loop.
 - A 20 ps lead of the SRAM clocks on their registers, against the macros'
-  50 ps input hold: no hold buffer stood directly in front of a macro input
-  in cts-1, so the lead only widened the skew and was dropped.
+  50 ps input hold: no hold buffer stood in front of a macro input in cts-1,
+  so the lead only widened the skew and was dropped.
 
 The earlier trial in this line of work (delay chains of BUFx12 balanced on the
 timer, no builder balancing) reached 131 ps of core skew at SS with 535 ps
@@ -199,7 +202,8 @@ Not checked
 The new trees were not routed in detail, extracted or signed off, so the
 sign-off figures of the ``clocks`` and ``slack`` checks, and the target check
 on extracted parasitics, are still to come from the next full run. The flow
-times SS and FF only, and the clock slew at TT was read in a session of its own
-with the TT libraries and global-route estimates. Equivalence with the gate
-copies was not run; sign-off's equivalence check takes clock gates as enables
-and accepts cloned gates. The SRAM timing rests on their typical-only model.
+times SS and FF only, and the clock slew at TT was read in sessions of their
+own with the TT libraries, on placement and global-route estimates.
+Equivalence with the gate copies was not run. By its help text, sign-off's
+equivalence check takes clock gates as enables and accepts cloned gates.
+The SRAM timing rests on their typical-only model.

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $flow_dir/detail_route.odb
 setup_design
 set ::clock_tree_built 1
+
+# Functional mode as sign-off sees it, with scan_en and scan_in held at 0
+set ::env(SIGNOFF_MODE) 1
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -101,6 +104,59 @@ puts [format "Vt repair: %d cells to SLVT, %d refused for hold, setup %.1f ps, h
     [llength $swaps] [llength $refused] $setup_slack $hold_slack [expr {100.0 * $slvt_cells / $logic_cells}]]
 set report [open $report_dir/post_route.vt_swaps.txt w]
 puts $report [join $swaps \n]
+close $report
+
+# Hold repair by Vt
+# Extraction also moves hold, and a buffer would need new wires, so a cell on
+# the worst hold path goes to a slower Vt of the same layout (SLVT to LVT, LVT
+# to RVT). A swap stands only if it raises that path's slack and keeps setup
+# at SS at or above the margin. An endpoint with no such cell is left.
+proc slower_twin {master} {
+    if {[regexp {^(DLL|ICG)} $master] || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} { return "" }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+    expr {$twin eq "NULL" ? "" : $twin}
+}
+set post_route_hold_ps 5
+set setup_floor [expr {min($setup_slack, $post_route_setup_ps)}]
+set hold_swaps {}
+set left {}
+for {set round 0} {$round < $post_route_max_swaps} {incr round} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 50 -sort_by_slack] {
+        if {[sta::time_sta_ui [$path slack]] >= $post_route_hold_ps} break
+        if {[get_full_name [$path pin]] ni $left} {
+            set worst $path
+            break
+        }
+    }
+    if {$worst eq ""} break
+    set endpoint [get_full_name [$worst pin]]
+    set before [sta::time_sta_ui [$worst slack]]
+    set fixed 0
+    foreach pin [lreverse [[$worst path] pins]] {
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        set twin [slower_twin [$master getName]]
+        if {$twin eq "" || [get_property $pin direction] ne "output"} continue
+        $inst swapMaster $twin
+        set after [get_property [get_pins $endpoint] slack_min]
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$after > $before && $setup >= $setup_floor} {
+            lappend hold_swaps [format "%s %s %s %.1f %.1f" $endpoint [$inst getName] [$master getName] $before $after]
+            set fixed 1
+            break
+        }
+        $inst swapMaster $master
+    }
+    if {!$fixed} { lappend left $endpoint }
+}
+lassign [worst_slacks] setup_slack hold_slack
+puts [format "Hold repair by Vt: %d swaps, %d endpoints left, setup %.1f ps, hold %.1f ps" \
+    [llength $hold_swaps] [llength $left] $setup_slack $hold_slack]
+set report [open $report_dir/post_route.hold_swaps.txt w]
+puts $report [join $hold_swaps \n]
+puts $report "left: [join $left {, }]"
 close $report
 
 report_timing_summary post_route

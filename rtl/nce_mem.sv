@@ -72,7 +72,14 @@ module nce_mem (
     localparam int COLUMN_B = 1;
     localparam int COLUMN_C = 2;
     localparam int COLUMN_D = 3;
-    localparam int WIDE_COLUMN [8] = '{COLUMN_A, COLUMN_A, COLUMN_D, COLUMN_D, COLUMN_D, COLUMN_C, COLUMN_A, COLUMN_B};
+    function automatic int wide_column(int m);
+        case (m)
+            WGT0, WGT1, KEY: return COLUMN_A;
+            VALUE: return COLUMN_B;
+            CB0 + 3: return COLUMN_C;
+            default: return COLUMN_D;
+        endcase
+    endfunction
 
     // Clearing after reset
     // Each macro column has its own flag and counter, so that they can be
@@ -133,7 +140,7 @@ module nce_mem (
     logic [255:0] wide_wdata [8];
 
     for (genvar m = 0; m < 8; m++) begin : wide
-        localparam int COLUMN = WIDE_COLUMN[m];
+        localparam int COLUMN = wide_column(m);
 
         logic read_hit;
         logic write_hit;

@@ -1,20 +1,44 @@
 // Clock gate models, which the Liberty gives as a state table only
 
-module ICGx1_ASAP7_75t_L (
-    input  CLK,
-    input  ENA,
-    input  SE,
-    output GCLK
-);
-
-    reg enable;
-
-    always @(CLK or ENA or SE) begin
-        if (!CLK) begin
-            enable = ENA | SE;
-        end
-    end
-
-    assign GCLK = CLK & enable;
-
+// Every size and Vt of the clock gate behaves alike
+`define NCE_ICG_MODEL(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+    reg enable; \
+    always @(CLK or ENA or SE) begin \
+        if (!CLK) begin \
+            enable = ENA | SE; \
+        end \
+    end \
+    assign GCLK = CLK & enable; \
 endmodule
+
+`NCE_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx2p67DC_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx2p67DC_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx2p67DC_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx3_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx3_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx4_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx4_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx5_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx5_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx5_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx5p33DC_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx5p33DC_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx5p33DC_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx6p67DC_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx6p67DC_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx6p67DC_ASAP7_75t_SL)
+`NCE_ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`NCE_ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`NCE_ICG_MODEL(ICGx8DC_ASAP7_75t_SL)

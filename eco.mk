@@ -44,3 +44,80 @@ check_kit: $(UPDATED_STAMP)
 
 check_kit_selftest: $(UPDATED_STAMP)
 	$(CHECK_KIT) --selftest
+
+# Kit-update ECO
+# A stage on the frozen final database with the updated kit, in a folder of its
+# own. The frozen stages and their scripts are left as they are.
+ECO := $(BUILD)/eco
+ECO_LOGS := $(ECO)/logs
+ECO_ENV := NCE_FLOW=$(ROOT)/$(ECO) PLATFORM_DIR=$(ROOT)/$(UPDATED_KIT) NCE_FROZEN=$(ROOT)/$(FLOW) \
+  NCE_BANNED_CELLS=$(ROOT)/$(BANNED_CELLS)
+
+.PHONY: eco eco_repair eco_route eco_timing eco_views eco_scan_shift check_eco check_eco_selftest
+
+$(ECO)/repair.stamp: $(FLOW)/final.odb $(UPDATED_STAMP) FORCE
+	$(call stamp,flow/eco.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BANNED_CELLS) $(UPDATED_STAMP) $<)
+
+$(ECO)/repair.odb: $(ECO)/repair.stamp
+	mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/repair.log
+
+eco_repair: $(ECO)/repair.odb
+
+$(ECO)/route.stamp: $(ECO)/repair.odb FORCE
+	$(call stamp,flow/eco_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(ECO)/detail_route.odb: $(ECO)/route.stamp
+	$(ECO_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/detail_route.log
+
+eco_route: $(ECO)/detail_route.odb
+
+# Fill, netlist, GDS and parasitics, as the frozen design's finish stage
+# writes them, with the updated kit
+$(ECO)/finish.stamp: $(ECO)/detail_route.odb FORCE
+	$(call stamp,flow/finish.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(UPDATED_STAMP) $<)
+
+$(ECO)/final.odb: $(ECO)/finish.stamp
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) $(ECO_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/finish.log
+
+$(ECO)/final.gds: $(ECO)/final.odb
+
+eco: $(ECO)/final.odb
+
+# Timing of both modes at SS and FF, one session each, as sign-off reads the
+# constraints
+ECO_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO)/reports/timing_$(mode)_$(corner).txt))
+
+$(ECO)/reports/timing_%.txt: $(ECO)/final.odb flow/eco_timing.tcl
+	NCE_MODE=$(word 1,$(subst _, ,$*)) NCE_CORNER=$(word 2,$(subst _, ,$*)) $(ECO_ENV) \
+	  $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/timing_$*.log
+
+eco_timing: $(ECO_TIMING)
+
+# Hand-off views of the ECO database, each corner in a session of its own
+$(ECO)/views.stamp: $(ECO)/final.odb FORCE
+	$(call stamp,flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(UPDATED_STAMP) $(ECO)/finish.stamp)
+
+$(ECO)/views/nce.lef: $(ECO)/views.stamp
+	for corner in $(VIEW_CORNERS); do \
+	  NCE_CORNER=$$corner $(ECO_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(ECO)/final.v $(ECO)/views/
+
+eco_views: $(ECO)/views/nce.lef
+
+# ECO targets: banned cells, macro places, and the frozen design's own targets
+# on the ECO database
+CHECK_ECO := openroad -no_init -no_splash -exit -python scripts/check_eco.py \
+  --frozen $(FLOW)/final.odb --eco $(ECO)/final.odb --netlist $(ECO)/final.v --banned $(BANNED_CELLS) \
+  --floorplan $(FLOW)/scan.odb --kit $(UPDATED_KIT) --threads $(THREADS) \
+  --spef '$(BUILD)/signoff/nce_eco/parasitics/{CORNER}.spef' --spef '$(ECO)/final.{corner}.spef'
+
+check_eco: $(ECO)/final.odb
+	$(CHECK_ECO)
+
+check_eco_selftest: $(ECO)/final.odb
+	$(CHECK_ECO) --selftest
+
+eco_scan_shift: $(ECO)/final.odb
+	SCAN_WORK=$(ECO)/scan_shift PLATFORM_DIR=$(UPDATED_KIT) scripts/scan_shift.sh $(ECO)/final.odb

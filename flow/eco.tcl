@@ -1,0 +1,253 @@
+# Kit-update ECO on the frozen database: banned cells, timing repair with the new capacitance
+
+source [file join [file dirname [info script]] common.tcl]
+set frozen_dir $::env(NCE_FROZEN)
+read_db $frozen_dir/final.odb
+setup_design
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Frozen state
+# Masters, places and net connections of the frozen layout, so that the cells
+# and nets that the ECO touches can be found afterwards. Fill is left out,
+# since it is removed for the repair and placed again by the finish stage.
+proc is_fill {inst} {
+    string match CORE_SPACER* [[$inst getMaster] getType]
+}
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} continue
+    dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set frozen_nets [$net getName] [net_pins $net]
+}
+
+# Banned cells
+# A banned cell takes the smallest usable drive of its own function and Vt.
+# Gates that the kit has below x1 only (AOI333, HB1, MAJI and the like) have
+# no such twin and need a netlist patch, so the stage stops on them.
+set banned {}
+set list_file [open $::env(NCE_BANNED_CELLS)]
+foreach line [split [read $list_file] \n] {
+    if {$line ne "" && ![string match "#*" $line]} { lappend banned $line }
+}
+close $list_file
+if {![llength $banned]} {
+    error "no banned cells in $::env(NCE_BANNED_CELLS)"
+}
+set banned_instances [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $banned} continue
+    set inst
+}]
+puts "banned instances in the frozen netlist: [llength $banned_instances]"
+
+set drive_pattern {^(.+?)x(\d*)(?:p(\d+))?_ASAP7_75t_(L|R|SL)$}
+foreach inst $banned_instances {
+    set name [[$inst getMaster] getName]
+    regexp $drive_pattern $name -> function whole fraction vt
+    set twin {}
+    set twin_drive {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set candidate [$master getName]
+            if {$candidate in $banned || ![regexp $drive_pattern $candidate -> other whole fraction other_vt]} continue
+            if {$other ne $function || $other_vt ne $vt} continue
+            set drive [expr {($whole eq "" ? 0 : [scan $whole %d]) + ($fraction eq "" ? 0 : "0.$fraction")}]
+            if {$drive >= 1 && ($twin eq "" || $drive < $twin_drive)} {
+                set twin $candidate
+                set twin_drive $drive
+            }
+        }
+    }
+    if {$twin eq ""} {
+        error "[$inst getName] is a $name, which has no usable drive of its function"
+    }
+    replace_cell [$inst getName] $twin
+    puts "replaced [$inst getName]: $name by $twin"
+}
+
+# Parasitics with the updated rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/frozen.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/frozen.spef
+}
+proc report_slack {step} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "$step: setup slack [format %.1f $setup] ps, hold slack [format %.1f $hold] ps"
+}
+report_slack "frozen database, updated extraction"
+report_timing_summary eco_before_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before_repair.electrical.txt
+
+# Setup repair by Vt, on the extracted parasitics
+# The three Vt of a cell share one layout, so a cell swapped to SLVT keeps
+# every wire and the extraction stays exact. Each round swaps the slowest
+# LVT or RVT cell of the worst path. This runs before the incremental global
+# route starts, since from then on any change sends the timer over to
+# estimates for every net.
+proc late_arrival {pin} {
+    set latest -1e30
+    foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path $vertex max]
+        if {$path ne "NULL"} { set latest [expr {max($latest, [$path arrival])}] }
+    }
+    return $latest
+}
+set vt_margin_ps 15
+set vt_swaps {}
+for {set round 0} {$round < 200} {incr round} {
+    set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {[sta::time_sta_ui [$worst slack]] >= $vt_margin_ps} break
+    set slowest {}
+    set slowest_delay 0
+    set previous {}
+    foreach pin [[$worst path] pins] {
+        if {$previous ne "" && ![$pin is_top_level_port] && ![$previous is_top_level_port]
+            && [$pin instance] eq [$previous instance]} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            set delay [expr {abs([late_arrival $pin] - [late_arrival $previous])}]
+            if {![regexp {^(DFF|SDF|DLL|ICG)} $master] && [regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base]
+                && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"
+                && "${base}_ASAP7_75t_SL" ni $banned && $delay > $slowest_delay} {
+                set slowest $inst
+                set slowest_delay $delay
+                set twin ${base}_ASAP7_75t_SL
+            }
+        }
+        set previous $pin
+    }
+    if {$slowest eq ""} break
+    lappend vt_swaps "[$slowest getName] [[$slowest getMaster] getName] [format %.1f [sta::time_sta_ui $slowest_delay]]"
+    $slowest swapMaster [[ord::get_db] findMaster $twin]
+    report_slack "Vt round $round"
+}
+puts "Vt swaps to SLVT: [llength $vt_swaps]"
+set vt_report [open $report_dir/eco_vt_swaps.txt w]
+puts $vt_report [join $vt_swaps \n]
+close $vt_report
+report_slack "after Vt swaps"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report_dir/eco_after_vt.timing.txt
+
+remove_fillers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "the frozen database holds no global route"
+}
+global_route -start_incremental
+
+# Slew, capacitance and hold repair
+# These add nets, whose parasitics come from the incremental global route.
+# scan_mode is constant in both modes, so repair_design leaves its slew alone
+# under case analysis, while the slew limit holds on that net too. Its case
+# is lifted for this one repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+set eco_hold_margin_ps 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+report_slack "after repair_design and hold repair, estimated"
+
+# Placement of the changes
+# Cells that kept their master and place are locked, so only new and resized
+# cells move. Fixed and firm cells (macros, taps) keep their status.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $frozen_cells $name] master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Changed cells and nets
+# The three Vt of a cell share one layout, so a Vt swap keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $frozen_cells $name]} {
+        incr added
+    } else {
+        lassign [dict get $frozen_cells $name] frozen_master location orient
+        set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
+        if {!$same_place} { incr moved }
+        if {$master ne $frozen_master} {
+            if {[footprint $master] eq [footprint $frozen_master]} { incr swapped } else { incr resized }
+        }
+        if {$same_place && [footprint $master] eq [footprint $frozen_master]} continue
+    }
+    # A new, resized or moved cell has its pin shapes elsewhere.
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set removed [expr {[dict size $frozen_cells] - ([llength [$block getInsts]] - $added)}]
+
+# Nets whose pins changed
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $frozen_nets $name] || [dict get $frozen_nets $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set unwired 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "eco cells: $added added, $removed removed, $resized resized, $swapped Vt swapped, $moved moved;\
+ [dict size $touched] nets touched, $unwired wires removed"
+set summary [open $report_dir/eco_changes.txt w]
+puts $summary "banned [llength $banned_instances]"
+puts $summary "added $added\nremoved $removed\nresized $resized\nswapped $swapped\nmoved $moved"
+puts $summary "nets [dict size $touched]\nunwired $unwired"
+close $summary
+
+# Incremental global route
+tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
+set total [regexp -all -inline -line {^Total\s.*$} $route_log]
+if {![llength $total] || [lindex [lindex $total end] end] > 0} {
+    write_db $flow_dir/eco-failed.odb
+    error "incremental global route overflows: [lindex $total end]"
+}
+
+check_constraints
+check_supplies
+report_timing_summary eco_after_repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_after_repair.electrical.txt
+
+write_db $flow_dir/repair.odb

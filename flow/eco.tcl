@@ -1,4 +1,4 @@
-# Kit-update ECO on the frozen database: banned cells, timing repair with the new capacitance
+# Kit-update ECO on the frozen database
 
 source [file join [file dirname [info script]] common.tcl]
 set frozen_dir $::env(NCE_FROZEN)
@@ -163,14 +163,18 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps
 report_slack "after repair_design and hold repair, estimated"
 
 # Placement of the changes
-# Cells that kept their master and place are locked, so only new and resized
-# cells move. Fixed and firm cells (macros, taps) keep their status.
+# Cells that kept their place and footprint are locked, so only new and
+# resized cells move. Fixed and firm cells (macros, taps) keep their status.
+# The three Vt of a cell share one layout, so a Vt swap keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $frozen_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     lassign [dict get $frozen_cells $name] master location
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+    if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -183,10 +187,6 @@ check_placement -verbose
 global_connect
 
 # Changed cells and nets
-# The three Vt of a cell share one layout, so a Vt swap keeps its wires.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {}
-}
 set added 0
 set resized 0
 set swapped 0

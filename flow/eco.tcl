@@ -150,13 +150,38 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Port buffers
+# buffer_ports leaves out inputs under case analysis, and the stitch stage
+# joined some scan inputs to their first flop after the port buffers were
+# placed. Each input whose net reaches a cell other than a buffer gets one at
+# its pin (scan_mode, scan_in[0], [5] and [7] in the frozen design). Without
+# a name insert_buffer crashes, so names are given.
+set port_buffer BUFx2_ASAP7_75t_L
+set unit [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {![llength $loads]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [list $x $y] \
+        -buffer_name eco_port_buffer -net_name eco_port_net
+    puts "port buffer at [$bterm getName] ([format %.2f $x], [format %.2f $y]) for [llength $loads] loads"
+}
+
 # Slew, capacitance and hold repair
 # These add nets, whose parasitics come from the incremental global route.
 # scan_mode is constant in both modes, so repair_design leaves its slew alone
 # under case analysis, while the slew limit holds on that net too. Its case
-# is lifted for this one repair.
+# is lifted for this one repair. With no margin the first trial left pins of
+# scan_mode and of two array nets at 335 to 375 ps against the 320 ps limit,
+# so the repair aims 20% below the limit.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 set eco_hold_margin_ps 5
 repair_timing -hold -hold_margin $eco_hold_margin_ps

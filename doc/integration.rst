@@ -187,15 +187,48 @@ netlist holds no banned cell, and its views are extracted and timed with the
 updated capacitance, so the chip top must time its own wires to the block
 with the updated rules as well. On the frozen layout the new capacitance alone
 took 35.4 ps of setup slack at SS and no hold slack at FF (run record *Kit
-update*, section Cost on rel-1). The ECO has not been built yet.
+update*, section Cost on rel-1).
+
+The ECO is a stage of its own on the frozen final database. It changes no
+RTL and none of the frozen design's scripts, so ``make`` still rebuilds the
+frozen database, and ``make eco`` then takes that database through these
+steps in ``build/eco`` with the updated copy of the kit:
+
+1. The banned instances of the frozen netlist are listed, and each one is
+   swapped for the smallest drive of its own function and Vt at x1 or above.
+   The frozen flow already keeps every cell below x1 out, so on the frozen
+   design the list is empty.
+2. The layout is extracted with the updated rules, and the slowest cell of
+   the worst path is swapped to SLVT until setup at SS has 15 ps of margin.
+   The three Vt of a cell share one layout, so these swaps move no wire.
+3. Slew, capacitance and hold are repaired on the updated estimates, new and
+   resized cells are placed with every other cell locked, and the nets that
+   changed are routed again incrementally.
+4. The frozen design's finish stage fills the rows, writes the netlist and
+   the GDS, and extracts the parasitics with the updated rules.
+
+The outline, the pins and every macro keep their frozen place and
+orientation. The ECO's own targets are checked by these commands.
+
+============================================= ===================================================
+Command                                       What it judges
+============================================= ===================================================
+``make eco_timing``                           setup and hold of both modes at SS and FF, one
+                                              session each, with the updated parasitics
+``make check_eco``                            no banned cell in the ECO netlist, macros as frozen,
+                                              and the frozen design's own targets on the ECO
+``signoff run signoff/nce_eco.toml``          sign-off with the updated extraction rules, and the
+                                              frozen outline, pins, ports, logic and clock tree
+============================================= ===================================================
 
 Hand-off views
 ==============
 
 The Makefile builds these views from the signed-off database, for the frozen
-design and for the kit-update ECO (``nce_eco``). Each set goes out with its
-database, its sign-off configuration and the IR results. None of the views has
-been built yet.
+design (``make views``, in ``build/flow/views``) and for the kit-update ECO
+(``make eco_views``, in ``build/eco/views``, extracted with the updated
+rules). Each set goes out with its database, its sign-off configuration and
+the IR results. None of the views has been built yet.
 
 ========= ===============================================================
 View      Contents

@@ -1,0 +1,120 @@
+========================
+Kit-update ECO on rel-1
+========================
+
+The kit-update ECO was tried on the frozen rel-1 database (``final.odb`` of
+run rel-1, copied into ``build/flow``). The kit copy came from ``make
+kit_eco``, and the ECO stage ran with ``make -o build/flow/final.odb
+THREADS=4 eco_repair`` so that make did not rebuild the frozen stages, whose
+stamps belong to rel-1's scripts. The scripts are those of commit
+``aaa87a2``.
+
+Banned cells
+============
+
+The frozen netlist holds no banned instance::
+
+    banned instances in the frozen netlist: 0
+
+The frozen flow bars every ``*xp*`` cell, and the kit has AOI333 and OAI333
+only at xp33, so none could be placed. The swap itself was tried on a copy of
+the database with two INVxp67 and two NAND2xp5 planted in it. The stage found
+the four and put INVx1 and NAND2x1 of the same Vt in their place. The case of
+a banned cell with no usable drive of its function, where the stage stops,
+was not tried.
+
+Timing before the repair
+========================
+
+The frozen layout was extracted with the updated rules and timed in one
+session for each mode and corner (``flow/eco_timing.tcl``), with the
+constraints as sign-off reads them. Slacks are in ps.
+
+====== ====== ========= ========= ========= =========
+Mode   Corner Setup WNS Setup TNS Hold WNS  Hold TNS
+====== ====== ========= ========= ========= =========
+func   SS     -32.2     -32.2     +21.0     0
+func   FF     +331.4    0         +4.9      0
+shift  SS     +619.1    0         -371.4    -3,273.9
+shift  FF     +758.2    0         -235.0    -2,138.5
+====== ====== ========= ========= ========= =========
+
+The func figures equal those of the cost measurement in the run record *Kit
+update*. The only failing setup endpoint is the write data of ``u_cb2``,
+reached from ``u_mem/clearing`` over the buffer that drives its 134 loads and
+an AND2x2 with a 173 ps output slew. Shift mode misses hold by about as much
+as it did on the installed kit (-367 ps at SS in rel-1's sign-off). Those
+misses come from the clock trees, not from the wires, so the ECO does not
+repair them.
+
+The new capacitance also puts about 90 pins over the 320 ps slew limit at SS.
+62 of them are loads of the clearing net, 20 are on ``scan_mode``, and 5 are
+in lanes 8, 9 and 12 of the array.
+
+Repair
+======
+
+We first tried ``repair_timing`` on the extracted parasitics. Its first moves
+were timed on the extraction (-32.2 ps), but as soon as it changed a net the
+timer went over to global-route estimates for every net, and re-reading the
+SPEF did not bring it back. The estimate reads the same layout 41 ps better
+(+8.7 ps), so its result could not be trusted for a path that misses by
+32 ps. The stage therefore repairs setup by Vt first, while the timer still
+reads the extraction. Each round swaps the slowest LVT or RVT cell of the
+worst path to SLVT. The three Vt of a cell share one layout, so no wire
+changes::
+
+    frozen database, updated extraction: setup slack -32.2 ps, hold slack 4.9 ps
+    Vt round 0: setup slack 4.3 ps, hold slack 4.9 ps
+    Vt round 1: setup slack 13.3 ps, hold slack 4.9 ps
+    Vt round 2: setup slack 15.6 ps, hold slack 4.9 ps
+
+The swapped cells are ``u_mem/_10205_`` and ``u_mem/_10182_`` (AND2x2, RVT)
+and ``u_mem/place10751`` (BUFx3, LVT).
+
+Slew and hold are repaired next, on the global-route estimate. Inputs that
+reach a cell other than a buffer get a buffer at their pin, because
+``buffer_ports`` leaves out ``scan_mode`` under case analysis and the stitch
+stage had joined ``scan_in[0]``, ``[5]`` and ``[7]`` straight to their first
+flop. ``repair_design`` runs with the case analysis on ``scan_mode`` lifted.
+With no slew margin, a first trial left pins of ``scan_mode`` at up to 375 ps
+on the estimate, so the repair now aims 20% below the limit.
+
+======================== =====================================================
+Change                   Cells
+======================== =====================================================
+Vt swaps to SLVT         3
+Port buffers             4
+Slew repair              44 buffers in 41 nets, 3 cells resized
+Hold repair              3 buffers
+Moved by the legalizer   1 (a resized inverter, by one site)
+Nets routed again        103
+======================== =====================================================
+
+Four pins in lane 8 stay at 335 ps on the estimate. They hang on the QN
+output of an SDFHx1 that the flow may not resize, since every scan flop is
+dont_use for repair.
+
+The repair step took 6 min 4 s at 4 threads.
+
+Routing
+=======
+
+The incremental detailed route was started at 04:37 UTC on an earlier
+repair (7 cells added, 14 nets to route). It needs as much memory as a
+whole route: 10% of the first pass took 4 min 13 s, and 21 min in the
+router held 34 GB. Available memory fell to 4 GB, with about 10 GB held by
+other jobs on the machine, and the run was stopped there.
+
+Not run or not checked
+======================
+
+- The incremental detailed route, fill, GDS, extraction of the ECO layout,
+  its views, ``make check_eco`` on it and the sign-off run
+  ``signoff/nce_eco.toml``. There is no ECO database yet, so the slack after
+  the repair is known only on the extraction before any net change (+15.6 ps
+  at SS) and on the global-route estimate.
+- Hold at FF after the repair rests on the estimate (+5.1 ps).
+- Shift-mode hold, the clock-tree skew (core_clk 236.9 ps at SS with the
+  updated extraction) and the M6 and V7 DRC items are the frozen design's
+  and are not repaired by the ECO.

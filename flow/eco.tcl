@@ -181,7 +181,13 @@ foreach bterm [$block getBTerms] {
 # scan_mode and of two array nets at 335 to 375 ps against the 320 ps limit,
 # so the repair aims 20% below the limit.
 unset_case_analysis [get_ports scan_mode]
+
+# Scan flops are dont_use in the flow, so repair_design cannot size up one
+# that drives a long net. The trial left a lane 8 flop (SDFHx1) driving 46 um
+# to a repeater at 335 ps, so their larger drives are freed for this repair.
+unset_dont_use [get_lib_cells */SDFH*]
 repair_design -slew_margin 20
+set_dont_use [get_lib_cells */SDFH*]
 set_case_analysis 0 [get_ports scan_mode]
 set eco_hold_margin_ps 5
 repair_timing -hold -hold_margin $eco_hold_margin_ps

@@ -7,7 +7,7 @@ run rel-1, copied into ``build/flow``). The kit copy came from ``make
 kit_eco``, and the ECO stage ran with ``make -o build/flow/final.odb
 THREADS=4 eco_repair`` so that make did not rebuild the frozen stages, whose
 stamps belong to rel-1's scripts. The scripts are those of commit
-``aaa87a2``.
+``38405e3``.
 
 Banned cells
 ============
@@ -77,25 +77,28 @@ reach a cell other than a buffer get a buffer at their pin, because
 ``buffer_ports`` leaves out ``scan_mode`` under case analysis and the stitch
 stage had joined ``scan_in[0]``, ``[5]`` and ``[7]`` straight to their first
 flop. ``repair_design`` runs with the case analysis on ``scan_mode`` lifted.
-With no slew margin, a first trial left pins of ``scan_mode`` at up to 375 ps
-on the estimate, so the repair now aims 20% below the limit.
+Two trials shaped its settings. With no slew margin, pins of ``scan_mode``
+stayed at up to 375 ps on the estimate, so the repair now aims 20% below the
+limit. With that margin, four pins in lane 8 stayed at 335 ps, behind an
+SDFHx1 whose output runs 46 um to a repeater. Scan flops are dont_use in the
+flow, so their larger drives are freed for this one repair.
 
 ======================== =====================================================
 Change                   Cells
 ======================== =====================================================
 Vt swaps to SLVT         3
 Port buffers             4
-Slew repair              44 buffers in 41 nets, 3 cells resized
+Slew repair              38 buffers in 36 nets, 10 cells resized (7 scan
+                         flops from SDFHx1 to SDFHx2, 3 logic cells)
 Hold repair              3 buffers
-Moved by the legalizer   1 (a resized inverter, by one site)
-Nets routed again        103
+Moved by the legalizer   4 resized cells, by one site or one row
+Nets routed again        117
 ======================== =====================================================
 
-Four pins in lane 8 stay at 335 ps on the estimate. They hang on the QN
-output of an SDFHx1 that the flow may not resize, since every scan flop is
-dont_use for repair.
+No pin is left over the slew limit on the estimate, and the estimate gives
++44.5 ps of setup and +5.1 ps of hold.
 
-The repair step took 6 min 4 s at 4 threads.
+The repair step took 6 min at 4 threads.
 
 Routing
 =======

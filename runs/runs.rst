@@ -23,6 +23,8 @@ margin-1  8a920d8  303c658 2       global route  +50.4  0     not    0         n
                                                               read             run
 integ-1   8a920d8  d131a92 6       global route  +58.7  0     not    0         not    not read  *Clock trees*
                                                               read             run
+rel-2     8a920d8  408ab7f 8       sign-off      +75.6  0     -4.0   0         0+0    10,061    *Second pass*
+rel-2b    8a920d8  6017139 8       sign-off      +75.6  0     +1.1   0         0+0    10,061    *Second pass*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
 Since ``303c658`` the thread count is part of every stage's content stamp,

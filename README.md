@@ -7,52 +7,63 @@ multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros.
 
-<img src="runs/first-pass-routed.png" width="300" alt="Routed block of run rel-1: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/second-pass-routed.png" width="300" alt="Routed block of run rel-2b: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
-review table). It is **not signed off**. The RTL is frozen at `5e253d8` with a
-core of 243.108 x 252.720 um. The first full pass, run rel-1 (RTL `5e253d8`,
-flow `333bb48`), went through every stage to GDS and through the whole
-`signoff run`, which ended in SIGNOFF FAIL with five checks failing. Those
-items stand in `signoff/pending`.
+review table). It is **not signed off**. The outline is frozen at a core of
+243.108 x 252.720 um, and the RTL at `5e253d8` with two changes after the
+freeze that the plan lists (`8a920d8`, and `1dc68f6`, which is equivalent to
+it). The latest whole run, rel-2b (RTL `8a920d8`, flow `6017139` on branch
+`release-2`, merged into main), went through every stage to GDS and through
+the whole `signoff run`, which ended in SIGNOFF FAIL. Its real misses are
+hold in `shift` after routing, 27 pins over the slew limit on the scan enable
+and clock gate enable nets, and core_clk skew. They stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from run rel-1 (`make signoff`, recorded in *First pass* under
-`runs/` and in `runs/signoff.csv`). Timing is sign-off's, with extracted
-parasitics. Paths through the SRAMs are estimates, since their models have a
-typical view only.
+Figures are from run rel-2b (`make signoff` at 8 threads, recorded in
+*Second pass* under `runs/` and in `runs/signoff.csv`). Timing is sign-off's,
+with extracted parasitics. Paths through the SRAMs and the IR figure are
+estimates, since the SRAM models have a typical view only.
 
-| Target | Limit | Measured (rel-1) | State |
+| Target | Limit | Measured (rel-2b) | State |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 (40 ps kept for the kit update) | +3.3 ps | met, margin not kept |
-| Hold, `func`, SS and FF | >= 0 | +17.2 ps SS, +2.6 ps FF | met |
-| Hold and removal, `shift` | >= 0 | -367 ps hold, -99 ps removal at SS | open |
-| Clock slew at TT | <= 60 ps | 138 ps at 34 of 10,958 pins | open |
-| Slew, capacitance, fanout | kit limits | 59 pins on `scan_mode` over slew, 3 scan inputs unbuffered | open |
-| Routing, DRC | clean | 4 router markers, 139 deck violations (M6 width, V7 enclosure) | open |
+| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +75.6 ps | met |
+| Hold, `func`, SS, TT and FF | >= 0 | +3.7, +1.7, +1.1 ps | met |
+| Hold, removal and output hold, `shift` | >= 0 | hold -14.2 ps at SS on `scan_in[2]`, 38 endpoints at FF; removal and output hold met | open |
+| Clock slew at TT | <= 60 ps | met on every clock pin | met |
+| Slew, capacitance, fanout | kit limits | 27 pins over slew at SS, worst 0.365 ns (scan enable and gate enable nets) | open |
+| Routing, DRC | clean | 0 router markers, 0 deck violations | met |
 | LVS, antenna, gate simulation, equivalence | clean | pass (antenna: no rules in the kit) | met |
-| Static IR drop | <= 3% per rail | 1.40% (9.8 mV) at 70.6 mW | met |
-| Cells | about 50,000 (ceiling 100,000) | 62,666 synthesized at LANES = 16 | met |
+| Static IR drop | <= 3% per rail | 2.29% (16.0 mV) at 70.6 mW | met |
+| Cells | about 63,600 planned at LANES = 16 (ceiling 100,000) | 63,554 synthesized | met |
 | Lanes, conv busy share | 16 to 32, >= 90% | 16, 100% | met |
 | Quantizer stage, turnaround | <= 270 cycles at 32 lanes, <= 14 | 260.5 (521 at 16 lanes), 11 | met |
-| Bench, mutants, coverage | all pass, 85%/70%, 90% | 12 of 12 runs; 26 of 30 and 16 of 20; 99.4% lines, 99.2% branches | met |
-| Utilization | 56% at floorplan | 55.99% at floorplan, 58.1% final, local density 68.1% | met |
+| Bench, mutants, coverage | all pass, 85%/70%, 90% | 17 of 17 runs; 26 of 30 and 16 of 20; 99.4% lines, 99.2% branches | met |
+| Utilization | 56% at floorplan | 56.11% at floorplan, 57.57% final, local density 64.7% | met |
 | Aspect ratio | <= 1.3 | 1.04 | met |
-| SLVT share | <= 35% | 21.1% | met |
+| SLVT share | <= 35% | 21.9% | met |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | M2 to M7 signals, mesh on M8 and M9 | met |
-| Clock skew and insertion | 60 ps and 400 ps (core) | 236 ps skew, insertion up to 553 ps at SS | open |
-| Scan shift, four-state run | pass | 8 chains of 1,368 and 1,369 shift; no X on control outputs | met |
+| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 70.6 ps at SS, 41.4 ps at FF, insertion up to 375.9 ps | open |
+| Scan shift, four-state run | pass | failed in the run on script models; pass since `1dc68f6` (rel-2's netlist, RTL of `1dc68f6`) | met after the run |
 
-Closed: specification, model, RTL (frozen), testbench, scan chains, flow to
-GDS and hand-off views, sign-off configuration and the own target checks.
-Open, each with its figure in `signoff/pending` and its cause in *First
-pass*: hold between the domains in `shift`, the clock tree's skew and slew,
-the `scan_mode` net and the scan input buffers, the grid's stacked vias, and
-the stacked-macro spacing (fixed in the floorplan since `c3263f4`, not yet
-routed). The kit-update ECO has not been started. Signal layers and the IR
-drop are judged by the signoff command itself; the other physical targets by
-`scripts/check_targets.py`.
+Stage times of rel-2 at 8 threads: synthesis to detailed placement 19 min,
+clock tree 22 min, global route 14 min, detailed route 52 min (32.6 GB),
+finish 3 min, sign-off run 35 min.
+
+Closed: specification, model, RTL, testbench, scan chains, flow to GDS with
+setup and hold repair after routing, hand-off views, sign-off configuration,
+the own target checks, routing and DRC, clock slew, setup margin for the kit
+update. Open, each with its figure in `signoff/pending`: shift hold after
+routing, the slew on the enable nets and core_clk skew. Main already holds the
+next fixes, not yet through a routed run: the clock tree of `c24e1cf` (55.1 ps
+of skew at global route, enable nets repaired after the gate copies) and
+eight-cut grid stacks (`583617d`). The kit update script and its check have
+landed (the update costs rel-1 35.4 ps of setup at SS); the ECO stage on the
+frozen database is written and tried on rel-1, not yet signed off. Signal
+layers and the IR drop are judged by the signoff command itself, the other
+physical targets by `scripts/check_targets.py`.
 
 ## Use
 
@@ -66,10 +77,12 @@ KLayout and Python 3 with numpy.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
-| `make signoff` | `make all`, the whole `signoff run --record`, then `check_targets`, `scan_shift` and `four_state`; stage times in `build/signoff/stages.txt` |
+| `make signoff` | `make all`, the whole `signoff run --record`, the IR results beside the views, then `check_targets`, `scan_shift` and `four_state`; stage times in `build/signoff/stages.txt` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
+| `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` takes
-about three hours at 8 threads and needs 35 GB for detailed routing.
+about two and a half hours at 8 threads and needs 33 GB for detailed routing. The
+thread count is part of every stage's stamp, so one count serves a whole run.

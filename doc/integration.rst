@@ -228,7 +228,9 @@ Hand-off views
 design into ``build/flow/views``, and ``make handoff`` adds the IR results of
 the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
-frozen set was built in run rel-2b; the ECO's has not been built yet.
+frozen views were built in run rel-2b, before ``make handoff`` existed, so
+its IR results stayed in the sign-off folder. The ECO's set has not been
+built yet.
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats

@@ -106,6 +106,15 @@ $(ECO)/views/nce.lef: $(ECO)/views.stamp
 
 eco_views: $(ECO)/views/nce.lef
 
+# IR results of each rail from the ECO's sign-off run, beside its views
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/nce_eco
+
+.PHONY: eco_handoff
+eco_handoff: eco_views
+	test -f $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv -a -f $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv
+	mkdir -p $(ECO)/views/ir
+	cp $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv $(ECO)/views/ir/
+
 # ECO targets: banned cells, macro places, and the frozen design's own targets
 # on the ECO database
 CHECK_ECO := openroad -no_init -no_splash -exit -python scripts/check_eco.py \

@@ -113,6 +113,11 @@ for {set round 0} {$round < 200} {incr round} {
     set slowest_delay 0
     set previous {}
     foreach pin [[$worst path] pins] {
+        # The launching register's clock tree is not the data path's to swap.
+        if {[get_property $pin is_register_clock] || [llength [get_property $pin clocks]] > 0} {
+            set previous {}
+            continue
+        }
         if {$previous ne "" && ![$pin is_top_level_port] && ![$previous is_top_level_port]
             && [$pin instance] eq [$previous instance]} {
             set inst [sta::sta_to_db_inst [$pin instance]]

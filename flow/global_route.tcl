@@ -54,6 +54,71 @@ if {$setup_slack < $setup_margin_ps || $hold_slack < 0} {
     estimate_parasitics -global_routing
 }
 
+# Scan inputs in shift
+# Sign-off times each input against one register whose clock arrival is
+# nearest the tree's mean, chosen in each corner's session, while this
+# session holds both corners and a tree on estimates. In rel-2b the two views
+# of scan_in[2] to its first flop differed by 57 ps (+43.8 ps here, -14.2 ps
+# at SS in sign-off), so the scan inputs get a margin of their own, made up
+# by delay buffers at the first flop. Only scan_in is taken: the case
+# analysis of func holds it at 0, so its delay costs no functional path.
+set scan_input_hold_margin_ps 80
+set scan_input_buffer BUFx2_ASAP7_75t_R
+set scan_input_max_buffers 8
+proc repair_scan_input_hold {} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    # Endpoints by name: the path objects go stale once a buffer is added.
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -from [get_ports {scan_in[*]}] -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < $::scan_input_hold_margin_ps} { lappend paths [list [get_full_name [$path pin]] $slack] }
+    }
+    set report [open $::report_dir/global_route.scan_inputs.txt w]
+    if {![llength $paths]} {
+        puts $report "every scan input path has $::scan_input_hold_margin_ps ps"
+        close $report
+        return
+    }
+    global_route -start_incremental
+    # insert_buffer legalizes each new buffer, and crashes in the legalizer
+    # (pointOffMacro) until the legalizer has read the design, which a
+    # detailed placement of the legal design does without moving a cell.
+    detailed_placement
+    set added 0
+    foreach path $paths {
+        lassign $path name before
+        set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+        set count 0
+        while {$count < $::scan_input_max_buffers} {
+            set slack [get_property [get_pins $name] slack_min]
+            if {$slack >= $::scan_input_hold_margin_ps} break
+            set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] != 2} {
+                puts $report "$name: its net [$net getName] has other loads, left"
+                break
+            }
+            insert_buffer -net [$net getName] -buffer_cell $::scan_input_buffer -location $location \
+                -buffer_name scan_input_hold -net_name scan_input_hold_net
+            incr count
+            incr added
+        }
+        puts $report [format "%s %.1f %.1f %d" $name $before [get_property [get_pins $name] slack_min] $count]
+    }
+    close $report
+    puts "scan input hold: $added buffers at [llength $paths] endpoints"
+    detailed_placement
+    set overflow [route -end_incremental -congestion_report_file $::report_dir/global_route.scan_inputs.congestion.rpt]
+    if {$overflow > 0} {
+        write_db $::flow_dir/global_route-failed.odb
+        error "global route overflows by $overflow after the scan input repair"
+    }
+    estimate_parasitics -global_routing
+}
+
 # Hold in shift
 # Read as at the clock tree, shift first and func after, each repaired only
 # where the routed estimate misses hold.
@@ -69,7 +134,7 @@ foreach mode {shift func} {
     estimate_parasitics -global_routing
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "$mode hold slack [format %.1f $hold_slack] ps after global route"
-    if {$hold_slack < 0} {
+    if {$hold_slack < $hold_margin_ps} {
         global_route -start_incremental
         repair_timing -hold -hold_margin $hold_margin_ps
         detailed_placement
@@ -81,6 +146,7 @@ foreach mode {shift func} {
         estimate_parasitics -global_routing
     }
     if {$mode eq "shift"} {
+        repair_scan_input_hold
         report_timing_summary global_route_shift
     }
 }

@@ -38,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # keeps its wires and the extraction stays exact. Each round swaps the
 # slowest LVT or RVT cell of the worst setup path, and takes the swap back if
 # it costs hold at FF below the hold floor.
+# A pin of the clock network, register clock pins included
+proc in_clock_network {pin} {
+    expr {[get_property $pin is_register_clock] || [llength [get_property $pin clocks]] > 0}
+}
 proc stage_delay {pin previous} {
     set latest {}
     foreach point [list $pin $previous] {
@@ -66,6 +70,10 @@ for {set round 0} {$round < $post_route_max_swaps} {incr round} {
     set slowest_delay 0
     set previous {}
     foreach pin [[$worst path] pins] {
+        if {[in_clock_network $pin]} {
+            set previous {}
+            continue
+        }
         if {$previous ne "" && ![$pin is_top_level_port] && ![$previous is_top_level_port]
             && [$pin instance] eq [$previous instance]} {
             set inst [sta::sta_to_db_inst [$pin instance]]
@@ -110,54 +118,114 @@ close $report
 # Extraction also moves hold, and a buffer would need new wires, so a cell on
 # the worst hold path goes to a slower Vt of the same layout (SLVT to LVT, LVT
 # to RVT). A swap stands only if it raises that path's slack and keeps setup
-# at SS at or above the margin. An endpoint with no such cell is left.
+# at SS at or above the margin. An endpoint with no such cell is left. Cells
+# named in `barred` are not swapped.
 proc slower_twin {master} {
     if {[regexp {^(DLL|ICG)} $master] || ![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} { return "" }
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
     expr {$twin eq "NULL" ? "" : $twin}
 }
 set post_route_hold_ps 5
-set setup_floor [expr {min($setup_slack, $post_route_setup_ps)}]
-set hold_swaps {}
-set left {}
-for {set round 0} {$round < $post_route_max_swaps} {incr round} {
-    set worst {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 50 -sort_by_slack] {
-        if {[sta::time_sta_ui [$path slack]] >= $post_route_hold_ps} break
-        if {[get_full_name [$path pin]] ni $left} {
-            set worst $path
-            break
+proc repair_hold_by_vt {mode setup_floor barred} {
+    set hold_swaps {}
+    set left {}
+    for {set round 0} {$round < $::post_route_max_swaps} {incr round} {
+        set worst {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 50 -sort_by_slack] {
+            if {[sta::time_sta_ui [$path slack]] >= $::post_route_hold_ps} break
+            if {[get_full_name [$path pin]] ni $left} {
+                set worst $path
+                break
+            }
         }
-    }
-    if {$worst eq ""} break
-    set endpoint [get_full_name [$worst pin]]
-    set before [sta::time_sta_ui [$worst slack]]
-    set fixed 0
-    foreach pin [lreverse [[$worst path] pins]] {
-        if {[$pin is_top_level_port]} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        set twin [slower_twin [$master getName]]
-        if {$twin eq "" || [get_property $pin direction] ne "output"} continue
-        $inst swapMaster $twin
-        set after [get_property [get_pins $endpoint] slack_min]
-        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        if {$after > $before && $setup >= $setup_floor} {
-            lappend hold_swaps [format "%s %s %s %.1f %.1f" $endpoint [$inst getName] [$master getName] $before $after]
-            set fixed 1
-            break
+        if {$worst eq ""} break
+        set endpoint [get_full_name [$worst pin]]
+        set before [sta::time_sta_ui [$worst slack]]
+        set fixed 0
+        foreach pin [lreverse [[$worst path] pins]] {
+            # The path's pins go back through the launching register into its
+            # clock tree, whose buffers are not the data path's to slow down.
+            if {[in_clock_network $pin]} break
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[dict exists $barred [$inst getName]]} continue
+            set master [$inst getMaster]
+            set twin [slower_twin [$master getName]]
+            if {$twin eq "" || [get_property $pin direction] ne "output"} continue
+            $inst swapMaster $twin
+            set after [get_property [get_pins $endpoint] slack_min]
+            set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            if {$after > $before && $setup >= $setup_floor} {
+                lappend hold_swaps [format "%s %s %s %s %.1f %.1f" $mode $endpoint [$inst getName] [$master getName] $before $after]
+                set fixed 1
+                break
+            }
+            $inst swapMaster $master
         }
-        $inst swapMaster $master
+        if {!$fixed} { lappend left $endpoint }
     }
-    if {!$fixed} { lappend left $endpoint }
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "Hold repair by Vt in %s: %d swaps, %d endpoints left, setup %.1f ps, hold %.1f ps" \
+        $mode [llength $hold_swaps] [llength $left] $setup_slack $hold_slack]
+    set report [open $::report_dir/post_route.hold_swaps.$mode.txt w]
+    puts $report [join $hold_swaps \n]
+    puts $report "left: [join $left {, }]"
+    close $report
 }
+set setup_floor [expr {min($setup_slack, $post_route_setup_ps)}]
+repair_hold_by_vt func $setup_floor {}
+
+# Hold repair by Vt in shift
+# The same repair with the shift constraints. A slower Vt only lengthens its
+# paths, so func hold cannot get worse, but func setup can: cells with less
+# than the setup floor plus the largest Vt step (25 ps) of func setup slack
+# at an output are barred from the shift swaps, and func is timed again at
+# the end.
+set func_step_ps 25
+set barred [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $setup_floor + $func_step_ps} {
+            dict set barred [$inst getName] 1
+            break
+        }
+    }
+}
+puts "cells barred from shift swaps for func setup: [dict size $barred]"
+report_timing_summary post_route_func
+
+proc read_mode {mode} {
+    sta::clear_sta
+    set ::clock_arrival::referenced {}
+    tee -variable mode_log [list read_sdc $::env(NCE_ROOT)/constraints/$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $mode_log]
+    if {[llength $unmatched]} {
+        error "$mode constraints match nothing: [join $unmatched {; }]"
+    }
+    set_propagated_clock [all_clocks]
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::flow_dir/post_route.spef
+    }
+}
+read_mode shift
+report_timing_summary post_route_shift_before_repair
+lassign [worst_slacks] shift_setup shift_hold
+repair_hold_by_vt shift [expr {min($shift_setup, 0)}] $barred
+report_timing_summary post_route_shift
+
+read_mode func
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "Hold repair by Vt: %d swaps, %d endpoints left, setup %.1f ps, hold %.1f ps" \
-    [llength $hold_swaps] [llength $left] $setup_slack $hold_slack]
-set report [open $report_dir/post_route.hold_swaps.txt w]
-puts $report [join $hold_swaps \n]
-puts $report "left: [join $left {, }]"
-close $report
+puts [format "func after the shift repair: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+repair_hold_by_vt func_again $setup_floor {}
+lassign [worst_slacks] setup_slack hold_slack
+if {$setup_slack < $setup_floor - 0.05} {
+    error [format "the shift repair took func setup from %.1f to %.1f ps" $setup_floor $setup_slack]
+}
 
 report_timing_summary post_route
 check_placement -verbose

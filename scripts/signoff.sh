@@ -32,6 +32,13 @@ signoff_run() {
     tail -n 1 build/signoff/nce.log | grep -q '^SIGNOFF PASS'
 }
 
+# The ECO's sign-off, with the updated extraction rules
+eco_signoff_run() {
+    signoff run signoff/nce_eco.toml --record -j "$THREADS" --out build/signoff/nce_eco | tee build/signoff/nce_eco.log
+    tail -n 1 build/signoff/nce_eco.log | grep -q '^SIGNOFF PASS'
+}
+
+# Frozen design
 step flow make THREADS="$THREADS" all
 step signoff signoff_run
 step handoff make THREADS="$THREADS" handoff
@@ -39,15 +46,23 @@ step targets make THREADS="$THREADS" check_targets
 step scan_shift make THREADS="$THREADS" scan_shift
 step four_state make THREADS="$THREADS" four_state
 
+# Kit-update ECO on the frozen final database
+step check_kit make THREADS="$THREADS" check_kit
+step eco make THREADS="$THREADS" eco
+step eco_signoff eco_signoff_run
+step eco_handoff make THREADS="$THREADS" eco_handoff
+step check_eco make THREADS="$THREADS" check_eco
+step eco_shift make THREADS="$THREADS" eco_scan_shift
+
 # Flow stages from the databases' times
 # A stage that make found up to date keeps the time of an earlier run.
 {
     echo
     echo "flow databases, each with the time since the one before"
     previous=$(stat -c %Y build/flow/synth.v 2>/dev/null || echo 0)
-    for database in $(ls -tr build/flow/*.odb 2>/dev/null); do
+    for database in $(ls -tr build/flow/*.odb build/eco/*.odb 2>/dev/null); do
         written=$(stat -c %Y "$database")
-        printf '%-32s %s %6d s\n' "$(basename "$database")" "$(date -u -d "@$written" '+%Y-%m-%d %H:%M:%S')" $((written - previous))
+        printf '%-32s %s %6d s\n' "$(basename "$(dirname "$database")")/$(basename "$database")" "$(date -u -d "@$written" '+%Y-%m-%d %H:%M:%S')" $((written - previous))
         previous=$written
     done
 } >> "$LOG"

@@ -131,6 +131,13 @@ foreach mode {shift func} {
         error "$mode constraints match nothing: [join $unmatched {; }]"
     }
     set_propagated_clock [all_clocks]
+    # In OpenSTA a clock gate whose SE is held at 1 passes no rising edge, so
+    # with scan_en at 1 every gated register is untimed here, while sign-off
+    # times it (rel-2b: scan_in[2] to a gated flop, untimed here and -14.2 ps
+    # at SS in sign-off). scan_en is left free, as in the flow's func.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
     estimate_parasitics -global_routing
     set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts "$mode hold slack [format %.1f $hold_slack] ps after global route"

@@ -208,6 +208,11 @@ proc read_mode {mode} {
         error "$mode constraints match nothing: [join $unmatched {; }]"
     }
     set_propagated_clock [all_clocks]
+    # A clock gate with SE held at 1 passes no edge in OpenSTA, which would
+    # leave every gated register untimed in shift: scan_en is left free.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
     foreach corner {ss ff} {
         read_spef -corner $corner $::flow_dir/post_route.spef
     }

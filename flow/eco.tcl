@@ -5,6 +5,9 @@ set frozen_dir $::env(NCE_FROZEN)
 read_db $frozen_dir/final.odb
 setup_design
 set ::clock_tree_built 1
+# Func as sign-off reads it, with scan_en and scan_in held at 0: the shift
+# paths are repaired below in shift itself.
+set ::env(SIGNOFF_MODE) 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -195,8 +198,38 @@ repair_design -slew_margin 20
 set_dont_use [get_lib_cells */SDFH*]
 set_case_analysis 0 [get_ports scan_mode]
 set eco_hold_margin_ps 5
+set eco_setup_margin_ps 15
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 report_slack "after repair_design and hold repair, estimated"
+
+# Hold in shift
+# The same hold repair with the shift constraints, and func read back after
+# with its hold repaired again if shift's buffers upset it. scan_en is left
+# free in shift, since a clock gate whose SE is held at 1 passes no edge in
+# OpenSTA and would leave every gated register untimed.
+foreach mode {shift func} {
+    sta::clear_sta
+    set ::clock_arrival::referenced {}
+    tee -variable mode_log [list read_sdc $::env(NCE_ROOT)/constraints/$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*not found.*$} $mode_log]
+    if {[llength $unmatched]} {
+        error "$mode constraints match nothing: [join $unmatched {; }]"
+    }
+    set_propagated_clock [all_clocks]
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    estimate_parasitics -global_routing
+    report_slack "$mode before its hold repair, estimated"
+    # Shift's buffers can load func paths, so func setup is repaired again
+    # where the estimate falls below the margin. On rel-2b's final database
+    # the estimate read the worst func path 22 ps below its extraction.
+    if {$mode eq "func"} {
+        repair_timing -setup -setup_margin $eco_setup_margin_ps
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
+    report_slack "$mode after its hold repair, estimated"
+}
 
 # Placement of the changes
 # Cells that kept their place and footprint are locked, so only new and

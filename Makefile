@@ -257,7 +257,8 @@ CHECK_TARGETS := openroad -no_init -no_splash -exit -threads $(THREADS) -python 
 .PHONY: signoff check_targets check_targets_selftest
 
 # The flow to GDS, the signoff command, then check_targets, scan_shift and
-# four_state. It goes on past a failure and fails at the end.
+# four_state; then the kit-update ECO, its signoff run and its own checks.
+# It goes on past a failure and fails at the end.
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 

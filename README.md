@@ -77,9 +77,10 @@ KLayout and Python 3 with numpy.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
-| `make signoff` | `make all`, the whole `signoff run --record`, the IR results beside the views, then `check_targets`, `scan_shift` and `four_state`; stage times in `build/signoff/stages.txt` |
+| `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
+| `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental route, fill and GDS), its hand-off views, and its own targets |
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is

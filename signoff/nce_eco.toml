@@ -68,13 +68,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement, so functional comparison holds scan_en low"
 
-# Synthesis names the 512 bits of the softmax store (32 words of 16 bits) as two
-# 256-bit vectors store[0] and store[1]. Those names mean other bits in the RTL,
-# so the store is matched by the random runs instead of register by register.
-[[retimed]]
-registers = ["u_softmax.store"]
-reason = "synthesis renames the bits of the unpacked store array, reusing the RTL's names for other bits"
-
 # A chain that passes from one clock to another does so through a latch on
 # the earlier clock, open while that clock is low.
 [[allow]]

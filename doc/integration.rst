@@ -199,11 +199,14 @@ steps in ``build/eco`` with the updated copy of the kit:
    The frozen flow already keeps every cell below x1 out, so on the frozen
    design the list is empty.
 2. The layout is extracted with the updated rules, and the slowest cell of
-   the worst path is swapped to SLVT until setup at SS has 15 ps of margin.
+   the worst ``func`` path, timed as sign-off reads it, is swapped to SLVT
+   until setup at SS has 15 ps of margin.
    The three Vt of a cell share one layout, so these swaps move no wire.
-3. Slew, capacitance and hold are repaired on the updated estimates, new and
-   resized cells are placed with every other cell locked, and the nets that
-   changed are routed again incrementally.
+3. Slew, capacitance and hold are repaired on the updated estimates, hold in
+   ``func`` and then in ``shift``; ``func`` is timed again after the shift
+   buffers, with its setup repaired where the estimate falls below 15 ps.
+   New and resized cells are placed with every other cell locked, and the
+   nets that changed are routed again incrementally.
 4. The frozen design's finish stage fills the rows, writes the netlist and
    the GDS, and extracts the parasitics with the updated rules.
 

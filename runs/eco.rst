@@ -121,3 +121,40 @@ Not run or not checked
 - Shift-mode hold, the clock-tree skew (core_clk 236.9 ps at SS with the
   updated extraction) and the M6 and V7 DRC items are the frozen design's
   and are not repaired by the ECO.
+
+Repair stage on rel-2b
+======================
+
+The repair stage of ``d2c959b`` was run on rel-2b's final database with the
+updated kit copy (``flow/kit_update.py``), at 3 threads, by hand in a scratch
+folder, to try the shift repair before run rel-3. Func is now timed as
+sign-off reads it, with ``scan_en`` and ``scan_in`` at 0::
+
+    banned instances in the frozen netlist: 0
+    frozen database, updated extraction: setup slack 59.6 ps, hold slack 7.3 ps
+    Vt swaps to SLVT: 0
+    after repair_design and hold repair, estimated: setup slack 66.5 ps, hold slack 7.7 ps
+    shift before its hold repair, estimated: setup slack 516.7 ps, hold slack -26.2 ps
+    shift after its hold repair, estimated: setup slack 516.7 ps, hold slack 5.6 ps
+    func before its hold repair, estimated: setup slack 21.6 ps, hold slack 5.9 ps
+    eco cells: 192 added, 0 removed, 8 resized, 0 Vt swapped, 1 moved; 364 nets touched, 0 wires removed
+
+On rel-2b the update cost 16.0 ps of setup at SS (+75.6 to +59.6 ps), against
+35.4 ps on rel-1, whose worst path ran over the long clearing net that
+``50236c9`` split by macro column. The stage also put a port buffer at
+``scan_mode``, which in rel-2b still reached 16 loads other than buffers, and
+``repair_design`` added 43 buffers in 41 nets.
+
+The shift hold repair added 146 buffers, and the global-route estimate of the
+worst func path fell from +66.5 to +21.6 ps, on an accumulator path whose
+fanout nets gained loads. The same estimate reads rel-2b's unchanged final
+database 22.2 ps below its extraction (+37.4 against +59.6 ps), so the stage
+repairs func setup again only where the estimate falls below 15 ps, which it
+did not here.
+
+The 364 nets touched had no wires left when the stage came to remove them:
+the repair's changes had already cut them, and a count on the database
+written gives 73,198 wired nets of 73,655, against 73,370 of 73,463 in the
+frozen one (93 nets have no wire in either, the constant and open ones).
+The routing of this trial was not run, since rel-3's detailed route held
+33 GB of the machine's 47 at the time.

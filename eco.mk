@@ -53,7 +53,7 @@ ECO_LOGS := $(ECO)/logs
 ECO_ENV := NCE_FLOW=$(ROOT)/$(ECO) PLATFORM_DIR=$(ROOT)/$(UPDATED_KIT) NCE_FROZEN=$(ROOT)/$(FLOW) \
   NCE_BANNED_CELLS=$(ROOT)/$(BANNED_CELLS)
 
-.PHONY: eco eco_repair eco_route eco_timing eco_views eco_scan_shift check_eco check_eco_selftest
+.PHONY: eco eco_repair eco_route eco_post_route eco_timing eco_views eco_scan_shift check_eco check_eco_selftest
 
 $(ECO)/repair.stamp: $(FLOW)/final.odb $(UPDATED_STAMP) FORCE
 	$(call stamp,flow/eco.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BANNED_CELLS) $(UPDATED_STAMP) $<)
@@ -72,9 +72,20 @@ $(ECO)/detail_route.odb: $(ECO)/route.stamp
 
 eco_route: $(ECO)/detail_route.odb
 
+# Setup and hold repair by Vt on the routed ECO database, with its extraction
+# by the updated rules, as the frozen flow's stage after routing does
+$(ECO)/post_route.stamp: $(ECO)/detail_route.odb FORCE
+	$(call stamp,flow/post_route_extract.tcl flow/post_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(UPDATED_STAMP) $<)
+
+$(ECO)/post_route.odb: $(ECO)/post_route.stamp
+	$(ECO_ENV) $(OPENROAD) flow/post_route_extract.tcl 2>&1 | tee $(ECO_LOGS)/post_route_extract.log
+	$(ECO_ENV) $(OPENROAD) flow/post_route.tcl 2>&1 | tee $(ECO_LOGS)/post_route.log
+
+eco_post_route: $(ECO)/post_route.odb
+
 # Fill, netlist, GDS and parasitics, as the frozen design's finish stage
 # writes them, with the updated kit
-$(ECO)/finish.stamp: $(ECO)/detail_route.odb FORCE
+$(ECO)/finish.stamp: $(ECO)/post_route.odb FORCE
 	$(call stamp,flow/finish.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(UPDATED_STAMP) $<)
 
 $(ECO)/final.odb: $(ECO)/finish.stamp

@@ -40,7 +40,3 @@ puts $report "markers $markers"
 close $report
 
 write_db $flow_dir/detail_route.odb
-
-# The finish stage starts from the database after the frozen flow's repair
-# stage, and the ECO has made its own repairs before routing.
-write_db $flow_dir/post_route.odb

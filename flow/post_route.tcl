@@ -142,9 +142,11 @@ proc repair_hold_by_vt {mode setup_floor barred} {
         set endpoint [get_full_name [$worst pin]]
         set before [sta::time_sta_ui [$worst slack]]
         set fixed 0
-        foreach pin [lreverse [[$worst path] pins]] {
-            # The path's pins go back through the launching register into its
-            # clock tree, whose buffers are not the data path's to slow down.
+        # OpenSTA lists a path's pins from the endpoint back to the start, so
+        # the walk meets the endpoint's nearest cell first, and then the
+        # launching register and its clock tree, whose buffers are not the
+        # data path's to slow down.
+        foreach pin [[$worst path] pins] {
             if {[in_clock_network $pin]} break
             if {[$pin is_top_level_port]} continue
             set inst [sta::sta_to_db_inst [$pin instance]]

@@ -9,7 +9,6 @@ THREADS="${THREADS:-8}"
 LOG=build/signoff/stages.txt
 mkdir -p build/signoff
 : > "$LOG"
-failures=()
 
 step() {
     local name="$1"
@@ -19,16 +18,16 @@ step() {
     local result=passed
     if ! "$@"; then
         result=FAILED
-        failures+=("$name")
     fi
     local seconds=$((SECONDS - started))
     printf '%-12s %6d s  %s\n' "$name" "$seconds" "$result" >> "$LOG"
     echo "=== $name $result in $seconds s"
 }
 
-# Only SIGNOFF PASS counts, so an open verdict fails this stage too.
+# Only SIGNOFF PASS counts, so an open verdict fails this stage too. It runs
+# beside the ECO's build, at half the threads.
 signoff_run() {
-    signoff run signoff/nce.toml --record -j "$THREADS" --out build/signoff/nce | tee build/signoff/nce.log
+    signoff run signoff/nce.toml --record -j $((THREADS > 1 ? THREADS / 2 : 1)) --out build/signoff/nce | tee build/signoff/nce.log
     tail -n 1 build/signoff/nce.log | grep -q '^SIGNOFF PASS'
 }
 
@@ -40,15 +39,24 @@ eco_signoff_run() {
 
 # Frozen design
 step flow make THREADS="$THREADS" all
-step signoff signoff_run
-step handoff make THREADS="$THREADS" handoff
-step targets make THREADS="$THREADS" check_targets
-step scan_shift make THREADS="$THREADS" scan_shift
-step four_state make THREADS="$THREADS" four_state
+
+# The frozen design's sign-off and own checks read only its final database,
+# as does the ECO's build, so the two go side by side.
+frozen_checks() {
+    step signoff signoff_run
+    step handoff make THREADS="$THREADS" handoff
+    step targets make THREADS="$THREADS" check_targets
+    step scan_shift make THREADS="$THREADS" scan_shift
+    step four_state make THREADS="$THREADS" four_state
+}
+frozen_checks > build/signoff/frozen_checks.log 2>&1 &
+frozen_pid=$!
 
 # Kit-update ECO on the frozen final database
 step check_kit make THREADS="$THREADS" check_kit
 step eco make THREADS="$THREADS" eco
+wait "$frozen_pid"
+cat build/signoff/frozen_checks.log
 step eco_signoff eco_signoff_run
 step eco_handoff make THREADS="$THREADS" eco_handoff
 step check_eco make THREADS="$THREADS" check_eco
@@ -68,6 +76,7 @@ step eco_shift make THREADS="$THREADS" eco_scan_shift
 } >> "$LOG"
 
 cat "$LOG"
+failures=($(awk '$NF == "FAILED" { print $1 }' "$LOG"))
 if ((${#failures[@]})); then
     echo "make signoff: failed: ${failures[*]}"
     exit 1

@@ -207,3 +207,23 @@ own with the TT libraries, on placement and global-route estimates.
 Equivalence with the gate copies was not run. By its help text, sign-off's
 equivalence check takes clock gates as enables and accepts cloned gates.
 The SRAM timing rests on their typical-only model.
+
+Routed: rel-2b and rel-3
+========================
+
+The trees of ``d131a92`` were routed in rel-2b and those of ``c24e1cf`` in
+rel-3 (record *Third pass*). Skew and insertion are the project's target
+check on the final database with sign-off's extracted parasitics, over every
+register clock pin and the ten SRAM clock pins.
+
+======================================= ============== ==============
+Figure                                  rel-2b         rel-3
+======================================= ============== ==============
+core_clk skew SS / FF (limit 60 ps)     70.6 / 41.4    55.3 / 40.7
+core_clk insertion SS (limit 400 ps)    305.3 to 375.9 321.1 to 376.4
+apb_pclk skew SS                        within 100     8.1
+Sign-off ``clocks`` check               pass           pass
+Hold buffers, clock tree stage          3,264          4,047
+======================================= ============== ==============
+
+Sign-off's equivalence check passed on both, with the gate copies.

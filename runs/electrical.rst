@@ -78,3 +78,33 @@ gates and the bypass gates of the APB reset synchronizer directly, beside
 the new BUFx16f that feeds the other loads. Sign-off did not ask for a port buffer on
 ``scan_mode`` in rel-1, where it had none, but that has not been checked
 again.
+
+Routed runs
+===========
+
+=========================================== ============== ============== ==============
+Sign-off, slew at SS                        rel-1          rel-2b         rel-3
+=========================================== ============== ============== ==============
+Pins over the limit                         59             27             7
+Worst slew (ns, limit 0.32)                 0.98           0.365          0.372
+Fix in the run                              none           ``fcd9431``    ``c24e1cf``
+=========================================== ============== ============== ==============
+
+``fcd9431`` (this record) took the ``scan_mode`` net and the scan input
+ports out. In rel-2b the rest sat on the enable and ``scan_en`` nets, which
+the clock tree's gate copies loaded after their last repair; ``c24e1cf``
+repairs those nets after the copies (record *Clock tree*), and in rel-3 no
+enable or ``scan_en`` pin is over the limit.
+
+The seven pins of rel-3 are of another kind. Three are on one net: the
+output of ``u_mem/u_wgt1/read_valid``, an SDFHx1 beside the ``u_wgt1``
+macro, which drives an INVx1 and, as the next link of its scan chain, the
+scan input of ``u_mem/narrow[1].capture[124]`` (0.351 ns at the flop's own
+output, 0.372 ns at the far scan input). The other four are pins in
+``u_regs`` at 0.320 to 0.327 ns, which were not traced. Scan flops are
+dont_use in the flow (``SDF*``, so that synthesis maps to DFFHQN for the
+scan swap), so ``repair_design`` cannot size an SDFHx1 up, and the flow's
+last ``repair_design`` runs at global route, before the hold buffers of the
+later passes. The ECO's repair frees the larger SDFH drives for its own
+``repair_design`` (record *Kit-update ECO on rel-1*); the frozen flow does
+not yet, and that is the next attempt for this class.

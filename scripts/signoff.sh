@@ -24,10 +24,9 @@ step() {
     echo "=== $name $result in $seconds s"
 }
 
-# Only SIGNOFF PASS counts, so an open verdict fails this stage too. It runs
-# beside the ECO's build, at half the threads.
+# Only SIGNOFF PASS counts, so an open verdict fails this stage too.
 signoff_run() {
-    signoff run signoff/nce.toml --record -j $((THREADS > 1 ? THREADS / 2 : 1)) --out build/signoff/nce | tee build/signoff/nce.log
+    signoff run signoff/nce.toml --record -j "$THREADS" --out build/signoff/nce | tee build/signoff/nce.log
     tail -n 1 build/signoff/nce.log | grep -q '^SIGNOFF PASS'
 }
 
@@ -40,23 +39,18 @@ eco_signoff_run() {
 # Frozen design
 step flow make THREADS="$THREADS" all
 
-# The frozen design's sign-off and own checks read only its final database,
-# as does the ECO's build, so the two go side by side.
-frozen_checks() {
-    step signoff signoff_run
-    step handoff make THREADS="$THREADS" handoff
-    step targets make THREADS="$THREADS" check_targets
-    step scan_shift make THREADS="$THREADS" scan_shift
-    step four_state make THREADS="$THREADS" four_state
-}
-frozen_checks > build/signoff/frozen_checks.log 2>&1 &
-frozen_pid=$!
+# The frozen design's sign-off and own checks, then the ECO. They run one
+# after the other: beside the frozen sign-off run, the ECO's detailed route
+# (33 GB) was killed for want of memory on a 47 GB machine.
+step signoff signoff_run
+step handoff make THREADS="$THREADS" handoff
+step targets make THREADS="$THREADS" check_targets
+step scan_shift make THREADS="$THREADS" scan_shift
+step four_state make THREADS="$THREADS" four_state
 
 # Kit-update ECO on the frozen final database
 step check_kit make THREADS="$THREADS" check_kit
 step eco make THREADS="$THREADS" eco
-wait "$frozen_pid"
-cat build/signoff/frozen_checks.log
 step eco_signoff eco_signoff_run
 step eco_handoff make THREADS="$THREADS" eco_handoff
 step check_eco make THREADS="$THREADS" check_eco

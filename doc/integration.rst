@@ -186,8 +186,9 @@ placement, so the chip's floorplan does not change between the two. The ECO's
 netlist holds no banned cell, and its views are extracted and timed with the
 updated capacitance, so the chip top must time its own wires to the block
 with the updated rules as well. On the frozen layout the new capacitance alone
-took 35.4 ps of setup slack at SS and no hold slack at FF (run record *Kit
-update*, section Cost on rel-1).
+took 35.4 ps of setup slack at SS and no hold slack at FF on rel-1 (run record
+*Kit update*, section Cost on rel-1), and 19.2 ps of setup slack at SS on
+rel-3b (+88.6 to +69.4 ps, record *Kit-update ECO*).
 
 The ECO is a stage of its own on the frozen final database. It changes no
 RTL and none of the frozen design's scripts, so ``make`` still rebuilds the
@@ -231,9 +232,8 @@ Hand-off views
 design into ``build/flow/views``, and ``make handoff`` adds the IR results of
 the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
-frozen views were built in run rel-2b, before ``make handoff`` existed, so
-its IR results stayed in the sign-off folder. The ECO's set has not been
-built yet.
+frozen set, IR results included, was built in run rel-3b. The ECO's set is
+built by the same ``make signoff`` after the ECO's sign-off run.
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats

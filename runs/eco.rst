@@ -1,6 +1,6 @@
-========================
-Kit-update ECO on rel-1
-========================
+==============
+Kit-update ECO
+==============
 
 The kit-update ECO was tried on the frozen rel-1 database (``final.odb`` of
 run rel-1, copied into ``build/flow``). The kit copy came from ``make
@@ -158,3 +158,29 @@ written gives 73,198 wired nets of 73,655, against 73,370 of 73,463 in the
 frozen one (93 nets have no wire in either, the constant and open ones).
 The routing of this trial was not run, since rel-3's detailed route held
 33 GB of the machine's 47 at the time.
+
+ECO of run rel-3b
+=================
+
+``make eco`` on rel-3b's final database, at 8 threads, in the checkout of
+``06f643a`` (the ECO's scripts are those of ``787f6e6``, unchanged since). The
+repair stage took 6 min 26 s::
+
+    banned instances in the frozen netlist: 0
+    frozen database, updated extraction: setup slack 69.4 ps, hold slack 5.3 ps
+    Vt swaps to SLVT: 0
+    after repair_design and hold repair, estimated: setup slack 69.4 ps, hold slack 5.3 ps
+    shift before its hold repair, estimated: setup slack 545.1 ps, hold slack 14.1 ps
+    func before its hold repair, estimated: setup slack 35.0 ps, hold slack 12.6 ps
+    eco cells: 43 added, 0 removed, 9 resized, 0 Vt swapped, 4 moved; 115 nets touched, 0 wires removed
+
+The update cost rel-3b 19.2 ps of setup at SS (+88.6 to +69.4 ps), within the
+45.4 ps that the frozen design keeps. ``repair_design`` added 42 buffers in
+39 nets, and one port buffer went in; no hold buffer was needed in either
+mode.
+
+The first detailed route of this ECO ran beside the frozen sign-off run and
+was killed by the kernel for memory at 90% of its second pass (33.0 GB
+resident), after 2,508 s. Its first pass had ended with 20,088 violations,
+against 20,199 in the first pass of rel-3's frozen route, along the same
+guides. The route was started again on its own at 18:53 UTC.

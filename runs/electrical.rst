@@ -106,5 +106,5 @@ dont_use in the flow (``SDF*``, so that synthesis maps to DFFHQN for the
 scan swap), so ``repair_design`` cannot size an SDFHx1 up, and the flow's
 last ``repair_design`` runs at global route, before the hold buffers of the
 later passes. The ECO's repair frees the larger SDFH drives for its own
-``repair_design`` (record *Kit-update ECO on rel-1*); the frozen flow does
+``repair_design`` (record *Kit-update ECO*); the frozen flow does
 not yet, and that is the next attempt for this class.

@@ -25,8 +25,13 @@ integ-1   8a920d8  d131a92 6       global route  +58.7  0     not    0         n
                                                               read             run
 rel-2     8a920d8  408ab7f 8       sign-off      +75.6  0     -4.0   0         0+0    10,061    *Second pass*
 rel-2b    8a920d8  6017139 8       sign-off      +75.6  0     +1.1   0         0+0    10,061    *Second pass*
+rel-3     1dc68f6  31efe1d 8       sign-off      +88.6  0     -0.5   0         0+0    10,184    *Third pass*
+rel-3b    1dc68f6  06f643a 8       sign-off      +88.6  0     +5.0   0         0+0    10,184    *Third pass*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
+rel-3 ran its stages before global route at ``5144979`` and global route at
+``3aa074a``, whose inputs to those stages equal ``31efe1d``'s (record *Third
+pass*); rel-3b is rel-3 from the repair after routing on.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.

@@ -79,7 +79,29 @@ Trials on rel-2b's databases
   on their paths left to swap. Func stayed at setup +75.6 ps and hold
   +5.8 ps after the shift swaps.
 
-Run rel-3
-=========
+Runs rel-3 and rel-3b
+=====================
 
-Results of the run are in *Third pass*.
+Global route of rel-3, with ``scan_en`` free in its shift session, read
+shift hold at -14.8 ps on its estimate and added 183 hold buffers, and the
+scan input repair added 28 buffers at all eight scan input endpoints (the
+worst, ``scan_in[2]`` to ``u_array/u_requant/group[2].output_lane[7].
+register[20]``, went from +22.1 to +84.3 ps in the flow's view).
+
+After routing, the flow's extracted timing and sign-off now agree: the
+repair stage of rel-3 read shift hold at -2.4 ps and func hold at -0.5 ps,
+and sign-off found -2.4 ps and -0.5 ps at FF on the same endpoints. That
+stage made no swap, from a fault of its own that *Third pass* describes;
+mended, it made 60 swaps in shift and 10 in func in rel-3b.
+
+==================================== ============ ============ ============
+Sign-off, shift hold (ps)            rel-2b       rel-3        rel-3b
+==================================== ============ ============ ============
+SS                                   -14.2        +6.2         +19.9
+TT                                   -7.9         +0.1         +10.4
+FF                                   -5.5         -2.4         +5.0
+Endpoints failing at FF              38           4            0
+==================================== ============ ============ ============
+
+Removal and output hold in shift passed in all three. No exception was added
+to ``shift.sdc``. The ``signoff/pending`` row of this class is removed.

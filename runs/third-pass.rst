@@ -116,4 +116,56 @@ func, and func hold went to +5.0 ps in the flow's timing.
 Run rel-3b
 ==========
 
-(to be completed from the run)
+``make signoff`` at ``06f643a``, with ``signoff/pending`` of ``d680f90``,
+on rel-3's build folder. The stamps redid the repair after routing (5 min,
+with its extraction), fill and GDS (3 min 40 s) and the views, 14 min 44 s
+for the flow step in all.
+
+The repair after routing, in the flow's extracted timing (SS and FF)::
+
+    Vt repair: 1 cells to SLVT, 0 refused for hold, setup 88.6 ps, hold -0.5 ps, SLVT 21.6%
+    Hold repair by Vt in func: 10 swaps, 0 endpoints left, setup 88.6 ps, hold 5.0 ps
+    Hold repair by Vt in shift: 60 swaps, 0 endpoints left, setup 622.5 ps, hold 5.0 ps
+    func after the shift repair: setup 88.6 ps, hold 5.0 ps
+
+In this run ``make signoff`` ran the frozen sign-off (at 4 jobs) beside the
+ECO's build. The ECO's detailed route was killed by the kernel for memory
+at 90% of its second pass (33.0 GB resident, with 16 GB held by the
+sign-off run), so ``make signoff`` runs them one after the other again
+(``b742e1a``), and the ECO was built and signed off after the frozen steps
+(record *Kit-update ECO*). The frozen sign-off run took 70 min 19 s at 4
+jobs.
+
+``SIGNOFF OPEN``, 27 checks passed; open: electrical, as its row in
+``signoff/pending`` says. Every own script passed.
+
+============================== ============= ============= =============
+Figure (sign-off)              rel-2b        rel-3         rel-3b
+============================== ============= ============= =============
+Verdict                        FAIL, 23 pass FAIL, 26 pass OPEN, 27 pass
+func setup SS                  +75.6 ps      +88.6 ps      +88.6 ps
+func hold SS / TT / FF         +3.7 / +1.7 / +20.5 / +16.5 +20.5 / +16.5
+                               +1.1 ps       / -0.5 ps     / +5.0 ps
+shift setup SS                 +566.7 ps     +622.5 ps     +622.5 ps
+shift hold SS / TT / FF        -14.2 / -7.9  +6.2 / +0.1 / +19.9 / +10.4
+                               / -5.5 ps     -2.4 ps       / +5.0 ps
+Pins over slew at SS           27            7             7
+core_clk skew SS / FF (own)    70.6 / 41.4   55.3 / 40.7   55.3 / 40.7
+Router markers, deck errors    0, 0          0, 0          0, 0
+IR drop                        2.29%         1.89%         1.89%
+Power                          70.6 mW       71.2 mW       71.2 mW
+Utilization, final             57.57%        57.52%        57.52%
+SLVT share                     21.9%         21.6%         21.6%
+============================== ============= ============= =============
+
+The electrical row stands with its cause (record *Scan control nets and port
+buffers*, section Routed runs): seven pins, three of them on the output net
+of one SDFHx1, which the flow may not size up.
+
+Not run or not checked
+======================
+
+- The figures of paths through the SRAMs rest on their typical-only models.
+- rel-3b's frozen sign-off ran at 4 jobs and rel-3's at 8; the checks'
+  figures do not depend on the job count, and the slack figures that both
+  runs share are equal.

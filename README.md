@@ -7,63 +7,67 @@ multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros.
 
-<img src="runs/second-pass-routed.png" width="300" alt="Routed block of run rel-2b: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/third-pass-routed.png" width="300" alt="Routed block of run rel-3b: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
-review table). It is **not signed off**. The outline is frozen at a core of
-243.108 x 252.720 um, and the RTL at `5e253d8` with two changes after the
-freeze that the plan lists (`8a920d8`, and `1dc68f6`, which is equivalent to
-it). The latest whole run, rel-2b (RTL `8a920d8`, flow `6017139` on branch
-`release-2`, merged into main), went through every stage to GDS and through
-the whole `signoff run`, which ended in SIGNOFF FAIL. Its real misses are
-hold in `shift` after routing, 27 pins over the slew limit on the scan enable
-and clock gate enable nets, and core_clk skew. They stand in
-`signoff/pending`.
+review table). It is **not signed off**, and release 1.0 has not been made.
+The outline is frozen at a core of 243.108 x 252.720 um, and the RTL at
+`5e253d8` with the changes after the freeze that the plan lists (`8a920d8`,
+and `1dc68f6`, which is equivalent to it).
 
-## Targets and results
+The latest whole run, rel-3b (RTL `1dc68f6`, flow `06f643a`, pending list of
+`d680f90`, 8 threads in every stage), took the frozen design through every
+stage to GDS and through the whole `signoff run`, which ended in
+**SIGNOFF OPEN**: 27 checks pass, and the one open check is `electrical`,
+with 7 pins over the slew limit at SS, listed with its cause in
+`signoff/pending`. Every own script passes. The kit-update ECO on rel-3b's
+final database is being built and signed off in the same run; its figures
+are not in yet.
 
-Figures are from run rel-2b (`make signoff` at 8 threads, recorded in
-*Second pass* under `runs/` and in `runs/signoff.csv`). Timing is sign-off's,
-with extracted parasitics. Paths through the SRAMs and the IR figure are
-estimates, since the SRAM models have a typical view only.
+## Targets and results: frozen design
 
-| Target | Limit | Measured (rel-2b) | State |
+Figures are from run rel-3b (recorded in *Third pass* under `runs/` and in
+`runs/signoff.csv`). Timing is sign-off's, with extracted parasitics. Paths
+through the SRAMs and the IR figure are estimates, since the SRAM models
+have a typical view only.
+
+| Target | Limit | Measured (rel-3b) | State |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +75.6 ps | met |
-| Hold, `func`, SS, TT and FF | >= 0 | +3.7, +1.7, +1.1 ps | met |
-| Hold, removal and output hold, `shift` | >= 0 | hold -14.2 ps at SS on `scan_in[2]`, 38 endpoints at FF; removal and output hold met | open |
+| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +88.6 ps | met |
+| Hold, `func`, SS, TT and FF | >= 0 | +20.5, +16.5, +5.0 ps | met |
+| Hold, removal and output hold, `shift` | >= 0 | hold +19.9, +10.4, +5.0 ps at SS, TT, FF; removal and output hold met | met |
 | Clock slew at TT | <= 60 ps | met on every clock pin | met |
-| Slew, capacitance, fanout | kit limits | 27 pins over slew at SS, worst 0.365 ns (scan enable and gate enable nets) | open |
+| Slew, capacitance, fanout | kit limits | 7 pins over slew at SS, worst 0.372 ns (limit 0.32), 3 of them on one SDFHx1 output net | open |
 | Routing, DRC | clean | 0 router markers, 0 deck violations | met |
 | LVS, antenna, gate simulation, equivalence | clean | pass (antenna: no rules in the kit) | met |
-| Static IR drop | <= 3% per rail | 2.29% (16.0 mV) at 70.6 mW | met |
+| Static IR drop | <= 3% per rail | 1.89% (13.3 mV) at 71.2 mW | met |
 | Cells | about 63,600 planned at LANES = 16 (ceiling 100,000) | 63,554 synthesized | met |
 | Lanes, conv busy share | 16 to 32, >= 90% | 16, 100% | met |
 | Quantizer stage, turnaround | <= 270 cycles at 32 lanes, <= 14 | 260.5 (521 at 16 lanes), 11 | met |
 | Bench, mutants, coverage | all pass, 85%/70%, 90% | 17 of 17 runs; 26 of 30 and 16 of 20; 99.4% lines, 99.2% branches | met |
-| Utilization | 56% at floorplan | 56.11% at floorplan, 57.57% final, local density 64.7% | met |
+| Utilization | 56% at floorplan | 56.11% at floorplan, 57.52% final, local density 68.1% | met |
 | Aspect ratio | <= 1.3 | 1.04 | met |
-| SLVT share | <= 35% | 21.9% | met |
+| SLVT share | <= 35% | 21.6% | met |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | M2 to M7 signals, mesh on M8 and M9 | met |
-| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 70.6 ps at SS, 41.4 ps at FF, insertion up to 375.9 ps | open |
-| Scan shift, four-state run | pass | failed in the run on script models; pass since `1dc68f6` (rel-2's netlist, RTL of `1dc68f6`) | met after the run |
+| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 55.3 ps at SS, 40.7 ps at FF, insertion up to 376.4 ps | met |
+| Scan shift, four-state run | pass | pass (8 chains, 10,977 flops) | met |
 
-Stage times of rel-2 at 8 threads: synthesis to detailed placement 19 min,
-clock tree 22 min, global route 14 min, detailed route 52 min (32.6 GB),
-finish 3 min, sign-off run 35 min.
+Stage times of rel-3 at 8 threads: synthesis to detailed placement 12.5 min,
+clock tree 20 min, global route 15 min, detailed route 46.5 min (32.6 GB),
+repair after routing 5 min, fill and GDS 3.5 min, sign-off run 39 min at 8
+jobs (70 min at 4 jobs in rel-3b).
 
 Closed: specification, model, RTL, testbench, scan chains, flow to GDS with
-setup and hold repair after routing, hand-off views, sign-off configuration,
-the own target checks, routing and DRC, clock slew, setup margin for the kit
-update. Open, each with its figure in `signoff/pending`: shift hold after
-routing, the slew on the enable nets and core_clk skew. Main already holds the
-next fixes, not yet through a routed run: the clock tree of `c24e1cf` (55.1 ps
-of skew at global route, enable nets repaired after the gate copies) and
-eight-cut grid stacks (`583617d`). The kit update script and its check have
-landed (the update costs rel-1 35.4 ps of setup at SS); the ECO stage on the
-frozen database is written and tried on rel-1, not yet signed off. Signal
-layers and the IR drop are judged by the signoff command itself, the other
-physical targets by `scripts/check_targets.py`.
+setup and hold repair after routing in both modes, hand-off views, sign-off
+configuration, the own target checks, routing and DRC, clock skew,
+insertion and slew, hold in `shift`, setup margin for the kit update. Open:
+slew on seven pins (`signoff/pending`); its next attempt is to free the
+larger scan flop drives for the flow's `repair_design`. The kit-update ECO
+(script, check, repair, routing, views and its own sign-off configuration)
+is on main and runs inside `make signoff`; its first whole result comes from
+the rel-3b run in progress. Signal layers and the IR drop are judged by the
+signoff command itself, the other physical targets by
+`scripts/check_targets.py`.
 
 ## Use
 
@@ -85,5 +89,7 @@ KLayout and Python 3 with numpy.
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` takes
-about two and a half hours at 8 threads and needs 33 GB for detailed routing. The
+about four hours at 8 threads (the frozen design, then the ECO with a second
+detailed route) and needs 33 GB for each detailed route, which is why the two
+designs run one after the other. The
 thread count is part of every stage's stamp, so one count serves a whole run.

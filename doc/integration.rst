@@ -207,7 +207,10 @@ steps in ``build/eco`` with the updated copy of the kit:
    ``func`` and then in ``shift``; ``func`` is timed again after the shift
    buffers, with its setup repaired where the estimate falls below 15 ps.
    New and resized cells are placed with every other cell locked, and the
-   nets that changed are routed again incrementally.
+   nets that changed are routed again in the global route. Detailed routing
+   then routes the whole design again along those guides, since the frozen
+   wires left in place gave the router hundreds of thousands of violations,
+   and the repair by Vt after routing runs on the ECO's extraction.
 4. The frozen design's finish stage fills the rows, writes the netlist and
    the GDS, and extracts the parasitics with the updated rules.
 
@@ -232,8 +235,8 @@ Hand-off views
 design into ``build/flow/views``, and ``make handoff`` adds the IR results of
 the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
-frozen set, IR results included, was built in run rel-3b. The ECO's set is
-built by the same ``make signoff`` after the ECO's sign-off run.
+frozen set, IR results included, was built in run rel-3b. The ECO's set was
+built by the same run (eco-3b) after the ECO's sign-off run.
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats

@@ -183,4 +183,58 @@ The first detailed route of this ECO ran beside the frozen sign-off run and
 was killed by the kernel for memory at 90% of its second pass (33.0 GB
 resident), after 2,508 s. Its first pass had ended with 20,088 violations,
 against 20,199 in the first pass of rel-3's frozen route, along the same
-guides. The route was started again on its own at 18:53 UTC.
+guides. The route was started again on its own at 18:53 UTC, after the frozen
+steps, with the ECO's steps of ``make signoff`` run one by one in the order
+of ``scripts/signoff.sh`` at ``b742e1a``.
+
+The route removed all 74,257 signal wires and routed the design again along
+the guides: 0 markers after 44 min 35 s of routing (peak 32.9 GB), its first
+pass ending at 20,088 violations. The repair after routing, on the ECO's
+extraction with the updated rules::
+
+    Vt repair: 0 cells to SLVT, 0 refused for hold, setup 70.6 ps, hold 1.1 ps, SLVT 21.6%
+    Hold repair by Vt in func: 4 swaps, 0 endpoints left, setup 70.6 ps, hold 5.2 ps
+    Hold repair by Vt in shift: 0 swaps, 0 endpoints left, setup 607.4 ps, hold 5.2 ps
+
+Fill, GDS and extraction with the updated rules took 4 min, and the ECO's
+sign-off run (``signoff/nce_eco.toml``, 8 jobs) 35 min 16 s. Its verdict is
+``SIGNOFF FAIL``: 28 checks passed, and ``electrical`` failed.
+
+=============================== ============== ==============
+Figure (sign-off)               Frozen rel-3b  ECO of rel-3b
+=============================== ============== ==============
+Extraction rules                installed      updated
+func setup SS                   +88.6 ps       +70.6 ps
+func hold SS / TT / FF          +20.5 / +16.5  +23.7 / +16.9
+                                / +5.0 ps      / +5.2 ps
+shift hold SS / TT / FF         +19.9 / +10.4  +22.1 / +12.2
+                                / +5.0 ps      / +5.2 ps
+Pins over slew at SS            7              13
+Router markers, deck errors     0, 0           0, 0
+IR drop, power                  1.89%, 71.2 mW 1.89%, 71.4 mW
+Cells placed                    72,099         72,142
+``frozen`` check                not run        pass (6 items)
+=============================== ============== ==============
+
+sign-off's ``frozen`` check counts 43 cells added, 0 removed, 12 resized and
+4 moved, and 36,386 nets routed again; pins, pin order, outline, ports,
+logic and clock tree are as frozen. The ECO's 13 slew pins are all SE pins
+of clock gate copies on the ``scan_en`` net, in ``u_array/u_multiply_gate``
+and ``u_mem/u_west_gate``, at 0.320 to 0.325 ns against 0.32 ns: the repair
+ran with a 20% margin on global-route estimates before the whole design was
+routed again, and the rerouted branches read above the limit with the
+updated extraction. The frozen design's seven pins do not appear. The row
+stands in ``signoff/pending`` as ``nce_eco:electrical:slew/*``.
+
+The ECO's own scripts all passed: ``make check_eco`` (no banned instance
+among 72,152 cells of the ECO netlist; the 10 macros in their frozen places
+and orientations; every own target of the frozen design on the ECO
+database, core_clk skew 58.4 ps at SS and 42.3 ps at FF, insertion up to
+382.2 ps, utilization 57.53%, SLVT 21.6%), the scan shift of the ECO netlist
+(8 chains, 10,977 flops) and ``make eco_views`` with the IR results of the
+ECO's sign-off run. ``make check_eco_selftest`` caught all six damaged
+inputs, among them a netlist with one planted INVxp67.
+
+Step times: the ECO build 57 min 56 s (repair, route, repair after routing,
+fill), its sign-off run 35 min 16 s, views 2 min 44 s, ``check_eco``
+1 min 51 s, scan shift 2 min 41 s.

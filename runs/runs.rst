@@ -27,11 +27,14 @@ rel-2     8a920d8  408ab7f 8       sign-off      +75.6  0     -4.0   0         0
 rel-2b    8a920d8  6017139 8       sign-off      +75.6  0     +1.1   0         0+0    10,061    *Second pass*
 rel-3     1dc68f6  31efe1d 8       sign-off      +88.6  0     -0.5   0         0+0    10,184    *Third pass*
 rel-3b    1dc68f6  06f643a 8       sign-off      +88.6  0     +5.0   0         0+0    10,184    *Third pass*
+eco-3b    1dc68f6  b742e1a 8       sign-off      +70.6  0     +5.2   0         0+0    10,190    *Kit-update ECO*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
 rel-3 ran its stages before global route at ``5144979`` and global route at
 ``3aa074a``, whose inputs to those stages equal ``31efe1d``'s (record *Third
-pass*); rel-3b is rel-3 from the repair after routing on.
+pass*); rel-3b is rel-3 from the repair after routing on. eco-3b is
+the kit-update ECO on rel-3b's final database, timed with the updated
+extraction rules.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.

@@ -21,8 +21,12 @@ stage to GDS and through the whole `signoff run`, which ended in
 **SIGNOFF OPEN**: 27 checks pass, and the one open check is `electrical`,
 with 7 pins over the slew limit at SS, listed with its cause in
 `signoff/pending`. Every own script passes. The kit-update ECO on rel-3b's
-final database is being built and signed off in the same run; its figures
-are not in yet.
+final database (run eco-3b, scripts of `b742e1a`) was routed and signed off
+with the updated kit: **SIGNOFF FAIL**, 28 checks pass, including the
+`frozen` check, and `electrical` fails on 13 SE pins of clock gate copies at
+up to 0.325 ns (limit 0.32), listed in `signoff/pending`. Its netlist has no
+banned cell, and its own scripts all pass. Release 1.0 needs SIGNOFF PASS
+for both and is not made.
 
 ## Targets and results: frozen design
 
@@ -52,6 +56,25 @@ have a typical view only.
 | Clock skew and insertion | 60 ps and 400 ps (core) | core skew 55.3 ps at SS, 40.7 ps at FF, insertion up to 376.4 ps | met |
 | Scan shift, four-state run | pass | pass (8 chains, 10,977 flops) | met |
 
+## Targets and results: kit-update ECO
+
+Figures are from run eco-3b, the ECO stage of `make signoff` on rel-3b's
+final database, timed by sign-off with the updated extraction rules (record
+*Kit-update ECO* under `runs/`).
+
+| Target | Limit | Measured (eco-3b) | State |
+|---|---|---|---|
+| Banned cells | none in the netlist | 0 of 72,152 cells (183 banned cells, 61 per Vt); 0 in the frozen netlist | met |
+| Outline, pins, ports, logic, clock tree | as frozen | sign-off `frozen` check passes: 43 cells added, 12 resized, 4 moved | met |
+| Macro places and orientations | as frozen | all 10 | met |
+| Setup, `func`, SS | >= 0 | +70.6 ps (the update cost 19.2 ps: +88.6 to +69.4 ps before repair) | met |
+| Hold, `func` and `shift`, every corner | >= 0 | func +23.7, +16.9, +5.2 ps; shift +22.1, +12.2, +5.2 ps (SS, TT, FF) | met |
+| Slew, capacitance, fanout | kit limits | 13 pins over slew at SS, worst 0.325 ns, SE pins of clock gate copies on `scan_en` | open |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 markers, 0 deck violations | met |
+| Static IR drop | <= 3% per rail | 1.89% at 71.4 mW | met |
+| Own targets of the frozen design | as frozen | all pass: core skew 58.4 ps at SS, insertion up to 382.2 ps, SLVT 21.6%, utilization 57.53% | met |
+| Scan shift | pass | 8 chains, 10,977 flops | met |
+
 Stage times of rel-3 at 8 threads: synthesis to detailed placement 12.5 min,
 clock tree 20 min, global route 15 min, detailed route 46.5 min (32.6 GB),
 repair after routing 5 min, fill and GDS 3.5 min, sign-off run 39 min at 8
@@ -63,9 +86,10 @@ configuration, the own target checks, routing and DRC, clock skew,
 insertion and slew, hold in `shift`, setup margin for the kit update. Open:
 slew on seven pins (`signoff/pending`); its next attempt is to free the
 larger scan flop drives for the flow's `repair_design`. The kit-update ECO
-(script, check, repair, routing, views and its own sign-off configuration)
-is on main and runs inside `make signoff`; its first whole result comes from
-the rel-3b run in progress. Signal layers and the IR drop are judged by the
+(kit script and check, repair, routing, views, its sign-off configuration and
+own checks) runs inside `make signoff`, and eco-3b took it through every step:
+its build took 58 min, its sign-off run 35 min. Open there: slew on 13 SE
+pins after the reroute (`signoff/pending`). Signal layers and the IR drop are judged by the
 signoff command itself, the other physical targets by
 `scripts/check_targets.py`.
 
@@ -84,7 +108,7 @@ KLayout and Python 3 with numpy.
 | `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
-| `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental route, fill and GDS), its hand-off views, and its own targets |
+| `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a new detailed route along its guides, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is

@@ -140,7 +140,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 $(FLOW)/global_route.stamp: $(FLOW)/cts.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+	$(call stamp,flow/global_route.tcl flow/electrical.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
 
 $(FLOW)/global_route.odb: $(FLOW)/global_route.stamp
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/global_route.log

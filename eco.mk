@@ -56,7 +56,7 @@ ECO_ENV := NCE_FLOW=$(ROOT)/$(ECO) PLATFORM_DIR=$(ROOT)/$(UPDATED_KIT) NCE_FROZE
 .PHONY: eco eco_repair eco_route eco_post_route eco_timing eco_views eco_scan_shift check_eco check_eco_selftest
 
 $(ECO)/repair.stamp: $(FLOW)/final.odb $(UPDATED_STAMP) FORCE
-	$(call stamp,flow/eco.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BANNED_CELLS) $(UPDATED_STAMP) $<)
+	$(call stamp,flow/eco.tcl flow/electrical.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(BANNED_CELLS) $(UPDATED_STAMP) $<)
 
 $(ECO)/repair.odb: $(ECO)/repair.stamp
 	mkdir -p $(ECO_LOGS)

@@ -183,20 +183,16 @@ foreach bterm [$block getBTerms] {
 
 # Slew, capacitance and hold repair
 # These add nets, whose parasitics come from the incremental global route.
-# scan_mode is constant in both modes, so repair_design leaves its slew alone
-# under case analysis, while the slew limit holds on that net too. Its case
-# is lifted for this one repair. With no margin the first trial left pins of
-# scan_mode and of two array nets at 335 to 375 ps against the 320 ps limit,
-# so the repair aims 20% below the limit.
-unset_case_analysis [get_ports scan_mode]
-
-# Scan flops are dont_use in the flow, so repair_design cannot size up one
-# that drives a long net. The trial left a lane 8 flop (SDFHx1) driving 46 um
-# to a repeater at 335 ps, so their larger drives are freed for this repair.
-unset_dont_use [get_lib_cells */SDFH*]
-repair_design -slew_margin 20
-set_dont_use [get_lib_cells */SDFH*]
-set_case_analysis 0 [get_ports scan_mode]
+# repair_design leaves a net under case analysis alone, so the cases of
+# scan_mode, and in func as sign-off reads it of scan_en and scan_in, are
+# lifted for this repair. eco-3b lifted only scan_mode and left 13 SE pins of
+# clock gate copies on scan_en branches at up to 325 ps against the 320 ps
+# limit. With no margin the first trial left pins of scan_mode and of two
+# array nets at 335 to 375 ps; the margins are the flow's at global route.
+# The larger SDFH drives are freed for it: a trial left a lane 8 flop
+# (SDFHx1) driving 46 um to a repeater at 335 ps.
+source [file join [file dirname [info script]] electrical.tcl]
+repair_electrical {scan_mode scan_en scan_in[*]}
 set eco_hold_margin_ps 5
 set eco_setup_margin_ps 15
 repair_timing -hold -hold_margin $eco_hold_margin_ps

@@ -1,6 +1,7 @@
 # Global routing, timing repair on its parasitics, and antennas
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 read_db $flow_dir/cts.odb
 setup_design
 set ::clock_tree_built 1
@@ -35,24 +36,26 @@ estimate_parasitics -global_routing
 report_timing_summary global_route_before_repair
 
 # Timing repair
-# Only where slack on the routed estimate is below the margins. Moved and new
-# cells are routed again incrementally.
+# Electrical repair always (scan_en and scan_in are free in the flow's func,
+# scan_mode is held); timing only where slack on the routed estimate is
+# below the margins. Moved and new cells are routed again incrementally.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps after global route"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_before_repair.electrical.txt
+global_route -start_incremental
+repair_electrical scan_mode
 if {$setup_slack < $setup_margin_ps || $hold_slack < 0} {
-    global_route -start_incremental
-    repair_design
     repair_timing -setup -setup_margin $setup_margin_ps
     repair_timing -hold -hold_margin $hold_margin_ps
-    detailed_placement
-    set overflow [route -end_incremental -congestion_report_file $report_dir/global_route.repair.congestion.rpt]
-    if {$overflow > 0} {
-        write_db $flow_dir/global_route-failed.odb
-        error "global route overflows by $overflow after timing repair"
-    }
-    estimate_parasitics -global_routing
 }
+detailed_placement
+set overflow [route -end_incremental -congestion_report_file $report_dir/global_route.repair.congestion.rpt]
+if {$overflow > 0} {
+    write_db $flow_dir/global_route-failed.odb
+    error "global route overflows by $overflow after timing repair"
+}
+estimate_parasitics -global_routing
 
 # Scan inputs in shift
 # Sign-off times each input against one register whose clock arrival is
@@ -157,6 +160,20 @@ foreach mode {shift func} {
         report_timing_summary global_route_shift
     }
 }
+
+# Electrical repair after the hold buffers
+# The hold buffers load the nets that they join, so slew and capacitance are
+# repaired once more, in func (the loop ends with func read back).
+global_route -start_incremental
+repair_electrical scan_mode
+detailed_placement
+set overflow [route -end_incremental -congestion_report_file $report_dir/global_route.electrical.congestion.rpt]
+if {$overflow > 0} {
+    write_db $flow_dir/global_route-failed.odb
+    error "global route overflows by $overflow after the electrical repair"
+}
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route.electrical.txt
 
 # Antennas
 # The kit has no antenna rules and no diode cell, so both find nothing today.

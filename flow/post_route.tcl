@@ -235,5 +235,6 @@ if {$setup_slack < $setup_floor - 0.05} {
 }
 
 report_timing_summary post_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/post_route.electrical.txt
 check_placement -verbose
 write_db $flow_dir/post_route.odb

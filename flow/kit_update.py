@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import io
 import os
 import re
 import shutil
@@ -77,8 +78,15 @@ def mark_dont_use(path, names):
 
     text = re.sub(r"^(\s*)cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", mark, text, flags=re.M)
     if marked:
-        with opener(path, "wt") as file:
-            file.write(text)
+        if path.endswith(".gz"):
+            # A gzip header holds the time of writing unless told otherwise;
+            # with mtime 0 the copy's bytes, and so the content stamps of the
+            # ECO's stages, repeat from one update to the next.
+            with gzip.GzipFile(path, "wb", mtime=0) as raw, io.TextIOWrapper(raw) as file:
+                file.write(text)
+        else:
+            with open(path, "w") as file:
+                file.write(text)
     return marked
 
 

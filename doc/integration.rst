@@ -187,8 +187,9 @@ netlist holds no banned cell, and its views are extracted and timed with the
 updated capacitance, so the chip top must time its own wires to the block
 with the updated rules as well. On the frozen layout the new capacitance alone
 took 35.4 ps of setup slack at SS and no hold slack at FF on rel-1 (run record
-*Kit update*, section Cost on rel-1), and 19.2 ps of setup slack at SS on
-rel-3b (+88.6 to +69.4 ps, record *Kit-update ECO*).
+*Kit update*, section Cost on rel-1), 19.2 ps of setup slack at SS on
+rel-3b (+88.6 to +69.4 ps, record *Kit-update ECO*), and 17.3 ps on rel-4,
+the release run (+58.9 to +41.6 ps, same record).
 
 The ECO is a stage of its own on the frozen final database. It changes no
 RTL and none of the frozen design's scripts, so ``make`` still rebuilds the
@@ -203,8 +204,11 @@ steps in ``build/eco`` with the updated copy of the kit:
    the worst ``func`` path, timed as sign-off reads it, is swapped to SLVT
    until setup at SS has 15 ps of margin.
    The three Vt of a cell share one layout, so these swaps move no wire.
-3. Slew, capacitance and hold are repaired on the updated estimates, hold in
-   ``func`` and then in ``shift``; ``func`` is timed again after the shift
+3. Slew, capacitance and hold are repaired on the updated estimates. Slew
+   and capacitance are repaired 25% and 20% below their limits, with the
+   case analysis of ``scan_mode``, ``scan_en`` and ``scan_in`` lifted for
+   the repair, since sign-off holds those nets to the limits too. Hold is
+   repaired in ``func`` and then in ``shift``; ``func`` is timed again after the shift
    buffers, with its setup repaired where the estimate falls below 15 ps.
    New and resized cells are placed with every other cell locked, and the
    nets that changed are routed again in the global route. Detailed routing
@@ -235,8 +239,9 @@ Hand-off views
 design into ``build/flow/views``, and ``make handoff`` adds the IR results of
 the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
-frozen set, IR results included, was built in run rel-3b. The ECO's set was
-built by the same run (eco-3b) after the ECO's sign-off run.
+frozen set, IR results included, was built in run rel-4, the release run.
+The ECO's set was built by the same run (eco-4) after the ECO's sign-off
+run.
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats

@@ -238,3 +238,22 @@ inputs, among them a netlist with one planted INVxp67.
 Step times: the ECO build 57 min 56 s (repair, route, repair after routing,
 fill), its sign-off run 35 min 16 s, views 2 min 44 s, ``check_eco``
 1 min 51 s, scan shift 2 min 41 s.
+
+ECO of run rel-4
+================
+
+The 13 SE pins of eco-3b had a second cause beside the margin named above:
+the repair stage times ``func`` as sign-off reads it, with ``scan_en`` and
+``scan_in`` held at 0, and ``repair_design`` leaves a net under case
+analysis alone, so the ``scan_en`` branches were never repaired in the ECO;
+only ``scan_mode``'s case was lifted. ``0df2870`` lifts all three for the
+repair and aims 25% under the slew limit and 20% under the capacitance
+limit, the margins of the frozen flow's repair at global route (record
+*Scan control nets and port buffers*, section Third attempt).
+
+On rel-4's final database the ECO added 62 cells, resized 13 and moved 2,
+routed the design again with 0 violations, and its sign-off with the
+updated rules gave SIGNOFF PASS with 29 checks passing: no pin over a
+limit (worst slew 0.274 ns at SS), setup +71.1 ps at SS, hold +5.6 ps at FF
+in both modes. The update cost 17.3 ps of setup (+58.9 to +41.6 ps). The
+run's figures and tool lines are in the record *Release 1.0*.

@@ -108,3 +108,74 @@ last ``repair_design`` runs at global route, before the hold buffers of the
 later passes. The ECO's repair frees the larger SDFH drives for its own
 ``repair_design`` (record *Kit-update ECO*); the frozen flow does
 not yet, and that is the next attempt for this class.
+
+Third attempt: repair aimed below the limit (rel-4)
+====================================================
+
+Cause
+-----
+
+The flow's ``repair_design`` judged slew on the global-route estimate with
+no margin, and that estimate reads low. On rel-3b's databases, the same pins
+at SS in the flow's own timing:
+
+=========================================== ============== ==============
+Pin (rel-3b)                                global route   after routing
+=========================================== ============== ==============
+``narrow[1].capture[124]`` scan input       301 ps         372 ps
+``u_wgt1/read_valid`` QN (SDFHx1)           289 ps         351 ps
+``u_regs/place8850/A``                      296 ps         327 ps
+``u_regs/_11662_/B``                        292 ps         320 ps
+=========================================== ============== ==============
+
+So a net could pass the repair at 300 ps and read 372 ps once routed and
+extracted, 10 to 23% higher. Beside that, the repair at global route ran
+only when timing missed its margins, scan flops were dont_use for it, and
+the hold buffers that global route adds later were never followed by one.
+
+Fix (``0df2870``)
+-----------------
+
+``repair_design`` at global route now always runs, with a slew margin of 25%
+and a capacitance margin of 20% (it aims at 240 ps), with the case analysis
+of ``scan_mode`` lifted and the larger SDFH drives freed, and it runs once
+more after the hold passes. The ECO's repair uses the same procedure and
+margins, and lifts ``scan_en`` and ``scan_in`` as well (see *Kit-update
+ECO*).
+
+Results
+-------
+
+rel-4 ran every stage from an empty build folder at ``0df2870`` with 8
+threads. Its databases up to the clock tree are byte-equal to rel-3's (same
+netlist and detailed placement), so the change acts from global route on.
+Pin counts are from ``report_check_types -max_slew`` at SS with the limit
+set to each value, on the global-route database of each run with its
+global-route estimate, and on rel-3b's routed database with its extraction.
+
+=========================================== ============== ==============
+Slew at SS                                  rel-3b         rel-4
+=========================================== ============== ==============
+Global route, pins over 320 / 280 / 240 ps  0 / 93 / 449   0 / 0 / 0
+repair_design at global route               4 nets         39 nets: 10 resized (8 SDFHx1 to SDFHx2), 45 buffers in 31 nets; none in the second pass
+Sign-off, pins over 0.32 ns                 7              0
+Sign-off, worst slew (ns), func SS          0.372          0.294
+Sign-off, setup at SS                       +88.6 ps       +58.9 ps
+=========================================== ============== ==============
+
+Sign-off's electrical check of rel-4 found no pin over a limit in either
+mode at any corner (worst 0.294 ns at SS on ``u_mem/place8424/A``) and
+failed only on its rule that a pending row under which nothing fails must be
+removed; the row is gone from the pending list at ``31c2452``.
+
+Setup at SS reads +58.9 ps against rel-3b's +88.6 ps, though routing left
+rel-4 better: +58.9 ps before the setup repair after routing, against
++37.8 ps in rel-3b. Both worst paths start at ``u_array/half_6``, an SDFHx1
+whose output fans out through the inverter ``u_array/_4426_`` and a buffer
+tree to the accumulators' operand selects. rel-3b's Vt repair after routing
+swapped that one inverter to SLVT, which took its worst slack from +37.8 to
++88.6 ps; in rel-4 the slack was already above the repair's 55 ps aim, so
+it swapped nothing (the stage's logs: ``Vt repair: 1 cells to SLVT`` in
+rel-3b, ``Vt repair: 0 cells to SLVT`` in rel-4). +58.9 ps
+is above the 45.4 ps that the frozen design keeps for the kit update, and
+the update's measured cost on rel-3b was 19.2 ps (record *Kit-update ECO*).

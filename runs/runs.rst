@@ -28,13 +28,21 @@ rel-2b    8a920d8  6017139 8       sign-off      +75.6  0     +1.1   0         0
 rel-3     1dc68f6  31efe1d 8       sign-off      +88.6  0     -0.5   0         0+0    10,184    *Third pass*
 rel-3b    1dc68f6  06f643a 8       sign-off      +88.6  0     +5.0   0         0+0    10,184    *Third pass*
 eco-3b    1dc68f6  b742e1a 8       sign-off      +70.6  0     +5.2   0         0+0    10,190    *Kit-update ECO*
+grt-4     1dc68f6  0df2870 8       global route  +59.2  0     not    0         not    not read  *Scan control nets and
+                                                              read             run              port buffers*
+rel-4     1dc68f6  0df2870 8       sign-off      +58.9  0     +5.0   0         0+0    10,194    *Release 1.0*
+eco-4     1dc68f6  0df2870 8       sign-off      +71.1  0     +5.6   0         0+0    10,202    *Release 1.0*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
 rel-3 ran its stages before global route at ``5144979`` and global route at
 ``3aa074a``, whose inputs to those stages equal ``31efe1d``'s (record *Third
 pass*); rel-3b is rel-3 from the repair after routing on. eco-3b is
 the kit-update ECO on rel-3b's final database, timed with the updated
-extraction rules.
+extraction rules. grt-4 ran the global route of ``0df2870`` on a copy of
+rel-3's databases up to the clock tree, whose inputs were unchanged. rel-4
+is the release run, from an empty build folder, and eco-4 its ECO; rel-4's
+slacks are from sign-off at ``31c2452`` on its final database (record
+*Release 1.0*).
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.

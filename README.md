@@ -7,41 +7,52 @@ multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros.
 
-<img src="runs/third-pass-routed.png" width="300" alt="Routed block of run rel-3b: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/release-routed.png" width="300" alt="Routed frozen design of run rel-4: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
-review table). It is **not signed off**, and release 1.0 has not been made.
-The outline is frozen at a core of 243.108 x 252.720 um, and the RTL at
-`5e253d8` with the changes after the freeze that the plan lists (`8a920d8`,
-and `1dc68f6`, which is equivalent to it).
+review table). The outline is frozen at a core of 243.108 x 252.720 um, and
+the RTL at `5e253d8` with the changes after the freeze that the plan lists
+(`8a920d8`, and `1dc68f6`, which is equivalent to it).
 
-The latest whole run, rel-3b (RTL `1dc68f6`, flow `06f643a`, pending list of
-`d680f90`, 8 threads in every stage), took the frozen design through every
-stage to GDS and through the whole `signoff run`, which ended in
-**SIGNOFF OPEN**: 27 checks pass, and the one open check is `electrical`,
-with 7 pins over the slew limit at SS, listed with its cause in
-`signoff/pending`. Every own script passes. The kit-update ECO on rel-3b's
-final database (run eco-3b, scripts of `b742e1a`) was routed and signed off
-with the updated kit: **SIGNOFF FAIL**, 28 checks pass, including the
-`frozen` check, and `electrical` fails on 13 SE pins of clock gate copies at
-up to 0.325 ns (limit 0.32), listed in `signoff/pending`. Its netlist has no
-banned cell, and its own scripts all pass. Release 1.0 needs SIGNOFF PASS
-for both and is not made.
+**Release 1.0** is the commit that adds this paragraph, with its figures from
+run rel-4 and its ECO, eco-4. Both designs are signed off:
+
+- Frozen design (installed kit): **SIGNOFF PASS**, 28 checks passing, from
+  `signoff run signoff/nce.toml` at `31c2452` on rel-4's final database.
+- Kit-update ECO (updated kit): **SIGNOFF PASS**, 29 checks passing,
+  `frozen` among them, in rel-4's `make signoff` itself.
+
+How the release run was made: one `make signoff` at 8 threads, from an empty
+build folder in a clean checkout of `0df2870`, rebuilt the frozen design
+from the RTL and the ECO on its final database (4 h 31 min, 21:11 to 01:42
+UTC). Its frozen sign-off ended SIGNOFF FAIL with every check passing except
+`electrical`, whose only failing item was sign-off's rule that a pending row
+under which nothing fails must be removed: no pin was over a limit. The
+pending list without the slew rows (`31c2452`, which changes nothing else)
+was checked out in that folder before the ECO's sign-off began, and the
+frozen sign-off was run again on the same database at `31c2452`, which gave
+SIGNOFF PASS. Every own script passed in the run. From `0df2870` to this
+commit the pending list, the documents and the run records changed, and the
+kit update now writes its Liberty files with a fixed gzip header time, so
+that the updated kit's bytes repeat (they did not, which made a new
+checkout build the ECO again); the Liberty text inside is unchanged, which
+was compared. A second whole run from this commit has not been made.
 
 ## Targets and results: frozen design
 
-Figures are from run rel-3b (recorded in *Third pass* under `runs/` and in
+Figures are from run rel-4 (records *Scan control nets and port buffers*,
+section Third attempt, and *Release 1.0* under `runs/`, and
 `runs/signoff.csv`). Timing is sign-off's, with extracted parasitics. Paths
 through the SRAMs and the IR figure are estimates, since the SRAM models
 have a typical view only.
 
-| Target | Limit | Measured (rel-3b) | State |
+| Target | Limit | Measured (rel-4) | State |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +88.6 ps | met |
-| Hold, `func`, SS, TT and FF | >= 0 | +20.5, +16.5, +5.0 ps | met |
-| Hold, removal and output hold, `shift` | >= 0 | hold +19.9, +10.4, +5.0 ps at SS, TT, FF; removal and output hold met | met |
+| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +58.9 ps (the update cost 17.3 ps) | met |
+| Hold, `func`, SS, TT and FF | >= 0 | +18.6, +17.4, +5.9 ps | met |
+| Hold, removal and output hold, `shift` | >= 0 | hold +18.6, +10.9, +5.0 ps at SS, TT, FF; removal and output hold met | met |
 | Clock slew at TT | <= 60 ps | met on every clock pin | met |
-| Slew, capacitance, fanout | kit limits | 7 pins over slew at SS, worst 0.372 ns (limit 0.32), 3 of them on one SDFHx1 output net | open |
+| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.294 ns at SS (limit 0.32) | met |
 | Routing, DRC | clean | 0 router markers, 0 deck violations | met |
 | LVS, antenna, gate simulation, equivalence | clean | pass (antenna: no rules in the kit) | met |
 | Static IR drop | <= 3% per rail | 1.89% (13.3 mV) at 71.2 mW | met |
@@ -49,49 +60,49 @@ have a typical view only.
 | Lanes, conv busy share | 16 to 32, >= 90% | 16, 100% | met |
 | Quantizer stage, turnaround | <= 270 cycles at 32 lanes, <= 14 | 260.5 (521 at 16 lanes), 11 | met |
 | Bench, mutants, coverage | all pass, 85%/70%, 90% | 17 of 17 runs; 26 of 30 and 16 of 20; 99.4% lines, 99.2% branches | met |
-| Utilization | 56% at floorplan | 56.11% at floorplan, 57.52% final, local density 68.1% | met |
+| Utilization | 56% at floorplan | 56.11% at floorplan, 57.53% final, local density 68.3% | met |
 | Aspect ratio | <= 1.3 | 1.04 | met |
 | SLVT share | <= 35% | 21.6% | met |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | M2 to M7 signals, mesh on M8 and M9 | met |
-| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 55.3 ps at SS, 40.7 ps at FF, insertion up to 376.4 ps | met |
+| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 55.7 ps at SS, 40.3 ps at FF, insertion up to 376.2 ps | met |
 | Scan shift, four-state run | pass | pass (8 chains, 10,977 flops) | met |
 
 ## Targets and results: kit-update ECO
 
-Figures are from run eco-3b, the ECO stage of `make signoff` on rel-3b's
-final database, timed by sign-off with the updated extraction rules (record
-*Kit-update ECO* under `runs/`).
+Figures are from run eco-4, the ECO stage of rel-4's `make signoff` on its
+frozen final database, timed by sign-off with the updated extraction rules
+(records *Kit-update ECO* and *Release 1.0* under `runs/`).
 
-| Target | Limit | Measured (eco-3b) | State |
+| Target | Limit | Measured (eco-4) | State |
 |---|---|---|---|
-| Banned cells | none in the netlist | 0 of 72,152 cells (183 banned cells, 61 per Vt); 0 in the frozen netlist | met |
-| Outline, pins, ports, logic, clock tree | as frozen | sign-off `frozen` check passes: 43 cells added, 12 resized, 4 moved | met |
+| Banned cells | none in the netlist | 0 of 72,217 cells (183 banned cells, 61 per Vt); 0 in the frozen netlist | met |
+| Outline, pins, ports, logic, clock tree | as frozen | sign-off `frozen` check passes: 62 cells added, 18 resized, 2 moved | met |
 | Macro places and orientations | as frozen | all 10 | met |
-| Setup, `func`, SS | >= 0 | +70.6 ps (the update cost 19.2 ps: +88.6 to +69.4 ps before repair) | met |
-| Hold, `func` and `shift`, every corner | >= 0 | func +23.7, +16.9, +5.2 ps; shift +22.1, +12.2, +5.2 ps (SS, TT, FF) | met |
-| Slew, capacitance, fanout | kit limits | 13 pins over slew at SS, worst 0.325 ns, SE pins of clock gate copies on `scan_en` | open |
+| Setup, `func`, SS | >= 0 | +71.1 ps (the update cost 17.3 ps: +58.9 to +41.6 ps before repair) | met |
+| Hold, `func` and `shift`, every corner | >= 0 | func +23.5, +16.6, +5.6 ps; shift +23.4, +12.8, +5.6 ps (SS, TT, FF) | met |
+| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.274 ns at SS | met |
 | Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 markers, 0 deck violations | met |
 | Static IR drop | <= 3% per rail | 1.89% at 71.4 mW | met |
-| Own targets of the frozen design | as frozen | all pass: core skew 58.4 ps at SS, insertion up to 382.2 ps, SLVT 21.6%, utilization 57.53% | met |
+| Own targets of the frozen design | as frozen | all pass: core skew 57.9 ps at SS, insertion up to 381.7 ps, SLVT 21.6%, utilization 57.55% | met |
 | Scan shift | pass | 8 chains, 10,977 flops | met |
 
-Stage times of rel-3 at 8 threads: synthesis to detailed placement 12.5 min,
-clock tree 20 min, global route 15 min, detailed route 46.5 min (32.6 GB),
-repair after routing 5 min, fill and GDS 3.5 min, sign-off run 39 min at 8
-jobs (70 min at 4 jobs in rel-3b).
+Stage times of rel-4 at 8 threads, from its databases' times: synthesis to
+detailed placement 16.5 min, clock tree 24.7 min, global route 13.5 min,
+detailed route 48.4 min (peak about 33 GB), repair after routing 4.4 min,
+fill and GDS 2.8 min; frozen sign-off run 34.8 min; ECO build 65.3 min (its
+detailed route 43.8 min, peak 33.0 GB); ECO sign-off run 41.5 min. The
+frozen sign-off again at `31c2452` took 42.6 min at 7 jobs, beside the
+ECO's steps after routing.
 
 Closed: specification, model, RTL, testbench, scan chains, flow to GDS with
-setup and hold repair after routing in both modes, hand-off views, sign-off
-configuration, the own target checks, routing and DRC, clock skew,
-insertion and slew, hold in `shift`, setup margin for the kit update. Open:
-slew on seven pins (`signoff/pending`); its next attempt is to free the
-larger scan flop drives for the flow's `repair_design`. The kit-update ECO
-(kit script and check, repair, routing, views, its sign-off configuration and
-own checks) runs inside `make signoff`, and eco-3b took it through every step:
-its build took 58 min, its sign-off run 35 min. Open there: slew on 13 SE
-pins after the reroute (`signoff/pending`). Signal layers and the IR drop are judged by the
-signoff command itself, the other physical targets by
-`scripts/check_targets.py`.
+setup and hold repair after routing in both modes, hand-off views for both
+designs, sign-off configuration, the own target checks, routing and DRC,
+clock skew, insertion and slew, hold in `shift`, setup margin for the kit
+update, electrical limits (third attempt, `0df2870`), and the kit-update ECO
+with its own checks. Open: the eight surviving mutants in `signoff/pending`,
+each with its reason (the mutation score itself passes at 86.7%). Signal
+layers and the IR drop are judged by the signoff command itself, the other
+physical targets by `scripts/check_targets.py`.
 
 ## Use
 
@@ -113,7 +124,7 @@ KLayout and Python 3 with numpy.
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` takes
-about four hours at 8 threads (the frozen design, then the ECO with a second
+about four and a half hours at 8 threads (the frozen design, then the ECO with a second
 detailed route) and needs 33 GB for each detailed route, which is why the two
 designs run one after the other. The
 thread count is part of every stage's stamp, so one count serves a whole run.

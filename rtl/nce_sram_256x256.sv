@@ -4,6 +4,7 @@ module nce_sram_256x256 (
     input  logic         clk,
     input  logic         reset,
     input  logic         scan_mode,
+    input  logic         scan_en,
     input  logic         enable,
     input  logic         write,
     input  logic [7:0]   address,
@@ -13,16 +14,27 @@ module nce_sram_256x256 (
 );
 
     logic chip_enable;
+    logic sram_clk;
 
     // Scan holds the macro idle
     assign chip_enable = enable & !scan_mode;
+
+    // The macro draws its clock energy on every edge, enabled or not, so its
+    // clock runs only in the cycles in which it is enabled. The gate follows
+    // the chip enable alone, since the macro holds no state that a reset clears.
+    nce_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(chip_enable),
+        .test_enable(scan_en),
+        .gated_clk(sram_clk)
+    );
 
     fakeram7_256x256 u_sram (
         .rd_out(read_data),
         .addr_in(address),
         .we_in(write),
         .wd_in(write_data),
-        .clk(clk),
+        .clk(sram_clk),
         .ce_in(chip_enable)
     );
 

@@ -401,7 +401,9 @@ is asserted asynchronously and released through a two-stage synchronizer. Into
 a foreign domain it passes through a two-stage synchronizer on both edges, so
 that no register of a running domain sees it change near its clock edge. Every
 other register resets synchronously, so that it can be a scan flop, and every
-clock gate is open during its domain's reset.
+clock gate of registers is open during its domain's reset. The SRAM clock
+gates follow the macros' chip enables alone, since a macro holds nothing that
+a reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +767,7 @@ East   code output                                           34    M6 over colum
 South  PCM, APB, interrupt, core clock and reset, scan       147   M5
 ====== ===================================================== ===== =====================================
 
-The clock enters at the center of the south edge. The SRAM clock pins are
+The clock enters at the center of the south edge. The SRAM clock gates are
 joined to the register tree after the tree is built.
 
 Power grid
@@ -819,9 +821,42 @@ Clock trees
 
 Each clock has a tree of its own from its south pin, built from LVT BUFx12
 buffers on M5 and above, whose resistance per um is about a third of the
-platform's estimate for clock wires. The ten SRAM clock pins are joined to the
-register tree after it is built, near their own capture registers, so that a
-macro is clocked with the registers it talks to and not on a tree of its own.
+platform's estimate for clock wires. The core clock has one tree for each of
+the west spine, the east spine and the south band, fed along the south edge
+and up the spines.
+
+The tree ends at clock gates, not at registers. Registers are grouped in
+clusters of at most 16 that span at most 30 um, and each cluster has a leaf
+buffer. One copy of a unit's clock gate, with the unit's enable, drives the
+leaf buffers of up to four nearby clusters, and registers without a gate get a
+buffer in the gate's place. The tree so reaches about one cell for every 40
+registers, and a leaf buffer and its registers toggle only in the cycles in
+which their gate is enabled. The west spine is the exception. Its tree is the
+farthest from the clock pin (about 210 um of trunk), so it sets the insertion
+delay, and there each cluster has a gate copy of its own and no leaf buffer.
+Gate copies, stand-in buffers and leaf buffers are sized to bring each
+cluster's mean arrival to the tree's target, and a copy that is still early at
+its smallest size gets a delay buffer at its clock input.
+
+Every SRAM is clocked through a clock gate in its wrapper, enabled by the
+macro's chip enable, because the macro model draws its clock energy on every
+edge whether or not the macro is enabled. In the workload of release 1.0 the
+chip enables were high in 0.5% to 28% of the cycles, so these gates remove
+most of the macros' clock power. That saving rests on the macro model, which
+has a typical view only, and is an estimate. The gate stands at the macro's
+clock pin and is joined to the register tree after the tree is built, at the
+point whose arrival through the gate is nearest to the registers' target, so
+that a macro is clocked with the registers it talks to.
+
+The chip enable now has to reach the gate's enable pin before the clock edge
+at the gate, which comes one gate delay (about 50 ps at SS) ahead of the edge
+at the macro. In release 1.0 the least setup slack on any ``ce_in`` pin was
+386 ps at SS, so the earlier edge costs no stage. With its clock gated, a
+macro that is not enabled sees no edge and keeps its read data, where the
+model would otherwise drive X. Every consumer takes read data only under the
+registered read valid of the cycle after an enabled read, which does not
+change. In ``shift`` the gate's test enable is ``scan_en`` as in every other
+gate, so the macros are clocked while their chip enables are held low.
 
 We hold each tree to the budgets below, measured at SS and FF over every
 register clock pin and SRAM clock pin of the clock, with propagated clocks and

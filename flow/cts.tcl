@@ -29,87 +29,32 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# SRAM clock pins off the tree
-# The tree builder would put the macros on a tree of their own, clocked well
-# ahead of their registers, so they join the register tree afterwards.
+# SRAM clock gates off the tree
+# Each macro is clocked through the clock gate in its wrapper. The tree
+# builder would put those gates on a tree of their own, clocked well ahead of
+# the registers, so they join the register tree afterwards.
 set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set sram_gates {}
 set sram_clock_net {}
 foreach sram $srams {
-    set pin [$sram findITerm clk]
+    set gated [[$sram findITerm clk] getNet]
+    if {$gated eq "NULL"} { error "[$sram getName]/clk is unconnected" }
+    set driver [$gated getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        error "[$sram getName]/clk is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set pin [$gate findITerm CLK]
     set net [$pin getNet]
-    if {$net eq "NULL"} { error "[$sram getName]/clk is unconnected" }
     if {$sram_clock_net eq ""} {
         set sram_clock_net [$net getName]
     } elseif {[$net getName] ne $sram_clock_net} {
-        error "the SRAMs are on more than one clock net"
+        error "the SRAM clock gates are on more than one clock net"
     }
     $pin disconnect
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_cell]
+    dict set sram_gates [$sram getName] $gate
 }
-
-# Clock gates split at their registers
-# A clock gate drives its registers directly, so every gated register sits
-# one gate below the tree and none behind a subtree of its own. A gate whose
-# registers spread wider than one cluster is copied, with the same enable and
-# test enable, once for each cluster, and each copy stands at its cluster's
-# centre.
-proc split_sinks {sinks} {
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $::gate_cluster_size && $width + $height <= $::gate_cluster_span} {
-        return [list $sinks]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
-}
-
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set gates [lmap inst [$block getInsts] { if {[regexp {^ICG} [[$inst getMaster] getName]]} { set inst } else continue }]
-set gate_copies 0
-foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend sinks [list $iterm {*}[pin_center $iterm]]
-    }
-    if {![llength $sinks]} { error "[$gate getName] drives nothing" }
-    $gate swapMaster $gate_master
-    set index 0
-    foreach cluster [split_sinks $sinks] {
-        set x [mean [lmap sink $cluster { lindex $sink 1 }]]
-        set y [mean [lmap sink $cluster { lindex $sink 2 }]]
-        if {$index == 0} {
-            place_at $gate $x $y
-        } else {
-            set copy [odb::dbInst_create $block $gate_master [$gate getName]_$index]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block [$gated getName]_$index]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach sink $cluster {
-                set iterm [lindex $sink 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            place_at $copy $x $y
-            incr gate_copies
-        }
-        incr index
-    }
-}
-global_connect
-puts "[llength $gates] clock gates, $gate_copies copies"
-detailed_placement
-estimate_parasitics -placement
-
-# The copies load the enable and scan_en nets, which are buffered again
-repair_design
 
 # Regions of the core clock
 # The centre macro columns stand between the two spines, and the builder's
@@ -129,6 +74,155 @@ set centre_south [expr {[tcl::mathfunc::min {*}[lmap box $centre { lindex $box 1
 set centre_east [expr {[tcl::mathfunc::max {*}[lmap box $centre { lindex $box 2 }]] / double($dbu)}]
 set centre_x [expr {($centre_west + $centre_east) / 2}]
 
+proc region_of {x y} {
+    expr {$y < $::centre_south ? "south" : ($x < $::centre_x ? "west" : "east")}
+}
+
+# Clock gates above their registers
+# Registers are taken in clusters of 16 at most and 30 um across, and each
+# cluster gets a leaf buffer. One gate copy drives the leaf buffers of up to
+# four nearby clusters, so the tree reaches about a third as many gates as
+# there are clusters, and the leaf buffers and their registers toggle only
+# while the gate is enabled. Registers without a gate get the same shape with
+# a buffer in the gate's place, so that every register stands two cells below
+# the tree.
+#
+# The west spine is the exception. Its root is the farthest from the clock
+# port (about 210 um of trunk), so its registers set the insertion delay that
+# the other regions are delayed to, and a leaf level there would take it to
+# about 400 ps. A west cluster keeps a gate copy or stand-in buffer of its
+# own that drives its registers directly.
+proc split_points {points size span} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && $width + $height <= $span} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_points [lrange $sorted $half end] $size $span]
+}
+
+proc centre {points} {
+    list [mean [lmap point $points { lindex $point 1 }]] [mean [lmap point $points { lindex $point 2 }]]
+}
+
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[pin_center $iterm]]
+    }
+    return $sinks
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Groups of clusters below one driver each. make_driver takes the group's
+# index and centre and returns the driver's output net.
+proc build_groups {sinks name make_driver} {
+    set clusters [split_points $sinks $::gate_cluster_size $::gate_cluster_span]
+    set points [lmap cluster $clusters { list $cluster {*}[centre $cluster] }]
+    set direct [lmap point $points { if {[region_of {*}[lrange $point 1 2]] ne "west"} continue; list $point }]
+    set points [lmap point $points { if {[region_of {*}[lrange $point 1 2]] eq "west"} continue; set point }]
+    set groups $direct
+    if {[llength $points]} {
+        lappend groups {*}[split_points $points $::gate_group_size $::gate_group_span]
+    }
+    set leaf_master [[ord::get_db] findMaster $::leaf_buffer]
+    set index 0
+    foreach group $groups {
+        set driven [{*}$make_driver $index {*}[centre $group]]
+        if {$index < [llength $direct]} {
+            foreach sink [lindex $group 0 0] {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $driven
+            }
+            incr index
+            continue
+        }
+        foreach point $group {
+            set leaf [odb::dbInst_create $::block $leaf_master ${name}_leaf_$::leaf_count]
+            set net [new_clock_net ${name}_leaf_$::leaf_count]
+            [$leaf findITerm A] connect $driven
+            [$leaf findITerm Y] connect $net
+            foreach sink [lindex $point 0] {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            place_at $leaf [lindex $point 1] [lindex $point 2]
+            incr ::leaf_count
+        }
+        incr index
+    }
+    return [llength $groups]
+}
+
+proc gate_copy {gate gated index x y} {
+    if {$index == 0} {
+        place_at $gate $x $y
+        return $gated
+    }
+    set copy [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_$index]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [new_clock_net [$gated getName]_$index]
+    [$copy findITerm GCLK] connect $net
+    place_at $copy $x $y
+    return $net
+}
+
+proc stand_in {clock_net name index x y} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::ungated_buffer] ${name}_$index]
+    set net [new_clock_net ${name}_$index]
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $x $y
+    return $net
+}
+
+set leaf_count 0
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates [lmap inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || $inst in [dict values $sram_gates]} continue
+    set inst
+}]
+set gate_copies 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [register_sinks $gated]
+    if {![llength $sinks]} { error "[$gate getName] drives nothing" }
+    $gate swapMaster $gate_master
+    incr gate_copies [build_groups $sinks [$gate getName] [list gate_copy $gate $gated]]
+}
+
+set stand_ins 0
+foreach clock {core_clk apb_pclk pcm_clk} {
+    set clock_net [[$block findBTerm $clock] getNet]
+    set sinks [lmap sink [register_sinks $clock_net] {
+        if {[regexp {^(ICG|BUF)} [[[[lindex $sink 0] getInst] getMaster] getName]]} continue
+        set sink
+    }]
+    if {![llength $sinks]} continue
+    incr stand_ins [build_groups $sinks ${clock}_ungated [list stand_in $clock_net ${clock}_ungated]]
+}
+global_connect
+puts "[llength $gates] clock gates in $gate_copies copies, $stand_ins ungated groups, $leaf_count leaf buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# The copies load the enable and scan_en nets, which are buffered again
+repair_design
+
+# Region roots
 set core_net [[$block findBTerm core_clk] getNet]
 set region_sinks {}
 foreach iterm [$core_net getITerms] {
@@ -159,8 +253,7 @@ estimate_parasitics -placement
 
 # Trees
 # A gate's own net is one cluster and gets no tree. The builder's latency
-# balancing is off, since every register is one gate or one buffer below the
-# tree.
+# balancing is off, since every register stands two cells below the tree.
 set roots [concat $region_nets [lmap clock {apb_pclk pcm_clk} { [[$block findBTerm $clock] getNet] getName }]]
 clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffer -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets -no_insertion_delay
@@ -211,34 +304,20 @@ foreach region [dict keys $region_sinks] {
 global_connect
 estimate_parasitics -placement
 
-# Ungated registers
-# Registers on the tree's own nets take one buffer of their own, which
-# stands in for the gate that every other register has above it.
-set ungated_master [[ord::get_db] findMaster $ungated_buffer]
-set ungated_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-    set registers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} continue
-        if {[get_property [get_pins [$iterm getName]] is_register_clock]} { lappend registers $iterm }
-    }
-    if {![llength $registers]} continue
-    set x [mean [lmap iterm $registers { lindex [pin_center $iterm] 0 }]]
-    set y [mean [lmap iterm $registers { lindex [pin_center $iterm] 1 }]]
-    set buffered [add_buffer $ungated_master [$net getName]_registers $net $x $y]
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    incr ungated_count [llength $registers]
+# Every register below a leaf buffer, gate copy or stand-in buffer
+proc group_cell {inst} {
+    expr {[regexp {^ICG} [[$inst getMaster] getName]] || [regexp {_(leaf|ungated)_} [$inst getName]]}
 }
-puts "$ungated_count ungated registers buffered"
-global_connect
-detailed_placement
-estimate_parasitics -placement
+set stray [lmap pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [group_cell [$driver getInst]]} continue
+    get_full_name $pin
+}]
+if {[llength $stray]} {
+    error "[llength $stray] register clock pins hang on the tree itself, such as [lindex $stray 0]"
+}
 
 # Region balance
 # Each region's registers are brought to the latest region's mean arrival at
@@ -256,9 +335,6 @@ proc delay_loads {name loads count} {
     }
 }
 set delay_count 0
-proc region_of {x y} {
-    expr {$y < $::centre_south ? "south" : ($x < $::centre_x ? "west" : "east")}
-}
 proc region_means {} {
     set arrivals {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -279,19 +355,37 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 
 # Group balance
-# Each gate copy and ungated buffer is sized a step at a time until its
-# registers' mean arrival at SS is within the tolerance of the core clock's
-# median: a smaller cell is later, a larger one earlier. A cell whose
-# registers already see the slew limit at SS is not made smaller.
-proc balance_groups {target} {
-    set arrivals {}
-    set slews {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
+# Each gate copy and stand-in buffer, and then each leaf buffer, is sized a
+# step at a time until the mean arrival of the registers below it at SS is
+# within the tolerance of the core clock's median: a smaller cell is later,
+# a larger one earlier. A cell whose loads already see the slew limit at SS
+# is not made smaller.
+proc driver_above {iterm levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
+        set iterm [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    return $inst
+}
+
+proc load_slew {inst} {
+    set output [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    tcl::mathfunc::max 0 {*}[lmap iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        get_property [get_pins [$iterm getName]] slew_max_rise
+    }]
+}
+
+proc balance_groups {target levels} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock]} continue
+        set inst [driver_above $iterm $levels]
+        if {$inst eq "" || ![group_cell $inst]} continue
         dict lappend arrivals $inst [get_property $pin arrival_max_rise]
-        dict lappend slews $inst [get_property $pin slew_max_rise]
     }
     set changed 0
     dict for {inst values} $arrivals {
@@ -302,8 +396,7 @@ proc balance_groups {target} {
         set offset [expr {[mean $values] - $target}]
         if {$offset > $::group_tolerance_ps && $index < [llength $sizes] - 1} {
             incr index
-        } elseif {$offset < -$::group_tolerance_ps && $index > 0
-                  && [tcl::mathfunc::max {*}[dict get $slews $inst]] < $::clock_max_slew_ps} {
+        } elseif {$offset < -$::group_tolerance_ps && $index > 0 && [load_slew $inst] < $::clock_max_slew_ps} {
             incr index -1
         } else {
             continue
@@ -313,30 +406,79 @@ proc balance_groups {target} {
     }
     return $changed
 }
+
 proc balance_passes {target passes} {
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        set changed [balance_groups $target]
-        estimate_parasitics -placement
-        puts "group balance pass $pass: $changed cells resized"
-        if {!$changed} break
+    foreach levels {2 1} {
+        for {set pass 0} {$pass < $passes} {incr pass} {
+            set changed [balance_groups $target $levels]
+            estimate_parasitics -placement
+            puts "group balance, $levels cells up, pass $pass: $changed cells resized"
+            if {!$changed} break
+        }
     }
 }
+# Early groups
+# The tree's branches differ by up to a level, about 25 ps, which sizing alone
+# does not span. A gate copy or stand-in buffer whose registers are still
+# early at its smallest size takes a delay buffer at its clock input, and the
+# groups are sized again. Late groups are left to sizing, so the target sits
+# above the median, where fewer groups need a delay buffer than a median
+# target would leave early.
+proc top_cell {iterm} {
+    set inst [driver_above $iterm 1]
+    if {$inst ne "" && [string match *_leaf_* [$inst getName]]} { set inst [driver_above $iterm 2] }
+    return $inst
+}
+
+set early_count 0
+proc delay_early {target} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock]} continue
+        set inst [top_cell $iterm]
+        if {$inst eq "" || ![group_cell $inst]} continue
+        dict lappend arrivals $inst [get_property $pin arrival_max_rise]
+    }
+    set delayed 0
+    set master [[ord::get_db] findMaster $::delay_buffer]
+    dict for {inst values} $arrivals {
+        if {[mean $values] > $target - $::delay_threshold_ps} continue
+        set cell [[$inst getMaster] getName]
+        if {[lindex $::gate_sizes 0] ne $cell && [lindex $::buffer_sizes 0] ne $cell} continue
+        set input [$inst findITerm [expr {[regexp {^ICG} $cell] ? "CLK" : "A"}]]
+        set net [$input getNet]
+        lassign [pin_center $input] x y
+        set delayed_net [add_buffer $master [$inst getName]_delay_[incr ::early_count] $net $x $y]
+        $input disconnect
+        $input connect $delayed_net
+        incr delayed
+    }
+    return $delayed
+}
+
 set arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] { get_property $pin arrival_max_rise }]]
-set core_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set core_target [lindex $arrivals [expr {int([llength $arrivals] * $clock_target_quantile)}]]
 puts [format "core_clk target %.1f ps at SS" $core_target]
 balance_passes $core_target $group_passes
+for {set round 0} {$round < $delay_rounds} {incr round} {
+    set delayed [delay_early $core_target]
+    puts "early groups, round $round: $delayed delay buffers"
+    if {!$delayed} break
+    estimate_parasitics -placement
+    balance_passes $core_target $group_passes
+}
 
-# SRAM clock pins onto the tree
-# Each macro takes a buffer of its own, fed from a net that buffers alone
-# lead back to the port. The buffer stands at the macro's pin, since the
-# macro's clock pin takes a slow edge from a long wire, and the groups are
-# balanced again after for the load that the wires add to the tree. The
-# candidates within the radius are ranked by an estimate of the arrival
-# through the new buffer from the arrival at the net's nearest pin, and the
-# first few are tried and timed. The macro keeps the one whose arrival is
-# nearest to the registers' median, where a late one counts three times,
-# since a late macro clock needs hold buffers against the 50 ps of hold
-# that the macro asks for on every input.
+# SRAM clock gates onto the tree
+# Each macro's gate is fed from a net that buffers alone lead back to the
+# port. The gate stands at the macro's pin, since the macro's clock pin takes
+# a slow edge from a long wire, and the groups are balanced again after for
+# the load that the wires add to the tree. The candidates within the radius
+# are ranked by an estimate of the arrival through the gate from the arrival
+# at the net's nearest pin, and the first few are tried and timed. The macro
+# keeps the one whose arrival is nearest to the registers' median, where a
+# late one counts three times, since a late macro clock needs hold buffers
+# against the 50 ps of hold that the macro asks for on every input.
 proc free_running {net} {
     for {set depth 0} {$depth < 30} {incr depth} {
         if {[$net getName] eq $::sram_clock_net} { return 1 }
@@ -367,9 +509,10 @@ foreach inst [$block getInsts] {
 }
 if {![llength $sources]} { error "no free-running clock nets" }
 
-# Estimate of the new buffer and its wire, in ps, from M5's 19 ohm and 0.17 fF
-# a micron. The buffer with the macro's pin and the factor on the wire were
-# fitted to trial arrivals on this tree at SS.
+# Estimate of the gate and its wire, in ps, from M5's 19 ohm and 0.17 fF a
+# micron. The delay with the macro's pin and the factor on the wire were
+# fitted to trial arrivals on the release 1.0 tree at SS, with a buffer in the
+# gate's place.
 set wire_rc [expr {1.2 * 0.0193 * 0.1716}]
 set buffer_delay 45.0
 set late_weight 3.0
@@ -392,17 +535,11 @@ foreach sram $srams {
     }
     if {![llength $candidates]} { error "no free-running clock net within $sram_clock_radius um of $name/clk" }
 
-    # The buffer stands just outside the macro's pin edge
+    # The gate stands just outside the macro's pin edge
     set box [$sram getBBox]
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -1 : 1}]
-    set wrapper [file dirname $name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $wrapper/sram_clock_buffer]
-    place_at $buffer [expr {$x + $side * 3.0}] $y
-    set buffered [odb::dbNet_create $block $wrapper/sram_clock]
-    $buffered setSigType CLOCK
-    [$buffer findITerm Y] connect $buffered
-    $pin connect $buffered
-    global_connect
+    set gate [dict get $sram_gates $name]
+    place_at $gate [expr {$x + $side * 3.0}] $y
 
     set best {}
     for {set trial 0} {$trial < $sram_clock_trials && [llength $candidates]} {incr trial} {
@@ -411,7 +548,7 @@ foreach sram $srams {
         }]]
         lassign [lindex $ranked 0] cost net distance estimate
         set candidates [lmap candidate $candidates { if {[lindex $candidate 0] eq $net} continue else { set candidate } }]
-        set input [$buffer findITerm A]
+        set input [$gate findITerm CLK]
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $net
         estimate_parasitics -placement
@@ -422,15 +559,15 @@ foreach sram $srams {
         }
     }
     lassign $best offset net distance arrival
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
     puts $report [format "%-22s %-44s %8.1f %8.1f %8.1f" $name [$net getName] $distance $core_target $arrival]
 }
 close $report
 estimate_parasitics -placement
 puts [read [open $report_dir/cts.sram_clock.txt]]
 
-# The macros' buffers load the tree a little, so the groups are balanced once more
+# The macros' gates load the tree a little, so the groups are balanced once more
 balance_passes $core_target $group_passes
 
 # Slow clocks at the core clock's insertion

@@ -47,22 +47,33 @@ set clock_wire_layer M5
 set trunk_step 60.0
 set region_tolerance_ps 15.0
 
-# Gate copies and ungated buffers
+# Gate copies, stand-in buffers and leaf buffers
+# A copy drives the leaf buffers of up to four clusters, 30 um across at
+# most, which keeps its load near 15 fF and its slew under the limit below.
+# A west spine cluster has a copy or stand-in of its own and no leaf buffer.
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set gate_cluster_size 16
 set gate_cluster_span 30.0
+set gate_group_size 4
+set gate_group_span 30.0
 set ungated_buffer BUFx4_ASAP7_75t_L
+set leaf_buffer BUFx4_ASAP7_75t_L
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set group_tolerance_ps 4.0
 set group_passes 4
+set clock_target_quantile 0.7
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_threshold_ps 10.0
+set delay_rounds 3
 # The flow times SS only, where clock slew is higher than at TT. 44 ps here
 # left every clock pin under 58 ps at TT on the global-route estimate.
 set clock_max_slew_ps 44.0
 
 # SRAM clocks and the slow clocks' root chains
+set sram_clock_gate_cell ICGx5_ASAP7_75t_L
 set sram_clock_radius 150.0
-set sram_clock_trials 4
+set sram_clock_trials 8
 set slow_clock_chain_limit 16
 
 # Timing repair, in ps

@@ -250,9 +250,10 @@ ci:
 # Signal layers and the static drop of each rail are judged by the signoff
 # command itself (routing and ir), so no own script covers them.
 CHECK_FINAL ?= $(FLOW)/final.odb
+CHECK_SIGNOFF ?= $(BUILD)/signoff/nce
 CHECK_TARGETS := openroad -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_targets.py \
-  --floorplan $(FLOW)/scan.odb --final $(CHECK_FINAL) \
-  --spef '$(BUILD)/signoff/nce/parasitics/{CORNER}.spef' --spef '$(FLOW)/final.{corner}.spef'
+  --floorplan $(FLOW)/scan.odb --final $(CHECK_FINAL) --signoff $(CHECK_SIGNOFF) --frozen-design \
+  --spef '$(CHECK_SIGNOFF)/parasitics/{CORNER}.spef' --spef '$(FLOW)/final.{corner}.spef'
 
 .PHONY: signoff check_targets check_targets_selftest
 

@@ -1,16 +1,21 @@
-"""Targets of nce that signoff does not measure, held against the flow's databases (run under openroad -python).
+"""Targets of nce that signoff does not measure, held against the flow's databases and the sign-off run's figures
+(run under openroad -python).
 
 Signal layers (signoff's routing check, top_layer M7) and the static IR drop of each rail (its ir check against
 ir_drop_pct) are measured by signoff itself, so they have no check here.
 """
 
 import argparse
+import json
+import math
 import os
 import re
 import sys
 import tempfile
 
 import odb
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Targets from the requirements and the plan's margins
 START_UTILIZATION = 0.56
@@ -31,6 +36,14 @@ TREE_BUDGETS = {"core_clk": {"skew": 60.0, "insertion": 400.0},
                 "pcm_clk": {"skew": 100.0, "insertion": 400.0}}
 CLOCK_BUDGETS = {clock: {corner: TREE_BUDGETS[clock] for corner in CORNERS} for clock in CLOCKS}
 SRAM_CLOCK_PINS = 10
+
+# Power and setup targets of release 1.1
+# Sign-off's power_mw holds the macro figures of the limits (32 mW). The
+# standard-cell figure is the rest of the power table, without the SRAM models.
+MAX_POWER_MW = 60.0
+MAX_CELL_POWER_MW = 13.3
+MIN_SETUP_SLACK_PS = 40.0
+INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 
 # Cells without logic. ASAP7 gives decap the LEF class of fill.
 FILL_TYPES = ("CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
@@ -303,10 +316,9 @@ def load_timing(final, spef_patterns, require_spef=False):
     if require_spef and not spefs:
         raise Failure(f"no SPEF of the final database ({', '.join(spef_patterns) or 'no pattern given'})")
 
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    os.environ.setdefault("NCE_ROOT", root)
+    os.environ.setdefault("NCE_ROOT", ROOT)
     os.environ.setdefault("NCE_FLOW", os.path.dirname(os.path.abspath(final)))
-    os.environ.setdefault("PLATFORM_DIR", os.path.join(root, "build", "kit", "asap7"))
+    os.environ.setdefault("PLATFORM_DIR", os.path.join(ROOT, "build", "kit", "asap7"))
     os.environ.setdefault("NCE_THREADS", "2")
     os.environ.setdefault("NCE_DONT_USE", "")
     tech = Tech()
@@ -320,7 +332,7 @@ def load_timing(final, spef_patterns, require_spef=False):
             raise Failure(f"'{command.strip().splitlines()[0]}' failed: {result}")
         return result
 
-    tcl(f"source {{{os.path.join(root, 'flow', 'common.tcl')}}}")
+    tcl(f"source {{{os.path.join(ROOT, 'flow', 'common.tcl')}}}")
     tcl(f"read_db {{{os.path.abspath(final)}}}")
     tcl("setup_design")
     tcl("set ::clock_tree_built 1")
@@ -387,15 +399,137 @@ def check_clocks(arrivals, notes, budgets=CLOCK_BUDGETS):
     return line
 
 
+# Sign-off figures
+# Power and setup slack come from the report of the sign-off run that
+# belongs to the database, and the power table from the same run.
+
+def read_report(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise Failure(f"cannot read {path}")
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except ValueError as error:
+        raise Failure(f"cannot parse {path}: {error}")
+    if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
+        raise Failure(f"{path} holds no figures")
+    return report, path
+
+
+def report_figure(report, path, name):
+    value = report["figures"].get(name)
+    if value is None:
+        raise Failure(f"{path} has no figure {name}")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise Failure(f"{path} gives {name} as {value!r}, not a number")
+    return float(value)
+
+
+# A power check that failed (annotation, periods) leaves figures that measure
+# something other than the workload, so they are not taken.
+def power_report(folder):
+    report, path = read_report(folder)
+    checks = report.get("checks")
+    power = checks.get("power") if isinstance(checks, dict) else None
+    status = power.get("status") if isinstance(power, dict) else None
+    if status != "pass":
+        raise Failure(f"sign-off's power check in {path} is {status or 'missing'}, so its figures are not taken")
+    return report, path
+
+
+def read_macros(path):
+    if not os.path.isfile(path):
+        raise Failure(f"cannot read {path}")
+    try:
+        with open(path) as file:
+            macros = json.load(file).get("macros")
+    except (ValueError, AttributeError) as error:
+        raise Failure(f"cannot parse {path}: {error}")
+    if not isinstance(macros, list) or not macros or not all(isinstance(name, str) and name for name in macros):
+        raise Failure(f"{path} names no macro")
+    return macros
+
+
+def check_power(folder, limit=MAX_POWER_MW):
+    report, path = power_report(folder)
+    value = report_figure(report, path, "power_mw")
+    line = f"power_mw {value:.2f} mW from {path} (limit {limit:.1f} mW)"
+    if value > limit:
+        raise Failure(f"{line}, {value - limit:.2f} mW over")
+    return line
+
+
+def cell_power(folder, macros):
+    power_report(folder)
+    path = os.path.join(folder, "power", "instances.tsv")
+    if not os.path.isfile(path):
+        raise Failure(f"cannot read {path}")
+    cells_w = 0.0
+    macros_w = 0.0
+    macro_rows = {name: 0 for name in macros}
+    names = set()
+    with open(path) as file:
+        header = tuple(file.readline().rstrip("\n").split("\t"))
+        if header != INSTANCE_COLUMNS:
+            raise Failure(f"{path} has the columns {' '.join(header)}, not {' '.join(INSTANCE_COLUMNS)}")
+        for number, text in enumerate(file, 2):
+            fields = text.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(header) or not fields[0] or not fields[1]:
+                    raise ValueError
+                values = [float(field) for field in fields[2:]]
+                if not all(math.isfinite(value) for value in values):
+                    raise ValueError
+            except ValueError:
+                raise Failure(f"cannot parse row {number} of {path}: '{text.rstrip()}'")
+            if fields[0] in names:
+                raise Failure(f"{fields[0]} is listed twice in {path}")
+            names.add(fields[0])
+            if fields[1] in macro_rows:
+                macro_rows[fields[1]] += 1
+                macros_w += values[-1]
+            else:
+                cells_w += values[-1]
+    if not names:
+        raise Failure(f"{path} has no instance row")
+    missing = [name for name, count in macro_rows.items() if count == 0]
+    if missing:
+        raise Failure(f"no row of {', '.join(missing)} in {path}")
+    return cells_w * 1e3, len(names) - sum(macro_rows.values()), macros_w * 1e3, macro_rows, path
+
+
+def check_cell_power(folder, macros, limit=MAX_CELL_POWER_MW):
+    value, cells, macro_mw, macro_rows, path = cell_power(folder, macros)
+    listed = ", ".join(f"{count} {name}" for name, count in macro_rows.items())
+    line = (f"standard cells {value:.2f} mW, total_w of {cells} instances in {path} without the SRAM models "
+            f"({listed}, {macro_mw:.2f} mW) (limit {limit:.1f} mW)")
+    if value > limit:
+        raise Failure(f"{line}, {value - limit:.2f} mW over")
+    return line
+
+
+# The frozen design's floor. Its other bound, the kit update's cost plus
+# 10 ps, needs the ECO's first timing and is judged by check_eco.py.
+def check_setup_floor(folder, floor=MIN_SETUP_SLACK_PS):
+    report, path = read_report(folder)
+    slack = 1000 * report_figure(report, path, "setup_slack_func_SS_ns")
+    line = f"setup_slack_func_SS_ns {slack:+.1f} ps from {path} (floor {floor:.1f} ps)"
+    if slack < floor:
+        raise Failure(f"{line}, {floor - slack:.1f} ps under the floor")
+    return line
+
+
 # Running the checks
 
-def run_checks(floorplan, final, clock_figures):
+def run_checks(floorplan, final, clock_figures, report_checks):
     checks = [
         ("utilization_floorplan", lambda: check_floorplan_utilization(floorplan())),
         ("utilization_final", lambda: check_final_utilization(final())),
         ("aspect_ratio", lambda: check_aspect_ratio(final())),
         ("slvt_share", lambda: check_slvt(final())),
         ("power_layers", lambda: check_power_layers(final())),
+        *report_checks,
         ("clock_trees", clock_figures),
     ]
     failed = []
@@ -506,6 +640,121 @@ def slow_tree(arrivals):
         sinks[0] += 1000.0
 
 
+# Damage to a sign-off run's report and power table
+# Each report damage takes the parsed report and gives the text to write, or
+# None to leave the file out; each table damage does so with the lines.
+
+def write_run(folder, name, source, report_damage=None, table_damage=None):
+    run = os.path.join(folder, name)
+    os.makedirs(os.path.join(run, "power"))
+    with open(os.path.join(source, "report.json")) as file:
+        text = file.read()
+    if report_damage is not None:
+        text = report_damage(json.loads(text))
+    if text is not None:
+        with open(os.path.join(run, "report.json"), "w") as file:
+            file.write(text)
+    table = os.path.join(source, "power", "instances.tsv")
+    if table_damage is None:
+        os.symlink(os.path.abspath(table), os.path.join(run, "power", "instances.tsv"))
+        return run
+    with open(table) as file:
+        lines = table_damage(file.readlines())
+    if lines is not None:
+        with open(os.path.join(run, "power", "instances.tsv"), "w") as file:
+            file.writelines(lines)
+    return run
+
+
+def raise_power(report):
+    report["figures"]["power_mw"] += 1.0
+    return json.dumps(report)
+
+
+def drop_power(report):
+    del report["figures"]["power_mw"]
+    return json.dumps(report)
+
+
+def power_as_text(report):
+    report["figures"]["power_mw"] = f"{report['figures']['power_mw']:.2f} mW"
+    return json.dumps(report)
+
+
+def fail_power_check(report):
+    report["checks"]["power"]["status"] = "fail"
+    return json.dumps(report)
+
+
+def cut_report(report):
+    text = json.dumps(report)
+    return text[:len(text) // 2]
+
+
+def drop_report(report):
+    return None
+
+
+def lower_setup(report):
+    report["figures"]["setup_slack_func_SS_ns"] = (MIN_SETUP_SLACK_PS - 1.0) / 1000
+    return json.dumps(report)
+
+
+def drop_setup(report):
+    del report["figures"]["setup_slack_func_SS_ns"]
+    return json.dumps(report)
+
+
+def first_cell_row(lines, macros):
+    return next(number for number, line in enumerate(lines)
+                if number > 0 and line.split("\t")[1] not in macros)
+
+
+def raise_cell(macros):
+    def damage(lines):
+        number = first_cell_row(lines, macros)
+        fields = lines[number].rstrip("\n").split("\t")
+        fields[-1] = repr(float(fields[-1]) + 1e-3)
+        lines[number] = "\t".join(fields) + "\n"
+        return lines
+    return damage
+
+
+def drop_table(lines):
+    return None
+
+
+def header_only(lines):
+    return lines[:1]
+
+
+def rename_total(lines):
+    lines[0] = lines[0].replace("total_w", "total_mw")
+    return lines
+
+
+def garble_total(lines):
+    fields = lines[100].rstrip("\n").split("\t")
+    fields[-1] = fields[-1] + "x"
+    lines[100] = "\t".join(fields) + "\n"
+    return lines
+
+
+def short_row(lines):
+    lines[100] = lines[100].rsplit("\t", 1)[0] + "\n"
+    return lines
+
+
+def repeat_row(lines):
+    return lines + lines[1:2]
+
+
+def drop_macro_rows(macros):
+    def damage(lines):
+        return [line for number, line in enumerate(lines) if number == 0 or line.split("\t")[1] not in macros]
+    return damage
+
+
 def selftest(arguments):
     cases = 0
     failures = 0
@@ -540,6 +789,49 @@ def selftest(arguments):
     expect("power_layers", lambda: check_power_layers(damaged(final, route_on_m8)), "uses M8", "route_on_m8")
     expect("utilization_floorplan", lambda: check_floorplan_utilization(read_block(final + ".missing")),
            "cannot read", "missing database")
+
+    # Sign-off figures
+    # Limits just above the measured power and a floor just under the measured
+    # slack, so that the undamaged run passes and only the damage fails.
+    signoff = arguments.signoff
+    macros = read_macros(arguments.design)
+    report, path = power_report(signoff)
+    power_limit = report_figure(report, path, "power_mw") + 0.1
+    cell_limit = cell_power(signoff, macros)[0] + 0.1
+    setup_floor = 1000 * report_figure(report, path, "setup_slack_func_SS_ns") - 1.0
+    cases += 1
+    try:
+        for line in (check_power(signoff, power_limit), check_cell_power(signoff, macros, cell_limit),
+                     check_setup_floor(signoff, setup_floor)):
+            print(f"passed undamaged run against limits set just past it: {line}")
+    except Failure as failure:
+        print(f"MISS undamaged run fails limits set past it: {failure}")
+        failures += 1
+
+    with tempfile.TemporaryDirectory() as folder:
+        for damage, words in ((raise_power, "mW over"), (drop_power, "no figure power_mw"),
+                              (power_as_text, "not a number"), (fail_power_check, "power check"),
+                              (cut_report, "cannot parse"), (drop_report, "cannot read")):
+            run = write_run(folder, damage.__name__, signoff, report_damage=damage)
+            expect("power", lambda: check_power(run, power_limit), words, damage.__name__)
+        for damage, words in ((raise_cell(macros), "mW over"), (drop_table, "cannot read"),
+                              (header_only, "no instance row"), (rename_total, "has the columns"),
+                              (garble_total, "cannot parse row 101"), (short_row, "cannot parse row 101"),
+                              (repeat_row, "listed twice"), (drop_macro_rows(macros), "no row of")):
+            name = damage.__qualname__.split(".")[0]
+            run = write_run(folder, name, signoff, table_damage=damage)
+            expect("cell_power", lambda: check_cell_power(run, macros, cell_limit), words, name)
+        run = write_run(folder, "fail_power_check_table", signoff, report_damage=fail_power_check)
+        expect("cell_power", lambda: check_cell_power(run, macros, cell_limit), "power check", "fail_power_check")
+        for damage, words in ((lower_setup, "under the floor"), (drop_setup, "no figure setup_slack_func_SS_ns"),
+                              (drop_report, "cannot read")):
+            run = write_run(folder, damage.__name__ + "_setup", signoff, report_damage=damage)
+            expect("setup_slack", lambda: check_setup_floor(run), words, damage.__name__)
+        design = os.path.join(folder, "design.json")
+        with open(design, "w") as file:
+            json.dump({"top": "nce"}, file)
+        expect("cell_power", lambda: check_cell_power(signoff, read_macros(design), cell_limit), "names no macro",
+               "design without macros")
 
     # Budgets just above the measured figures, so that the undamaged figures
     # pass them and only the damage fails them
@@ -580,6 +872,10 @@ def main():
     parser = argparse.ArgumentParser(description="targets of nce that signoff does not measure")
     parser.add_argument("--floorplan", required=True, help="database after scan replacement")
     parser.add_argument("--final", required=True, help="final database")
+    parser.add_argument("--signoff", required=True, help="the sign-off run's folder of the final database")
+    parser.add_argument("--frozen-design", action="store_true",
+                        help="the database is the frozen design's, which also has a setup slack floor")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file that names the macros")
     parser.add_argument("--spef", action="append", default=[],
                         help="SPEF of the final database, with {corner} or {CORNER} for ss or SS; the first complete one is read")
     parser.add_argument("--require-spef", action="store_true", help="fail the clock check without extracted parasitics")
@@ -592,7 +888,16 @@ def main():
         _, text, notes = load_timing(arguments.final, arguments.spef, arguments.require_spef)
         return check_clocks(parse_arrivals(text), notes)
 
-    failed = run_checks(cached(read_block, arguments.floorplan), cached(read_block, arguments.final), clock_figures)
+    report_checks = [
+        ("power", lambda: check_power(arguments.signoff)),
+        ("cell_power", lambda: check_cell_power(arguments.signoff, read_macros(arguments.design))),
+    ]
+    if arguments.frozen_design:
+        report_checks.append(("setup_slack", lambda: check_setup_floor(arguments.signoff)))
+    else:
+        print("SKIP setup_slack: the floor of setup slack at SS is the frozen design's target, not this database's")
+    failed = run_checks(cached(read_block, arguments.floorplan), cached(read_block, arguments.final), clock_figures,
+                        report_checks)
     return 1 if failed else 0
 
 

@@ -90,6 +90,15 @@ proc report_slack {step} {
     puts "$step: setup slack [format %.1f $setup] ps, hold slack [format %.1f $hold] ps"
 }
 report_slack "frozen database, updated extraction"
+
+# Slack before repair
+# check_eco takes the kit update's cost as the frozen design's setup slack at
+# sign-off less this figure.
+set slack_report [open $report_dir/eco_frozen_slack.txt w]
+puts $slack_report "setup slack on the frozen database with the updated extraction, before repair:\
+ [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+close $slack_report
+
 report_timing_summary eco_before_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before_repair.electrical.txt
 

@@ -126,12 +126,13 @@ eco_handoff: eco_views
 	mkdir -p $(ECO)/views/ir
 	cp $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv $(ECO)/views/ir/
 
-# ECO targets: banned cells, macro places, and the frozen design's own targets
-# on the ECO database
+# ECO targets: banned cells, macro places, the frozen design's margin over the
+# update's cost, and the frozen design's own targets on the ECO database
 CHECK_ECO := openroad -no_init -no_splash -exit -python scripts/check_eco.py \
   --frozen $(FLOW)/final.odb --eco $(ECO)/final.odb --netlist $(ECO)/final.v --banned $(BANNED_CELLS) \
   --floorplan $(FLOW)/scan.odb --kit $(UPDATED_KIT) --threads $(THREADS) \
-  --spef '$(BUILD)/signoff/nce_eco/parasitics/{CORNER}.spef' --spef '$(ECO)/final.{corner}.spef'
+  --signoff $(ECO_SIGNOFF_OUT) --frozen-signoff $(CHECK_SIGNOFF) --frozen-slack $(ECO)/reports/eco_frozen_slack.txt \
+  --spef '$(ECO_SIGNOFF_OUT)/parasitics/{CORNER}.spef' --spef '$(ECO)/final.{corner}.spef'
 
 check_eco: $(ECO)/final.odb
 	$(CHECK_ECO)

@@ -53,6 +53,10 @@ step check_kit make THREADS="$THREADS" check_kit
 step eco make THREADS="$THREADS" eco
 step eco_signoff eco_signoff_run
 step eco_handoff make THREADS="$THREADS" eco_handoff
+
+# The frozen design's setup slack has a floor, judged by check_targets above,
+# and must also exceed the update's cost by 10 ps. The cost needs the ECO's
+# first timing, so check_eco judges that part and fails this run with it.
 step check_eco make THREADS="$THREADS" check_eco
 step eco_shift make THREADS="$THREADS" eco_scan_shift
 

@@ -62,7 +62,7 @@ SYNTH_WORK := $(BUILD)/synth
 SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/nce/base
 
 $(FLOW)/synth.stamp: $(BUILD)/kit/asap7.stamp FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.mk $<)
+	$(call stamp,$(RTL_FILES) flow/synth.mk flow/synth_names.tcl $<)
 
 $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	rm -rf $(SYNTH_WORK)

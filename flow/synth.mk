@@ -25,3 +25,6 @@ export SYNTH_ARGS = -noabc
 # Every module is kept, so that cells carry their unit's name
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Registers keep their RTL names and encodings
+export SYNTH_CANONICALIZE_TCL = $(NCE_ROOT)/flow/synth_names.tcl

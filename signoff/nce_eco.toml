@@ -95,9 +95,9 @@ reason = "the bridge starts an access on the sampled apb_psel of its setup phase
 # PCM samples through the Gray-pointer FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_framer.u_fifo.write_gray", "u_framer.u_fifo.write_binary[3]", "u_framer.u_fifo.read_gray", "u_framer.u_fifo.read_binary[3]"]
+from = ["u_framer.u_fifo.write_gray", "u_framer.u_fifo.read_gray"]
 stages = 4
-reason = "FIFO pointers in Gray code through four-stage synchronizers (synthesis keeps one register for the top Gray bit and the equal top bit of the binary count)"
+reason = "FIFO pointers in Gray code through four-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -148,7 +148,7 @@ Signal          Dir Width Meaning
 =============== === ===== ==================================================================
 request         b→r 1     one cycle
 request_write   b→r 1
-request_address b→r 12
+request_address b→r 10    word address (bits 11:2 of apb_paddr)
 request_wdata   b→r 32
 request_strobe  b→r 4
 answer          r→b 1     one cycle

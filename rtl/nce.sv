@@ -79,7 +79,7 @@ module nce #(
     // Registers
     logic        request;
     logic        request_write;
-    logic [11:0] request_address;
+    logic [11:2] request_address;
     logic [31:0] request_wdata;
     logic [3:0]  request_strobe;
     logic        answer;

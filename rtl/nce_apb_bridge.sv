@@ -29,7 +29,7 @@ module nce_apb_bridge (
     input  logic        core_apb_reset,
     output logic        request,
     output logic        request_write,
-    output logic [11:0] request_address,
+    output logic [11:2] request_address,
     output logic [31:0] request_wdata,
     output logic [3:0]  request_strobe,
     input  logic        answer,
@@ -55,7 +55,7 @@ module nce_apb_bridge (
     logic        capture_clk;
     logic        result_clk;
     logic        held_write;
-    logic [11:0] held_address;
+    logic [11:2] held_address;
     logic [31:0] held_wdata;
     logic [3:0]  held_strobe;
 
@@ -112,7 +112,7 @@ module nce_apb_bridge (
 
     always_ff @(posedge capture_clk) begin
         held_write <= apb_pwrite;
-        held_address <= apb_paddr;
+        held_address <= apb_paddr[11:2];
         held_wdata <= apb_pwdata;
         held_strobe <= apb_pstrb;
     end

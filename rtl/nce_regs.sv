@@ -13,7 +13,7 @@ module nce_regs #(
 
     input  logic        request,
     input  logic        request_write,
-    input  logic [11:0] request_address,
+    input  logic [11:2] request_address,
     input  logic [31:0] request_wdata,
     input  logic [3:0]  request_strobe,
     output logic        answer,

@@ -83,6 +83,11 @@ reason = "bits 31:18 of a PCM beat are reserved and ignored"
 
 [[allow]]
 what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are addressed by word, so the bridge ignores the byte address bits 1:0"
+
+[[allow]]
+what = "unread_input"
 names = ["apb_pprot"]
 reason = "the register file has no protection levels, so the interface ignores apb_pprot"
 

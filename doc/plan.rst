@@ -729,8 +729,9 @@ outline from its settings and fails when a netlist comes more than one point
 off 56% in it, and every RTL change needs a reason from a report, a review or
 a failing test.
 
-Two changes have been made since the freeze. Both stay inside their unit, and
-no port of any unit has changed.
+The changes made since the freeze are listed below. The block's ports have
+not changed. One change narrows a port between units: the bridge hands the
+register file the 10-bit word address instead of the 12-bit byte address.
 
 .. list-table::
    :header-rows: 1
@@ -751,6 +752,13 @@ no port of any unit has changed.
        names that mean other bits in the RTL, so the sign-off configuration
        listed the store as retimed and the equivalence checks matched it only
        by random runs
+   * - ``c3b58c7``
+     - ``nce_apb_bridge`` captures only bits 11:2 of ``apb_paddr`` and
+       passes that word address to ``nce_regs``
+     - The register file decodes bits 11:2 alone, so ``held_address[1:0]``
+       and ``request_address[1:0]`` had no reader, and sign-off of run rel-4
+       listed them in ``rtl`` as only in the final netlist (run record
+       *Register names*)
 
 The netlist of ``8a920d8`` fills the frozen core to 56.11% (run margin-1).
 

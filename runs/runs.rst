@@ -32,6 +32,8 @@ grt-4     1dc68f6  0df2870 8       global route  +59.2  0     not    0         n
                                                               read             run              port buffers*
 rel-4     1dc68f6  0df2870 8       sign-off      +58.9  0     +5.0   0         0+0    10,194    *Release 1.0*
 eco-4     1dc68f6  0df2870 8       sign-off      +71.1  0     +5.6   0         0+0    10,202    *Release 1.0*
+names-1   c3b58c7  2746f36 4       detail place  +147.1 0     -1.3   not run   not    9,506     *Register names*
+                                                                               run
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
 rel-3 ran its stages before global route at ``5144979`` and global route at

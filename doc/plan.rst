@@ -734,6 +734,7 @@ a failing test.
 The changes made since the freeze are listed below. The block's ports have
 not changed. One change narrows a port between units: the bridge hands the
 register file the 10-bit word address instead of the 12-bit byte address.
+Another adds one: each SRAM wrapper takes ``scan_en`` for its clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +762,13 @@ register file the 10-bit word address instead of the 12-bit byte address.
        and ``request_address[1:0]`` had no reader, and sign-off of run rel-4
        listed them in ``rtl`` as only in the final netlist (run record
        *Register names*)
+   * - ``1e98b3d``
+     - Each SRAM wrapper clocks its macro through a clock gate enabled by the
+       chip enable, with ``scan_en`` as test enable
+     - Sign-off's power report of run rel-4 gave 24.45 mW of the 39.2 mW
+       measured to the ten macro models, which draw their clock energy on
+       every edge, while the chip enables were high in 0.5% to 28% of the
+       workload's cycles (run record *Power recovery*)
 
 The netlist of ``8a920d8`` fills the frozen core to 56.11% (run margin-1).
 
@@ -786,6 +794,21 @@ macros to reach their M4 supply pins, and a mesh on M8 and M9 that forms the
 block's supply pins. The static drop must stay within 3% of 0.7 V, 21 mV, on
 each rail at TT. The analysis adds 3.5 mW for each 256x256 macro and 2 mW for
 each 256x128 macro, 32 mW in all, to the workload's power.
+
+Power
+-----
+
+Sign-off measures power at TT with the activity of the whole workload run,
+simulated on the routed netlist (reset, memory clearing and weight loads
+included), and the macros from their Liberty models. The specification's
+macro figures for the drop analysis, 32 mW in all, are added to that sum, and
+the result must stay at or below 60 mW. The standard cells alone, every
+instance but the macro models, must stay at or below 13.3 mW. Both limits hold
+for the frozen design and for the kit-update ECO. The ECO only adds and
+resizes cells, and in run eco-4 it added 0.20 mW, so the frozen design keeps
+that much under both limits. The macros' share rests on a model with a
+typical view only, which draws its clock energy on every edge, and is an
+estimate.
 
 Timing budgets
 ==============
@@ -837,14 +860,20 @@ The tree ends at clock gates, not at registers. Registers are grouped in
 clusters of at most 16 that span at most 30 um, and each cluster has a leaf
 buffer. One copy of a unit's clock gate, with the unit's enable, drives the
 leaf buffers of up to four nearby clusters, and registers without a gate get a
-buffer in the gate's place. The tree so reaches about one cell for every 40
+buffer in the gate's place. The tree so reaches one cell for up to 64
 registers, and a leaf buffer and its registers toggle only in the cycles in
-which their gate is enabled. The west spine is the exception. Its tree is the
-farthest from the clock pin (about 210 um of trunk), so it sets the insertion
-delay, and there each cluster has a gate copy of its own and no leaf buffer.
+which their gate is enabled. The west spine is the exception. Its registers
+sit mostly in the north half of the spine, so its root stands 213 um of trunk
+from the clock pin, against 173 um for the east spine and 55 um for the south
+band. In trial cts-2 the mean arrivals at SS before the regions were balanced
+were 373 ps in the west spine, 325 ps in the east spine and 301 ps in the south
+band, with leaf buffers in all three. The west spine sets the insertion delay,
+and with a leaf level there the target came to 399 ps (trial cts-1), at the
+400 ps limit. So each west cluster has a gate copy of its own and no leaf
+buffer, and the other regions are delayed to it at their roots as before.
 Gate copies, stand-in buffers and leaf buffers are sized to bring each
-cluster's mean arrival to the tree's target, and a copy that is still early at
-its smallest size gets a delay buffer at its clock input.
+cluster's mean arrival to the tree's target, and a copy that is still early
+after sizing gets a delay buffer (LVT BUFx2) at its clock input.
 
 Every SRAM is clocked through a clock gate in its wrapper, enabled by the
 macro's chip enable, because the macro model draws its clock energy on every

@@ -420,8 +420,8 @@ proc balance_passes {target passes} {
 # Early groups
 # The tree's branches differ by up to a level, about 25 ps, which sizing alone
 # does not span. A gate copy or stand-in buffer whose registers are still
-# early at its smallest size takes a delay buffer at its clock input, and the
-# groups are sized again. Late groups are left to sizing, so the target sits
+# early after sizing (at its smallest size, or kept from it by the slew limit)
+# takes a delay buffer at its clock input, and the groups are sized again. Late groups are left to sizing, so the target sits
 # above the median, where fewer groups need a delay buffer than a median
 # target would leave early.
 proc top_cell {iterm} {
@@ -445,7 +445,6 @@ proc delay_early {target} {
     dict for {inst values} $arrivals {
         if {[mean $values] > $target - $::delay_threshold_ps} continue
         set cell [[$inst getMaster] getName]
-        if {[lindex $::gate_sizes 0] ne $cell && [lindex $::buffer_sizes 0] ne $cell} continue
         set input [$inst findITerm [expr {[regexp {^ICG} $cell] ? "CLK" : "A"}]]
         set net [$input getNet]
         lassign [pin_center $input] x y
@@ -493,12 +492,24 @@ proc free_running {net} {
     return 0
 }
 
+# Only nets at the foot of the tree are candidates. A long wire on a branch
+# higher up would make every group below that branch late (a tap 144 um out on
+# a first-level branch of the west tree did so in a trial).
+proc tree_buffer {inst} {
+    regexp {^(clkbuf_|core_clk_(root|(west|east|south)_(root|trunk_\d+|delay_\d+))$)} [$inst getName]
+}
+
 set sources {}
 foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || ![free_running $net]} continue
+    set branch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} { set branch 1 }
+    }
+    if {$branch} continue
     set points [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]

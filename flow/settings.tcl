@@ -62,10 +62,10 @@ set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP
 set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set group_tolerance_ps 4.0
 set group_passes 4
-set clock_target_quantile 0.7
+set clock_target_quantile 0.8
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_threshold_ps 10.0
-set delay_rounds 3
+set delay_rounds 4
 # The flow times SS only, where clock slew is higher than at TT. 44 ps here
 # left every clock pin under 58 ps at TT on the global-route estimate.
 set clock_max_slew_ps 44.0

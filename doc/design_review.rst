@@ -9,7 +9,11 @@ Each fault that could be shown with a failing case is a row below, with the
 change made to the plan or the reason why there is none, and the run that
 covers the case. Cases 14 to 18 were found later, in work on the resets, the
 stalls and the activation memory map, and cases 19 to 22 in the first pass
-through layout. They were handled in the same way.
+through layout. They were handled in the same way. Cases 23 to 26 come from
+the check of the release 1.1 plan for power recovery, and cases 27 to 32 from
+the check of its changed clocking (the SRAM clock gates and the new tree),
+which was worked from the requirements and the changed plan alone while the
+first trials of the new tree ran.
 
 Plain names in the last column, such as reset_core, are testbench runs,
 selected with ``+test=NAME``. The other checks are described under the table.
@@ -189,6 +193,94 @@ Results are kept with the run records and the sign-off reports, not here.
      - The slow clocks' trees are to be delayed to the core tree's insertion.
        Not done yet.
      - sign-off ``slack`` in ``shift`` at SS and FF
+
+   * - 23
+     - The mutant bars have no spare general kill (26 of 30 against 26), the
+       changed SRAM wrappers, ``u_seq`` and the FIFO redraw mutants, and the
+       function testbench is fixed for the release, so one new survivor that
+       no test kills fails the release.
+     - High
+     - New tests go into an extra bench of their own files. Mutants are run
+       after each RTL change, and a survivor that no test at the ports can
+       kill is listed with its reason.
+     - sign-off ``mutants`` in CI and in the release run
+   * - 24
+     - The ECO can only add and resize cells. In run eco-4 it added 0.20 mW
+       and 2.2 ps of core skew, so a frozen design at 13.2 mW of cell power
+       and 58.5 ps of skew passes while its ECO fails.
+     - Medium
+     - The frozen design keeps the ECO's measured increase under the power
+       and skew limits.
+     - check_targets and check_eco in the release run
+   * - 25
+     - One hand-off constraint file cannot carry the mean clock latency of
+       every corner (about 355 ps at SS and 225 ps at FF), so OpenSTA on the
+       views reads about -70 ps of output hold at FF where sign-off passes.
+     - Medium
+     - Hand-off constraints for each mode, design and corner.
+     - OpenSTA run on the views alone (record *Hand-off constraints*)
+   * - 26
+     - The setup target as first written, the kit update's cost plus 10 ps
+       (27.3 ps on rel-4), drops the 40 ps floor of the frozen design.
+     - Low
+     - At least 40 ps, or the cost measured on the new frozen database plus
+       10 ps where that is larger.
+     - check_targets (floor) and check_eco (cost) in the release run
+   * - 27
+     - The west exception is argued from the trunk length, yet the spines
+       stand symmetric about the clock pin, so the east spine, with a leaf
+       level, would set the insertion and the west copies would cost power
+       for nothing.
+     - Medium
+     - The west spine's registers lie mostly in its north half, so its root
+       is 213 um of trunk from the pin against 173 um for the east spine.
+       The plan now gives the measured mean arrivals before balance (373 ps
+       west, 325 ps east, 301 ps south at SS, trial cts-2), which are the
+       basis of the rule.
+     - check_targets ``clock_trees`` (skew and insertion) in the release run
+   * - 28
+     - An SRAM gate joined at the foot of the tree in a region with leaf
+       buffers comes one leaf buffer early, and one joined after a stand-in
+       comes late, with nothing left to trim it. Early costs setup on every
+       macro input, late costs hold at FF.
+     - Medium
+     - The gate is joined only at the foot of the tree or on a stand-in's net,
+       and the candidates are timed. Early is preferred, since a late one
+       counts three times, and the gate's size is fixed at the strongest
+       (ICGx5). Setup and hold at the macro pins are judged by sign-off, and
+       the SRAM clock pins count in the skew limit.
+     - check_targets ``clock_trees``, sign-off ``slack`` in both modes
+   * - 29
+     - The plan defines no power measure. With only the specification's fixed
+       macro figures for the drop analysis, the SRAM gates would show no
+       saving.
+     - Medium
+     - A power section: sign-off's figure at TT from the workload's activity
+       on the routed netlist, macros from their Liberty models (an estimate),
+       plus the 32 mW of the macro figures, against 60 mW, and the standard
+       cells alone against 13.3 mW.
+     - check_targets ``power`` and ``cell_power`` in the release run
+   * - 30
+     - A load descriptor and RUN written straight after a core reset could
+       have the loader write ``u_cb0`` while the clearing still writes it.
+     - Medium
+     - None needed. The weight stream's ready is held low by the memory
+       system until clearing has ended (STATUS.READY), and loads take their
+       words only from the weight stream.
+     - extra bench run that loads and runs straight after reset
+   * - 31
+     - The SRAM clock gate is a change since the freeze, and it adds a port to
+       the wrappers, but the plan's list of changes did not show it.
+     - Low
+     - The change is listed with its reason and the new ``scan_en`` port.
+     - (plan, list of changes since the freeze)
+   * - 32
+     - The delay buffer was not named, and the kit's delay cells (HB1xp67 to
+       HB4xp67) are below x1 drive, which the kit update bans.
+     - Low
+     - The delay buffer is LVT BUFx2, and the flow's dont-use list bars every
+       cell below x1, hold buffers included.
+     - check_eco ``banned_cells`` in the release run
 
 The other checks named in the table are these:
 

@@ -36,7 +36,19 @@ commit the pending list, the documents and the run records changed, and the
 kit update now writes its Liberty files with a fixed gzip header time, so
 that the updated kit's bytes repeat (they did not, which made a new
 checkout build the ECO again); the Liberty text inside is unchanged, which
-was compared. A second whole run from this commit has not been made.
+was compared.
+
+A second whole `make signoff` of release 1.0 (`a0f04df`) from an empty build
+folder, on a machine where every stage took about twice rel-4's time,
+repeated rel-4's frozen flow exactly (the same setup, hold, power and wire
+length), but its frozen sign-off ended SIGNOFF FAIL: `rtl` gave up after
+3,748 s with 54 of 10,967 registers unmatched or undecided, where the same
+check alone on the same database passed in 185 s. Synthesis had recoded a
+state machine, merged equal registers and dropped constant bits, so the check
+had to match registers by their function. The ECO half of that run was not
+reached. Release 1.0's frozen verdict therefore rests on register matching
+that did not repeat; the cause is being fixed for release 1.1 (record
+*Register names*).
 
 ## Targets and results: frozen design
 

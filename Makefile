@@ -180,7 +180,7 @@ finish: $(FLOW)/final.odb
 
 # Hand-off views for the chip top
 # A timing model and parasitics for each corner, each corner in a session of
-# its own, the abstract, and copies of the netlist and the constraints.
+# its own, the abstract, a copy of the netlist, and the hand-off constraints.
 VIEW_CORNERS := SS TT FF
 
 $(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
@@ -190,9 +190,52 @@ $(FLOW)/views/nce.lef: $(FLOW)/views.stamp
 	for corner in $(VIEW_CORNERS); do \
 	  NCE_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/final.v $(FLOW)/views/
+	cp $(FLOW)/final.v $(FLOW)/views/
 
 views: $(FLOW)/views/nce.lef
+	$(MAKE) --no-print-directory handoff_sdc
+
+# Hand-off constraints
+# One file for each mode and corner, from the committed constraints and the
+# clock latencies of the final database with that corner's parasitics, each
+# in a session of its own. They follow the views' parasitics, which every
+# views run writes again, and not the stages before, so they can also be
+# made beside views that were built elsewhere.
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/nce_$(mode)_$(corner).sdc))
+
+# Sequential Liberty of the installed kit with unconditional clock-gate arcs,
+# for the latencies and the timing of scan shift in OpenSTA
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SEQ_LIBERTY := $(BUILD)/handoff_liberty
+SEQ_LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach vt,LVT RVT SLVT,$(SEQ_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+export NCE_SEQ_LIBERTY := $(ROOT)/$(SEQ_LIBERTY)
+
+$(SEQ_LIBERTY)/%.lib: $(KIT_LIBERTY)/%.lib flow/handoff_liberty.py
+	$(PYTHON) flow/handoff_liberty.py $< $@
+
+$(FLOW)/views/nce_func_%.sdc: $(FLOW)/views/nce_%.spef flow/handoff_sdc.tcl constraints/func.sdc $(SEQ_LIBERTY_FILES)
+	NCE_MODE=func NCE_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_func_$*.log
+
+$(FLOW)/views/nce_shift_%.sdc: $(FLOW)/views/nce_%.spef flow/handoff_sdc.tcl constraints/shift.sdc $(SEQ_LIBERTY_FILES)
+	NCE_MODE=shift NCE_CORNER=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_shift_$*.log
+
+.PHONY: handoff_liberty handoff_sdc handoff_timing
+handoff_liberty: $(SEQ_LIBERTY_FILES)
+handoff_sdc: $(HANDOFF_SDC)
+
+# Timing of each mode and corner in OpenSTA from the views alone: the view
+# netlist, that corner's parasitics, the installed kit's and the macros'
+# Liberty, and the hand-off constraints
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/handoff_$(mode)_$(corner).txt))
+
+$(REPORTS)/handoff_%.txt: $(FLOW)/views/nce_%.sdc flow/handoff_timing.tcl
+	NCE_VIEWS=$(ROOT)/$(FLOW)/views NCE_REPORTS=$(ROOT)/$(REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	  NCE_MODE=$(word 1,$(subst _, ,$*)) NCE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STA) flow/handoff_timing.tcl 2>&1 | tee $(LOGS)/handoff_timing_$*.log
+
+handoff_timing: $(HANDOFF_TIMING)
 
 # IR results of each rail from the last sign-off run, beside the views
 SIGNOFF_OUT ?= $(BUILD)/signoff/nce

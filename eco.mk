@@ -113,9 +113,34 @@ $(ECO)/views/nce.lef: $(ECO)/views.stamp
 	for corner in $(VIEW_CORNERS); do \
 	  NCE_CORNER=$$corner $(ECO_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(ECO)/final.v $(ECO)/views/
+	cp $(ECO)/final.v $(ECO)/views/
 
 eco_views: $(ECO)/views/nce.lef
+	$(MAKE) --no-print-directory eco_handoff_sdc
+
+# Hand-off constraints of the ECO database, as for the frozen design. The kit
+# update leaves the Liberty text as it is, so the installed kit's sequential
+# cells serve here too.
+ECO_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO)/views/nce_$(mode)_$(corner).sdc))
+
+$(ECO)/views/nce_func_%.sdc: $(ECO)/views/nce_%.spef flow/handoff_sdc.tcl constraints/func.sdc $(SEQ_LIBERTY_FILES)
+	NCE_MODE=func NCE_CORNER=$* $(ECO_ENV) $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/handoff_sdc_func_$*.log
+
+$(ECO)/views/nce_shift_%.sdc: $(ECO)/views/nce_%.spef flow/handoff_sdc.tcl constraints/shift.sdc $(SEQ_LIBERTY_FILES)
+	NCE_MODE=shift NCE_CORNER=$* $(ECO_ENV) $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/handoff_sdc_shift_$*.log
+
+.PHONY: eco_handoff_sdc eco_handoff_timing
+eco_handoff_sdc: $(ECO_HANDOFF_SDC)
+
+# Timing of the ECO's views alone in OpenSTA
+ECO_HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO)/reports/handoff_$(mode)_$(corner).txt))
+
+$(ECO)/reports/handoff_%.txt: $(ECO)/views/nce_%.sdc flow/handoff_timing.tcl
+	NCE_VIEWS=$(ROOT)/$(ECO)/views NCE_REPORTS=$(ROOT)/$(ECO)/reports FLOW_HOME=$(FLOW_HOME) \
+	  NCE_MODE=$(word 1,$(subst _, ,$*)) NCE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STA) flow/handoff_timing.tcl 2>&1 | tee $(ECO_LOGS)/handoff_timing_$*.log
+
+eco_handoff_timing: $(ECO_HANDOFF_TIMING)
 
 # IR results of each rail from the ECO's sign-off run, beside its views
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/nce_eco

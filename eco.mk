@@ -119,8 +119,8 @@ eco_views: $(ECO)/views/nce.lef
 	$(MAKE) --no-print-directory eco_handoff_sdc
 
 # Hand-off constraints of the ECO database, as for the frozen design. The kit
-# update leaves the Liberty text as it is, so the installed kit's sequential
-# cells serve here too.
+# update changes the Liberty only by dont_use marks on the banned cells, so
+# the installed kit's sequential cells serve here too.
 ECO_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO)/views/nce_$(mode)_$(corner).sdc))
 
 $(ECO)/views/nce_func_%.sdc: $(ECO)/views/nce_%.spef flow/handoff_sdc.tcl constraints/func.sdc $(SEQ_LIBERTY_FILES)

@@ -191,9 +191,10 @@ read_spef $spef
 # early and of the late arrival at the clock pin. The SRAM macros are no
 # sinks of the tree and are left out. A pin's arrival property is read only
 # once a full search has run, or it may read as infinite, so the worst
-# slacks are found first.
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# slacks are found first. They count the port delays from the clock edge
+# and mean nothing here.
+report_worst_slack -max > /dev/null
+report_worst_slack -min > /dev/null
 set latencies {}
 set latency_table {}
 foreach clock [all_clocks] {

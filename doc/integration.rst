@@ -256,8 +256,12 @@ Netlist   ``final.v``              scan chains stitched, fill and taps left out
 SPEF      ``nce_SS.spef``,         one file for each corner; the kit has one
           ``nce_TT.spef``,         set of extraction rules, so the three hold
           ``nce_FF.spef``          the same figures
-SDC       ``func.sdc``,            the block's own constraints in both modes
-          ``shift.sdc``
+SDC       ``nce_func_SS.sdc``,     one for each mode and corner, with the
+          ``nce_func_TT.sdc``,     port budgets in numbers against the
+          ``nce_func_FF.sdc``,     clock ports (section Hand-off
+          ``nce_shift_SS.sdc``,    constraints)
+          ``nce_shift_TT.sdc``,
+          ``nce_shift_FF.sdc``
 IR        ``ir/VDD.voltage.csv``,  static drop of each rail at TT, from
           ``ir/VSS.voltage.csv``   sign-off's IR check
 ========= ======================== ===========================================
@@ -270,3 +274,95 @@ macros' power from that view plus the figures that the specification gives
 The timing models put a port's arrival and required times against the
 block's own clock latency. The chip top must build its clock to the block's
 ``core_clk`` pin with the insertion delay that the model's clock arcs give.
+
+Hand-off constraints
+====================
+
+The committed constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, serve the flow and sign-off. They source
+sign-off's helper from its install path, and every port budget counts from
+the clock pin of a register inside the block, so a chip top that has only
+the views cannot read them. The views carry generated constraints instead,
+one file for each mode, design and corner. ``make views`` and ``make
+eco_views`` write them with ``flow/handoff_sdc.tcl`` after the other views,
+and ``make handoff_sdc`` and ``make eco_handoff_sdc`` write them alone. Each
+file names the committed file and the database that it was made from.
+
+A file holds the clocks, propagated, with their uncertainty, the derates
+with on-chip variation, the case analysis, the driving cell and load of
+every port, each port's budget and every exception with its written reason.
+It is the mode as sign-off times it, so ``func`` holds ``scan_mode``,
+``scan_en`` and ``scan_in`` at 0, and ``shift`` holds ``scan_mode`` and
+``scan_en`` at 1. The flow itself leaves ``scan_en`` and ``scan_in`` free in
+``func``, so that the shift paths get hold repair.
+
+The specification's port budgets count from the mean clock arrival at the
+block's registers. At the clock port that is the budget plus the clock's
+latency for an input, and the budget less the latency for an output.
+The latency is measured on the final database with that corner's SPEF, over
+every flip-flop of the clock, and is written at the head of the file. Under
+on-chip variation sign-off takes the late arrival in setup and the early
+arrival in hold, so each ``-max`` delay carries the mean late latency and
+each ``-min`` delay the mean early one. On rel-4, the release run, these
+were as follows, in ps (run record *Hand-off constraints*).
+
+========= ============= ============= =============
+Clock     SS            TT            FF
+========= ============= ============= =============
+core_clk  300.1 / 348.5 227.5 / 263.6 186.9 / 215.9
+apb_pclk  327.0 / 371.5 243.9 / 276.5 197.2 / 223.0
+pcm_clk   330.1 / 377.1 246.3 / 280.9 199.3 / 226.6
+========= ============= ============= =============
+
+The latencies at SS are 113 to 151 ps longer than at FF, so one file
+cannot serve every corner. Read with the FF views, the ``func`` file of SS
+asks each output to hold 113 to 130 ps longer than the FF tree makes it.
+Output hold then reads -87.3 ps (``apb_prdata[24]``) where sign-off passes
+with +42.6 ps, and input setup loses 133 ps. The ECO's latencies differ from
+the frozen design's by up to 4.2 ps, so each design has a set of its own.
+
+The timing model of each corner (``nce_SS.lib`` and the others) is written
+by ``write_timing_model`` from the same database and parasitics, with
+``constraints/func.sdc`` as the flow reads it and without driving cells. It
+describes the block's side of every port path, as setup and hold checks and
+clock-to-output delays against the clock pins with the block's tree inside,
+and carries no budget. The hand-off constraints carry the budgets that the
+block was signed off against. The chip's own path to or from a port must fit
+in the budget that the file of the same corner gives. The model keeps
+``scan_en`` and ``scan_in`` free in ``func``, so it has arcs for them that
+the hand-off constraints hold constant.
+
+OpenSTA needs one change to the kit's Liberty for ``shift``. With
+``scan_en`` held at 1 it takes a clock gate's unconditional CLK to GCLK arc
+for the default of the gate's conditional fall arc and disables it, so no
+rising edge passes a clock gate and every gated register goes unclocked.
+``make handoff_liberty`` writes a copy of the kit's sequential Liberty in
+which that one arc has no condition (``flow/handoff_liberty.py``). Both the
+generator and the timing check below read it, and a chip top that times
+``shift`` in OpenSTA needs the same.
+
+``make handoff_timing`` and ``make eco_handoff_timing`` time every mode and
+corner in OpenSTA from the views alone, as a chip top would read them:
+``final.v``, the corner's SPEF, the installed kit's and the macros' Liberty
+and the hand-off constraints. On rel-4's databases the worst slacks were
+these, in ps, beside sign-off's on the same databases (run record
+*Hand-off constraints*). Every endpoint internal to the block agrees with
+sign-off within 0.2 ps, and every port path within 0.8 ps, since sign-off
+counts from one register near the mean and the files from the mean of all.
+
+======= ===== ====== ============ =============== =========== ==============
+Design  Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
+======= ===== ====== ============ =============== =========== ==============
+nce     func  SS     +58.9        +58.9           +19.0       +18.6
+              TT     +335.5       +334.8          +17.4       +17.4
+              FF     +377.9       +377.5          +5.9        +5.9
+        shift SS     +618.1       +618.1          +19.0       +18.6
+              TT     +709.3       +709.3          +10.9       +10.9
+              FF     +760.8       +760.8          +5.0        +5.0
+nce_eco func  SS     +71.1        +71.1           +23.0       +23.5
+              TT     +306.4       +306.7          +16.6       +16.6
+              FF     +368.8       +369.1          +5.6        +5.6
+        shift SS     +606.8       +606.8          +23.0       +23.4
+              TT     +701.0       +701.0          +12.8       +12.8
+              FF     +754.3       +754.3          +5.6        +5.6
+======= ===== ====== ============ =============== =========== ==============

@@ -241,7 +241,8 @@ the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
 frozen set, IR results included, was built in run rel-4, the release run.
 The ECO's set was built by the same run (eco-4) after the ECO's sign-off
-run.
+run. The hand-off constraints of both sets were generated afterwards from
+rel-4's databases and views (run record *Hand-off constraints*).
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats
@@ -280,9 +281,9 @@ Hand-off constraints
 
 The committed constraints, ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, serve the flow and sign-off. They source
-sign-off's helper from its install path, and every port budget counts from
-the clock pin of a register inside the block, so a chip top that has only
-the views cannot read them. The views carry generated constraints instead,
+sign-off's SDC procedures from their install path, and every port budget
+counts from the clock pin of a register inside the block, so a chip top that
+has only the views cannot read them. The views carry generated constraints instead,
 one file for each mode, design and corner. ``make views`` and ``make
 eco_views`` write them with ``flow/handoff_sdc.tcl`` after the other views,
 and ``make handoff_sdc`` and ``make eco_handoff_sdc`` write them alone. Each

@@ -63,7 +63,7 @@ proc mean_arrival_marker {clock} {
     return [list -clock $clock -mean_latency_of $clock]
 }
 
-proc helper_source {file} {
+proc signoff_source {file} {
     if {$file ne "/opt/signoff/sdc.tcl"} {
         error "$::committed sources $file, which the hand-off constraints cannot carry"
     }
@@ -89,7 +89,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
 $reader alias record record
 $reader alias at_mean_arrival mean_arrival_marker
 $reader eval {rename source source_file}
-$reader alias source helper_source
+$reader alias source signoff_source
 $reader eval {proc unknown {args} { error "the hand-off generator does not know the command [lindex $args 0]" }}
 $reader eval [list source_file $committed]
 interp delete $reader

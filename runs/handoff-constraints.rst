@@ -3,9 +3,9 @@ Hand-off constraints
 ====================
 
 The views of release 1.0 carried ``constraints/func.sdc`` and
-``constraints/shift.sdc`` as committed. Both source sign-off's helper from
-its install path, and their port delays name a register's clock pin inside
-the block as reference (``at_mean_arrival`` gives ``-clock CLOCK
+``constraints/shift.sdc`` as committed. Both source sign-off's SDC
+procedures from their install path, and their port delays name a register's
+clock pin inside the block as reference (``at_mean_arrival`` gives ``-clock CLOCK
 -reference_pin PIN``), so a chip top that has only the views cannot read
 them. We now generate one file for each mode, design and corner beside the
 views (``flow/handoff_sdc.tcl``), with every port budget in numbers against

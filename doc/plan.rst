@@ -309,8 +309,12 @@ Memory map
 
 Every memory word is cleared to zero after each core reset (256 cycles, all ten
 macros in parallel). Read data is valid in the cycle after a read, and is used
-only under a registered valid, since the macro model drives unknown data while
-its chip enable is low.
+only under a registered valid, since the macro model drives unknown data after
+a clock edge with its chip enable low. With the SRAM clock gates a macro that
+is not enabled sees no edge and holds its last read data instead, so a
+consumer that took read data without its valid would no longer read unknown
+values in simulation. The bench is therefore weaker at showing such a fault
+than it was in release 1.0.
 
 ===================== ======================================================
 ``u_act0`` word       Contents

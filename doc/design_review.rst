@@ -267,7 +267,8 @@ Results are kept with the run records and the sign-off reports, not here.
      - None needed. The weight stream's ready is held low by the memory
        system until clearing has ended (STATUS.READY), and loads take their
        words only from the weight stream.
-     - extra bench run that loads and runs straight after reset
+     - extra bench ``nce_reset_load_tb``, runs ``case=workload`` and
+       ``case=edge``
    * - 31
      - The SRAM clock gate is a change since the freeze, and it adds a port to
        the wrappers, but the plan's list of changes did not show it.
@@ -291,6 +292,10 @@ The other checks named in the table are these:
 * The floorplan check runs in CI on the placed design and the flow's settings.
 * ``signoff run --early`` runs in CI on every landing and holds the constraints
   to the specification's limits.
+* The extra bench ``nce_reset_load_tb`` has its own files under
+  ``tb/extra`` and is listed in both sign-off configurations. Sign-off runs it
+  in the coverage and mutants checks only, not in ``bench``, and leaves it
+  out at a release.
 * The goals check is part of every sign-off run.
 * The trial-netlist run record reports the cell count of each unit after the
   first synthesis.

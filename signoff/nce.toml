@@ -144,6 +144,15 @@ modes = ["func"]
 from = ["u_resets.u_pcm_core_request.stage", "u_resets.u_apb_core_request.stage"]
 reason = "closing reports of the core reset from pcm_clk and apb_pclk back into core_clk, each through a two-stage synchronizer"
 
+# Extra bench
+# Descriptor 0's codebook load and RUN written at once after a core reset,
+# with weight beats offered from the release, after power-on and after a
+# core reset in traffic.
+[[extra_bench]]
+top = "nce_reset_load_tb"
+files = ["tb/nce_tb_apb_master.sv", "tb/nce_tb_pcm_source.sv", "tb/nce_tb_weight_dma.sv", "tb/nce_tb_packetizer.sv", "tb/extra/nce_reset_load_tb.sv"]
+plusargs = ["+case=workload +seed=1", "+case=edge +seed=2"]
+
 # Power
 # The whole workload run gives the activity, reset, memory clearing and weight
 # loads included. No sources are named, so the drop is fed over the block's M9

@@ -39,7 +39,7 @@ keep = ["pins", "pin_order", "outline", "ports", "logic", "clock_tree"]
 
 # The entries below follow signoff/nce.toml and must be kept equal to it:
 # modes, macros, scan, retimed registers, allowed cells and inputs,
-# crossings, power and coverage exclusions.
+# crossings, the extra bench, power and coverage exclusions.
 
 # Modes
 
@@ -168,6 +168,15 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["u_resets.u_pcm_core_request.stage", "u_resets.u_apb_core_request.stage"]
 reason = "closing reports of the core reset from pcm_clk and apb_pclk back into core_clk, each through a two-stage synchronizer"
+
+# Extra bench
+# Descriptor 0's codebook load and RUN written at once after a core reset,
+# with weight beats offered from the release, after power-on and after a
+# core reset in traffic.
+[[extra_bench]]
+top = "nce_reset_load_tb"
+files = ["tb/nce_tb_apb_master.sv", "tb/nce_tb_pcm_source.sv", "tb/nce_tb_weight_dma.sv", "tb/nce_tb_packetizer.sv", "tb/extra/nce_reset_load_tb.sv"]
+plusargs = ["+case=workload +seed=1", "+case=edge +seed=2"]
 
 # Power
 # The whole workload run gives the activity, reset, memory clearing and weight

@@ -150,7 +150,7 @@ proc build_groups {sinks name make_driver} {
         }
         foreach point $group {
             set leaf [odb::dbInst_create $::block $leaf_master ${name}_leaf_$::leaf_count]
-            set net [new_clock_net ${name}_leaf_$::leaf_count]
+            set net [new_clock_net ${name}_leaf_${::leaf_count}_out]
             [$leaf findITerm A] connect $driven
             [$leaf findITerm Y] connect $net
             foreach sink [lindex $point 0] {
@@ -182,7 +182,7 @@ proc gate_copy {gate gated index x y} {
 
 proc stand_in {clock_net name index x y} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::ungated_buffer] ${name}_$index]
-    set net [new_clock_net ${name}_$index]
+    set net [new_clock_net ${name}_${index}_out]
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
     place_at $buffer $x $y
@@ -216,6 +216,13 @@ foreach clock {core_clk apb_pclk pcm_clk} {
 }
 global_connect
 puts "[llength $gates] clock gates in $gate_copies copies, $stand_ins ungated groups, $leaf_count leaf buffers"
+
+# A net named as an instance breaks the Verilog netlist and the SPEF names
+set instance_names [dict create]
+foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} { error "net [$net getName] has the name of an instance" }
+}
 detailed_placement
 estimate_parasitics -placement
 

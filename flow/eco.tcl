@@ -78,9 +78,26 @@ foreach inst $banned_instances {
 }
 
 # Parasitics with the updated rules
+# Extraction rewrites every signal wire in its own order and drops the
+# router's patches, and the router misreads wires in that order (a via chain
+# in one path lands on the wrong layers), so the frozen wires are copied
+# aside first and put back once the SPEF is written. Without this the
+# untouched nets read as hundreds of thousands of violations in the route.
+set frozen_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend frozen_wires $net $copy
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/frozen.spef
+foreach {net copy} $frozen_wires {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+}
+unset frozen_wires
 foreach corner {ss ff} {
     read_spef -corner $corner $flow_dir/frozen.spef
 }

@@ -9,19 +9,21 @@ if {![grt::have_routes]} {
     error "repair.odb holds no global route"
 }
 
-# Every signal wire is removed, and the router routes the whole design again
-# along the guides of the incremental global route, which kept every
-# unchanged net's guide. With the frozen wires left in place (the changed
-# nets' wires removed), a trial on rel-2b's repair stage held 33.5 GB and
-# read 948,869 violations at 30% of its first pass, against 20,199 at the end
-# of the first pass of rel-3's whole route.
-set removed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+# Nets to route
+# The frozen wires stay, so that a net the ECO did not touch keeps its
+# layout. The repair stage removed the wires of every net whose pins changed
+# or moved, and the router routes only those in its first two passes. After
+# that it moves kept wires where markers remain: 97 nets on rel-4's ECO,
+# among them the clock roots, whose tapers at the pins are lost when the
+# database is read.
+set block [ord::get_db_block]
+set kept 0
+set open 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ![llength [$net getGuides]]} continue
+    if {[$net getWire] eq "NULL"} { incr open } else { incr kept }
 }
-puts "signal wires removed: $removed"
+puts "nets to route: $open, frozen wires kept: $kept"
 detailed_route -output_drc $report_dir/detail_route.drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $report_dir/detail_route.antennas.txt
 if {![design_is_routed -verbose]} {

@@ -32,6 +32,12 @@ grt-4     1dc68f6  0df2870 8       global route  +59.2  0     not    0         n
                                                               read             run              port buffers*
 rel-4     1dc68f6  0df2870 8       sign-off      +58.9  0     +5.0   0         0+0    10,194    *Release 1.0*
 eco-4     1dc68f6  0df2870 8       sign-off      +71.1  0     +5.6   0         0+0    10,202    *Release 1.0*
+ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
+                                   (2 passes)    read   read  read                              frozen wires kept*
+ecr-2     1dc68f6  c926d4a 4       detail route  not    not   not    0         0      not read  *ECO route with the
+                                                 read   read  read                              frozen wires kept*
+ecr-3     1dc68f6  1e98b3d 4       detail route  not    not   not    0         not    not read  *ECO route with the
+                                   (stopped)     read   read  read             run              frozen wires kept*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
 
 rel-3 ran its stages before global route at ``5144979`` and global route at
@@ -43,6 +49,9 @@ rel-3's databases up to the clock tree, whose inputs were unchanged. rel-4
 is the release run, from an empty build folder, and eco-4 its ECO; rel-4's
 slacks are from sign-off at ``31c2452`` on its final database (record
 *Release 1.0*).
+The ecr runs route rel-4's ECO from its repair stage only: ecr-1 and ecr-2
+on a rerun of that stage at ``e812a19``, ecr-3 with the whole route of
+``1e98b3d``; their DRC column gives the router's markers.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.

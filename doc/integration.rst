@@ -200,7 +200,9 @@ steps in ``build/eco`` with the updated copy of the kit:
    swapped for the smallest drive of its own function and Vt at x1 or above.
    The frozen flow already keeps every cell below x1 out, so on the frozen
    design the list is empty.
-2. The layout is extracted with the updated rules, and the slowest cell of
+2. The layout is extracted with the updated rules, with the wires copied
+   aside and put back afterwards, since the extraction rewrites them in an
+   order that the router misreads. The slowest cell of
    the worst ``func`` path, timed as sign-off reads it, is swapped to SLVT
    until setup at SS has 15 ps of margin.
    The three Vt of a cell share one layout, so these swaps move no wire.
@@ -211,10 +213,12 @@ steps in ``build/eco`` with the updated copy of the kit:
    repaired in ``func`` and then in ``shift``; ``func`` is timed again after the shift
    buffers, with its setup repaired where the estimate falls below 15 ps.
    New and resized cells are placed with every other cell locked, and the
-   nets that changed are routed again in the global route. Detailed routing
-   then routes the whole design again along those guides, since the frozen
-   wires left in place gave the router hundreds of thousands of violations,
-   and the repair by Vt after routing runs on the ECO's extraction.
+   nets that changed lose their wires and are routed again in the global
+   route. Detailed routing then routes those nets and keeps every other
+   frozen wire. The router moves a kept wire only where a marker remains
+   (97 of 74,276 nets on rel-4's ECO, record *ECO route
+   with the frozen wires kept*). The repair by Vt after routing runs on the
+   ECO's extraction.
 4. The frozen design's finish stage fills the rows, writes the netlist and
    the GDS, and extracts the parasitics with the updated rules.
 

@@ -8,6 +8,7 @@ guides. A trial on rel-2b's repair stage that kept the frozen wires, and
 removed only those of the changed nets, had read 948,869 violations at 30%
 of its first pass. This record finds the cause of those violations and
 routes only the changed nets of rel-4's ECO, with every other wire kept.
+That route closed with 0 markers, and part of the ECO's sign-off passed on it.
 
 The runs used eco-4's repair database or a rerun of the repair stage on
 rel-4's final database, eco-4's copy of the updated kit and 4 threads, each
@@ -44,9 +45,10 @@ eco-4's ``repair.odb``, as DEF writes them (shortened):
        ...
        NEW M2 ( 75789 75483 ) VIA12 ;
 
-The router reads a stored wire path by path, and it takes the layer after a
-via from the path's first layer rather than from the via before it. It never
-writes such chains itself. A path that climbs and falls through several vias
+The router reads a stored wire path by path, and its reader in OpenROAD's
+source takes the layer after a via from the path's first layer rather than
+from the via before it (read in the source, not traced in the installed
+build). The router never writes such chains itself. A path that climbs and falls through several vias
 is read with some of its segments on the wrong layer. In the example, the M3
 segment of ``u_array/u_requant/_1704_`` at x = 80.253 um is read as M2 and
 shorts every M2 rail that it crosses, and the lost patches give minimum area
@@ -89,8 +91,9 @@ made eco-4's changes again::
     eco cells: 62 added, 0 removed, 13 resized, 0 Vt swapped, 2 moved; 161 nets touched, 0 wires removed
 
 Every one of the 74,276 nets that kept a wire has the frozen design's DEF
-routing text. The incremental global route read 6,603,969 tracks of resource
-against eco-4's 6,604,321, for 1 um more wire, with no overflow in either.
+routing text. The incremental global route reported a total resource of
+6,603,969 against eco-4's 6,604,321, and 1 um more wire, with no overflow in
+either.
 
 The ECO route now keeps the frozen wires (``c926d4a``). The router takes a
 net with wires as routed, and in its first two passes it routes only the
@@ -165,25 +168,63 @@ measure.
 
 The saving is in work and in the nets touched, not in memory. In its first
 two passes the router still visits the whole die, reads every kept wire and
-checks it, so each of those passes took as long as the first pass of the
-whole route: at 70% of the first pass ecr-2 stood at 14 min 39 s and ecr-3 at
-17 min 31 s, with other jobs on the machine. What goes are the later passes of
+checks it, so its first pass took about as long as that of the whole route:
+at 70% of the first pass ecr-2 stood at 14 min 39 s and ecr-3 at 17 min 31 s,
+with other jobs on the machine. What goes are the later passes of
 the whole route, which had close to 20,000 markers to clear, about half the
 CPU time, and the rerouting of tens of thousands of frozen nets. The
 peak memory follows the design, 31.4 GB against 33.0 GB. A whole route at 4
 threads was not run to its end, so the wall time saved at equal threads is
 not known.
 
+Sign-off of ecr-2
+=================
+
+The ECO routed by ecr-2 was taken on through the repair after routing, fill,
+GDS and extraction (10 min 38 s at 4 threads), and then through part of its
+sign-off, ``signoff run signoff/nce_eco.toml --only
+frozen,routing,antenna,drc,lvs,parasitics,slack,electrical``, with the frozen
+design of rel-4. The repair after routing::
+
+    Vt repair: 1 cells to SLVT, 0 refused for hold, setup 76.6 ps, hold 4.7 ps, SLVT 21.6%
+    Hold repair by Vt in func: 2 swaps, 0 endpoints left, setup 76.6 ps, hold 5.0 ps
+    Hold repair by Vt in shift: 1 swaps, 0 endpoints left, setup 606.0 ps, hold 5.3 ps
+
+Every check that ran passed (antenna is not applicable on ASAP7), with the
+verdict ``SIGNOFF PARTIAL``:
+
+=============================== ============== ==============
+Figure (sign-off, updated       eco-4          ecr-2
+rules)
+=============================== ============== ==============
+``frozen``: added, resized,     62, 18, 2      62, 17, 2
+moved
+Nets routed again               36,477         251
+Router markers, shorts, opens   0, 0, 0        0, 0, 0
+Deck violations                 0              0
+func setup SS                   +71.1 ps       +76.6 ps
+func and shift hold FF          +5.6 ps        +5.3 ps
+Worst slew at SS                0.274 ns       0.273 ns
+Wire length                     774,775 um     774,801 um
+Vias                            728,968        728,504
+Deck markers not judged         37,314         37,140
+=============================== ============== ==============
+
+In both runs the deck ran on 130 of the die's 650 windows, as sign-off
+draws them, and its markers in the rules that stock blocks break too are not
+judged.
+
 Not run or not checked
 ======================
 
+- The rest of the ECO's sign-off (function, logic, placement, grid, power,
+  IR, clocks and the project checks) was not run on ecr-2, nor
+  ``make check_eco`` and the ECO's scan shift.
 - ecr-3 was stopped by hand in its first pass when another detailed route
   started on the machine.
-- The stages after routing (repair after routing, fill, GDS, extraction) and
-  sign-off of the ECO routed by ecr-2 were not run, so its deck DRC, LVS,
-  timing and sign-off's ``frozen`` count are not known.
 - The 97 kept nets that the router moved include the 12 clock roots, whose
-  wires near their pins changed. Their timing effect was not measured.
+  wires near their pins changed. Their effect on skew was not measured
+  apart from the slacks above.
 - The checker finds about 40 markers in a 30 um square of the frozen final
   database, single-net spacing and end-of-line markers at patched vias, where
   the frozen route ended with none. They are not in ecr-2's passes and were

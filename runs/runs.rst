@@ -34,8 +34,8 @@ rel-4     1dc68f6  0df2870 8       sign-off      +58.9  0     +5.0   0         0
 eco-4     1dc68f6  0df2870 8       sign-off      +71.1  0     +5.6   0         0+0    10,202    *Release 1.0*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
-ecr-2     1dc68f6  c926d4a 4       detail route  not    not   not    0         0      not read  *ECO route with the
-                                                 read   read  read                              frozen wires kept*
+ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
+                                   (part)                                                       frozen wires kept*
 ecr-3     1dc68f6  1e98b3d 4       detail route  not    not   not    0         not    not read  *ECO route with the
                                    (stopped)     read   read  read             run              frozen wires kept*
 ========= ======== ======= ======= ============= ====== ===== ====== ========= ====== ========= ========================
@@ -51,7 +51,8 @@ slacks are from sign-off at ``31c2452`` on its final database (record
 *Release 1.0*).
 The ecr runs route rel-4's ECO from its repair stage only: ecr-1 and ecr-2
 on a rerun of that stage at ``e812a19``, ecr-3 with the whole route of
-``1e98b3d``; their DRC column gives the router's markers.
+``1e98b3d``; their DRC column gives the router's markers. ecr-2 went on
+through the stages after routing, and part of the ECO's sign-off ran on it.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.

@@ -34,6 +34,14 @@ rel-4     1dc68f6  0df2870 8       sign-off      +58.9  0     +5.0   0         0
 eco-4     1dc68f6  0df2870 8       sign-off      +71.1  0     +5.6   0         0+0    10,202    *Release 1.0*
 names-1   c3b58c7  2746f36 4       detail place  +147.1 0     -1.3   not run   not    9,506     *Register names*
                                                                                run
+cts-1     1e98b3d  (work)  8       clock tree    not    not   not    not run   not    not read  *Power recovery*
+                                   (stopped)     read   read  read             run
+cts-2     1e98b3d  (work)  8       clock tree    not    not   not    not run   not    not read  *Power recovery*
+                                   (stopped)     read   read  read             run
+r11-1     c3b58c7  799ae38 8       sign-off      +88.8  0     +2.0   0         0+0    not read  *Power recovery*
+                                   (failed)                   (flow)
+r11-1r    c3b58c7  799ae38 4       sign-off      +83.2  0     +4.2   0         not    not read  *Power recovery*
+                                   (6 checks)                                  run
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the

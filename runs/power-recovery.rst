@@ -1,0 +1,146 @@
+==============
+Power recovery
+==============
+
+Release 1.1 brings the power that sign-off measures on the workload down to
+60 mW, with the standard cells alone at most 13.3 mW, for the frozen design
+and the kit-update ECO alike. Sign-off's power check runs the workload on the
+routed netlist and reads the activity into OpenSTA at TT; its figure
+``power_mw`` adds the specification's 32 mW of macro figures to the measured
+sum. The figures below come from that check's ``power/instances.tsv`` and
+``report.json``.
+
+Release 1.0
+===========
+
+Run rel-4 measured 71.2 mW, 39.2 mW of it in the design:
+
+============================================ ========
+Part (rel-4)                                 mW
+============================================ ========
+SRAM models, ten clock pins at 1.345 pJ an   24.45
+edge on every cycle, whatever ``ce_in``
+Clock network (sign-off's clock figure)      5.65
+Flip-flops and latches                       3.88
+Other logic                                  5.23
+Leakage, inside the rows above               1.53
+============================================ ========
+
+By unit: ``u_mem`` 25.77 mW (the macros and their capture logic),
+``u_array`` 7.69, cells at the top level (the clock tree and port buffers)
+4.53, ``u_seq`` 0.67, and 0.6 mW for the rest. The chip enables of the ten
+macros were high in 0.5% (key and value caches) to 28% (``u_wgt1``) of the
+workload's cycles, and 651 of the 927 clock gate copies ran their registers'
+clock in fewer than 10% of the cycles while the tree clocked every copy in
+every cycle. By our estimate from the tree's switching power, about half of
+its switched capacitance was the copies' clock pins (2.27 fF each, whatever
+the gate's size).
+
+Changes
+=======
+
+* ``1e98b3d``: each SRAM wrapper clocks its macro through a clock gate on
+  the chip enable. The least setup slack on any ``ce_in`` pin in rel-4 was
+  386 ps at SS, so the enable reaches the gate one gate delay earlier with
+  room to spare.
+* ``5963939`` to ``f262336``: the clock tree ends at gate copies that drive a
+  leaf buffer for each cluster of up to 16 registers, up to four clusters a
+  copy, so the tree reaches 658 cells (610 copies and 48 stand-in buffers)
+  where it reached 1,042 (927 copies and 115 buffers). The west spine keeps
+  one cell a cluster. The plan's section on clock trees gives the reasons.
+
+Trials of the tree
+==================
+
+cts-1 and cts-2 took the clock tree stage alone on the detailed placement of
+``1e98b3d``. In cts-1, with leaf buffers in all three regions, the west
+spine's registers came last before the regions were balanced (395.6 ps mean
+at SS, against 305.3 ps south and 330.1 ps east), and the target came to
+399.2 ps, at the 400 ps insertion limit. cts-2 gave the west spine one cell a
+cluster and brought the target to 376.3 ps. In it an SRAM gate was joined
+144 um out on a first-level branch of the west tree, which made every group
+below that branch late, so the SRAM gates now join only nets at the foot of
+the tree. cts-2 stopped before it wrote its database: its script was edited
+while it ran, and OpenROAD reads a script as it goes. Scripts of a running
+stage are not edited since.
+
+Run r11-1
+=========
+
+``make signoff THREADS=8`` in a checkout of ``799ae38`` (the tree above, the
+register-name hook and the new target checks), from the detailed placement
+of the same inputs. Flow to GDS 7,261 s, detailed route 42 min 45 s with 0
+markers at a peak of 32.8 GB. The stage reports::
+
+    199 clock gates in 610 copies, 48 ungated groups, 695 leaf buffers
+    core_clk target 385.2 ps at SS
+    early groups, round 0: 264 delay buffers   (47, 7 and 2 in rounds 1 to 3)
+    global route: worst slack max 61.9
+    Vt repair: 0 cells to SLVT, 0 refused for hold, setup 88.8 ps, hold -6.2 ps, SLVT 21.8%
+
+The routed layout is in ``power-run-routed.png`` beside this record.
+
+Its sign-off failed gatesim, equiv, rtl, structure, crossings, power, ir and
+parasitics for one fault of the new tree: a stand-in buffer and its output
+net had the same name (``apb_pclk_ungated_0``), and so did every leaf buffer
+and its net. The netlist reader refused the Verilog, and the 743 nets had no
+parasitics::
+
+    error run: yosys exited with 1: .../layout/final.v:73587: ERROR: Cannot add cell `\apb_pclk_ungated_0'
+      because a signal with the same name was already created at .../layout/final.v:67878.7-67878.25!
+    fail SS: 743 of 73714 loaded nets have no or partial parasitics (unrouted or open?)
+
+``f262336`` names the nets apart and stops the stage on any net named as an
+instance. To measure the power of this layout before a new run, the 743 nets
+were renamed in a copy of the final database (nothing else changed), and
+sign-off's power, ir, parasitics, slack, electrical and clocks checks were
+run on the copy (r11-1r); all six passed. check_targets read the copy and
+sign-off's parasitics.
+
+Results
+=======
+
+================================ ========== ============== ==========
+Figure                           rel-4      r11-1r         Limit
+================================ ========== ============== ==========
+``power_mw``                     71.21      47.61          60.0
+Standard cells                   14.76      13.04          13.3
+SRAM models                      24.45      2.57
+Clock network (sign-off)         5.65       4.08
+Flip-flops and latches           3.88       3.86
+Other logic                      5.23       5.10
+Leakage, inside the rows above   1.53       1.54
+Setup at SS, func                +58.9      +83.2          +40.0
+Hold at FF, func and shift       +5.9, +5.0 +7.5, +4.2     0
+Static IR drop                   1.89%      1.06%          3%
+core_clk skew at SS              55.7       78.5           60
+core_clk insertion at SS         376.2      406.9          400
+================================ ========== ============== ==========
+
+By unit in r11-1r: ``u_array`` 7.75 mW, ``u_mem`` 3.79, top-level cells
+2.57, ``u_seq`` 0.66, ``u_regs`` 0.45, and 0.38 mW for the rest. The macros
+drew 0.14 to 0.19 mW each, and the weight tiles 0.41 and 0.87 mW. The clock
+network splits into the tree's buffers (1.60 mW), gate copies (0.65), the
+early groups' delay buffers (0.59), leaf buffers (0.86), trunk and region
+roots (0.12) and stand-ins (0.11).
+
+The SRAM figure rests on the macro model, which draws its clock energy on
+every edge and has a typical view only, so it is an estimate.
+
+What is open
+============
+
+Both power figures meet their limits on this layout, with 0.26 mW left under
+the cell limit, against 0.20 mW that the ECO added in eco-4. The clock tree
+misses its own targets with extracted parasitics: skew 78.5 ps and insertion
+406.9 ps at SS (47.7 ps and 249.2 ps at FF). The latest sink is the clock
+pin of ``u_act1`` (406.9 ps), whose gate was joined 42 um out on a west foot
+net, then ``u_value`` (387.5 ps) and the leaf groups of ``u_mem``'s east
+capture gate (up to 387 ps). The earliest are leaf groups of the array's
+carry gates (328 to 340 ps), whose leaf buffers drive eight registers at up
+to 52 ps of slew. At the clock tree stage, on the flow's estimate, the same
+tree read 58.5 ps (rel-4's tree read 63.4 ps there and 55.7 ps at sign-off),
+so the estimate that the balancing steps use does not hold for the leaf
+level. The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the
+names fixed and nothing else changed, was started at ``b312558``; its
+figures are not in this record.

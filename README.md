@@ -14,6 +14,47 @@ review table). The outline is frozen at a core of 243.108 x 252.720 um, and
 the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`, and `1dc68f6`, which is equivalent to it).
 
+**Release 1.1** (power recovery) is in progress and not signed off. What
+has landed since release 1.0:
+
+- Each SRAM is clocked through a clock gate on its chip enable (`1e98b3d`),
+  and the clock tree ends at gate copies over leaf buffers, so that most of
+  the tree and the registers stop in the cycles in which their gate is
+  disabled (plan, section Clock trees; record *Power recovery*).
+- Synthesis keeps every register's RTL name and encoding, and `rtl` and
+  `equiv` on a placed database list no unmatched RTL register (record
+  *Register names*).
+- Hand-off constraints for each mode, design and corner that need nothing but
+  the views, with an OpenSTA run that times each mode from the views alone
+  within 0.7 ps of sign-off's figures on rel-4's databases (record *Hand-off
+  constraints*).
+- The ECO keeps the frozen wires and routes only the nets that it changed:
+  its extraction had rewritten the frozen wires, which the router misread
+  (record *ECO route with the frozen wires kept*).
+- The power targets, the setup floor and the kit update's cost are judged by
+  `check_targets` and `check_eco`, and an extra bench loads and runs straight
+  after a core reset.
+
+Figures of release 1.1 so far come from run r11-1 at `799ae38`, measured on
+a copy of its final database whose 743 leaf and stand-in nets were renamed
+(r11-1r), since that run named them as their buffers and its own sign-off
+could not read the netlist (fixed in `f262336`):
+
+| Target | Limit | rel-4 | r11-1r | State |
+|---|---|---|---|---|
+| Sign-off power on the workload | <= 60.0 mW | 71.2 mW | 47.6 mW (SRAM models 2.6 mW, an estimate) | met on the copy |
+| Standard-cell power | <= 13.3 mW | 14.76 mW | 13.04 mW | met on the copy, 0.26 mW to spare |
+| Setup at SS | >= 40 ps, or the update's cost + 10 | +58.9 ps | +83.2 ps | met on the copy |
+| Hold at FF, func and shift | >= 0 | +5.9, +5.0 ps | +7.5, +4.2 ps | met on the copy |
+| core_clk skew and insertion at SS | 60 ps, 400 ps | 55.7, 376.2 ps | 78.5, 406.9 ps | missed |
+| Static IR drop | <= 3% | 1.89% | 1.06% | met on the copy |
+
+The clock tree misses its skew and insertion targets (a row in
+`signoff/pending`), no whole sign-off of the frozen design or the ECO has
+passed at release 1.1's commits, and the release run has not been made.
+Run r11-2, at `b312558` with the names fixed, had not ended when this was
+written.
+
 **Release 1.0** is the commit that adds this paragraph, with its figures from
 run rel-4 and its ECO, eco-4. Both designs are signed off:
 
@@ -125,13 +166,14 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `18576b3` passed it in 17 min 31 s at 3 threads, on a machine busy with a detailed route |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `7222aba` passed it in 17 min 21 s at 4 threads, on a machine busy with a detailed route |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
-| `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a new detailed route along its guides, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |
+| `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a detailed route of the changed nets with the frozen wires kept, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |
+| `make handoff_sdc`, `make handoff_timing` (and `eco_` of each) | hand-off constraints for each mode and corner beside the views, and OpenSTA timing of each mode from the views alone |
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is

@@ -141,6 +141,16 @@ carry gates (328 to 340 ps), whose leaf buffers drive eight registers at up
 to 52 ps of slew. At the clock tree stage, on the flow's estimate, the same
 tree read 58.5 ps (rel-4's tree read 63.4 ps there and 55.7 ps at sign-off),
 so the estimate that the balancing steps use does not hold for the leaf
-level. The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the
+level.
+
+A second attempt at the SRAM clocks, trial cts-3 (branch ``sram-sinks``,
+not merged), made each SRAM gate a sink of the register tree at its macro's
+pin, sized and delayed with the register groups, in place of joining the
+built tree. On the same placement and the stage's own estimate it made
+things worse: the east tree's mean before balance rose from 327 to 391 ps
+(the gates of ``u_cb0`` to ``u_cb2`` stand at the east edge, beyond the
+spine's registers, which we take to be the cause but did not trace), the
+target rose from 385.2 to 403.4 ps, and the SRAM clock pins came at 395
+to 432 ps. It was stopped after the tree was balanced. The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the
 names fixed and nothing else changed, was started at ``b312558``; its
 figures are not in this record.

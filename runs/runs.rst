@@ -38,6 +38,8 @@ cts-1     1e98b3d  (work)  8       clock tree    not    not   not    not run   n
                                    (stopped)     read   read  read             run
 cts-2     1e98b3d  (work)  8       clock tree    not    not   not    not run   not    not read  *Power recovery*
                                    (stopped)     read   read  read             run
+cts-3     c3b58c7  (work)  4       clock tree    not    not   not    not run   not    not read  *Power recovery*
+                                   (stopped)     read   read  read             run
 r11-1     c3b58c7  799ae38 8       sign-off      +88.8  0     +2.0   0         0+0    not read  *Power recovery*
                                    (failed)                   (flow)
 r11-1r    c3b58c7  799ae38 4       sign-off      +83.2  0     +4.2   0         not    not read  *Power recovery*

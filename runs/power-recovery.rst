@@ -151,6 +151,22 @@ things worse: the east tree's mean before balance rose from 327 to 391 ps
 (the gates of ``u_cb0`` to ``u_cb2`` stand at the east edge, beyond the
 spine's registers, which we take to be the cause but did not trace), the
 target rose from 385.2 to 403.4 ps, and the SRAM clock pins came at 395
-to 432 ps. It was stopped after the tree was balanced. The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the
-names fixed and nothing else changed, was started at ``b312558``; its
-figures are not in this record.
+to 432 ps. It was stopped after the tree was balanced.
+
+The estimate from the global route matches the extraction much better. On
+r11-1's global route database it gave 75.9 ps of core skew at SS (370.0 to
+445.9 ps, about 37 ps above the extraction's arrivals, with 33 ps of spread
+in that offset from pin to pin), and it named the same early groups (the
+leaves of the carry and softmax gates) and the same late sinks (``u_act1``,
+``u_value``, the east capture leaves). A third attempt, trial grt-b1 (branch
+``grt-balance``, not merged), moves the balancing procedures into a file
+that both stages source and sizes and delays the groups again on the global
+route's estimate. On r11-1's clock tree database the balance itself ran
+(target 400.3 ps on that estimate, 26 delay buffers), but the electrical
+repair after it stopped with ``[ERROR EST-0104] inconsistent parasitics
+state``, both inside the repair's incremental route and with the balance in
+an incremental route of its own. Its effect on the skew was not measured.
+
+The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the names
+fixed and nothing else changed, was started at ``b312558``; its figures are
+not in this record.

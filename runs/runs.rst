@@ -40,6 +40,8 @@ cts-2     1e98b3d  (work)  8       clock tree    not    not   not    not run   n
                                    (stopped)     read   read  read             run
 cts-3     c3b58c7  (work)  4       clock tree    not    not   not    not run   not    not read  *Power recovery*
                                    (stopped)     read   read  read             run
+grt-b1    c3b58c7  (work)  6       global route  +28.8  0     -15.7  not read  not    not read  *Power recovery*
+                                   (stopped)                                   run
 r11-1     c3b58c7  799ae38 8       sign-off      +88.8  0     +2.0   0         0+0    not read  *Power recovery*
                                    (failed)                   (flow)
 r11-1r    c3b58c7  799ae38 4       sign-off      +83.2  0     +4.2   0         not    not read  *Power recovery*
@@ -68,7 +70,7 @@ through the stages after routing, and part of the ECO's sign-off ran on it.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.
-Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+For grt-b1 the slacks are the global route's before its repair. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

@@ -55,6 +55,117 @@ proc stage_delay {pin previous} {
     expr {abs([lindex $latest 0] - [lindex $latest 1])}
 }
 
+# Clock balance by Vt
+# The clock tree stage balances core_clk on placement estimates, which do not
+# hold at the leaf level: run r11-1's extraction read 78.5 ps of skew at SS,
+# where the tree stage had read 58.5 ps, with a few outliers at both ends (an
+# SRAM clock pin fed over a long wire, and leaf groups of the array's carry
+# gates). Here the tree is balanced on the extracted parasitics by the Vt of
+# its own cells, which share one layout, so no wire changes: the cell next to
+# the latest sink goes to a faster Vt, the cell next to the earliest to a
+# slower one, one cell a round and nearest the sink first, and a swap stands
+# only if it narrows the spread of the late arrivals at SS over the register
+# and SRAM clock pins, as the targets measure it, without taking setup or
+# hold under their floors. Rounds end at the goals of settings.tcl.
+proc clock_cell_input {inst} {
+    $inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+# The clock cells above a sink, nearest first
+proc clock_chain {pin} {
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set input [clock_cell_input $inst]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $chain
+}
+proc vt_twin {master step} {
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} { return "" }
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+    expr {$twin eq "NULL" ? "" : $twin}
+}
+set clock_sinks [concat [all_registers -clock core_clk -clock_pins] [get_pins -hierarchical */u_sram/clk]]
+proc clock_spread {} {
+    set arrivals [lmap pin $::clock_sinks { get_property $pin arrival_max_rise }]
+    set sorted [lsort -real -indices $arrivals]
+    set first [lindex $sorted 0]
+    set last [lindex $sorted end]
+    list [lindex $arrivals $first] [lindex $arrivals $last] [lindex $::clock_sinks $first] [lindex $::clock_sinks $last] \
+        [lindex $arrivals [lindex $sorted [expr {[llength $sorted] / 2}]]]
+}
+lassign [worst_slacks] setup_slack hold_slack
+set clock_setup_floor [expr {min($setup_slack, $post_route_setup_ps)}]
+set clock_hold_floor [expr {min($hold_slack, $post_route_hold_floor_ps)}]
+lassign [clock_spread] early late early_pin late_pin median
+set clock_report [open $report_dir/post_route.clock_swaps.txt w]
+puts $clock_report [format "before: core_clk at SS %.1f to %.1f ps, skew %.1f ps, median %.1f ps; setup %.1f ps, hold %.1f ps" \
+    $early $late [expr {$late - $early}] $median $setup_slack $hold_slack]
+set stuck {}
+set clock_swaps 0
+# One swap on a cell of the chain above the given end's sink
+proc clock_swap {side} {
+    upvar #0 early early late late early_pin early_pin late_pin late_pin median median
+    set pin [expr {$side eq "late" ? $late_pin : $early_pin}]
+    set step [expr {$side eq "late" ? 1 : -1}]
+    set skew [expr {$late - $early}]
+    foreach inst [lrange [clock_chain $pin] 0 [expr {$::clock_balance_depth - 1}]] {
+        set master [$inst getMaster]
+        set twin [vt_twin [$master getName] $step]
+        if {$twin eq ""} continue
+        $inst swapMaster $twin
+        lassign [clock_spread] new_early new_late new_early_pin new_late_pin new_median
+        lassign [worst_slacks] new_setup new_hold
+        if {$new_late - $new_early < $skew - 0.05 && $new_late <= max($late, $::clock_insertion_goal_ps)
+            && $new_setup >= $::clock_setup_floor && $new_hold >= $::clock_hold_floor} {
+            puts $::clock_report [format "%s %s %s %s -> %s: skew %.1f -> %.1f ps, %.1f to %.1f ps, setup %.1f, hold %.1f" \
+                $side [get_full_name $pin] [$inst getName] [$master getName] [$twin getName] $skew \
+                [expr {$new_late - $new_early}] $new_early $new_late $new_setup $new_hold]
+            lassign [list $new_early $new_late $new_early_pin $new_late_pin $new_median] early late early_pin late_pin median
+            lassign [list $new_setup $new_hold] ::setup_slack ::hold_slack
+            return 1
+        }
+        $inst swapMaster $master
+    }
+    return 0
+}
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    if {$late - $early <= $clock_skew_goal_ps && $late <= $clock_insertion_goal_ps} break
+    # The end further from the median first, the late end also while
+    # insertion is over its goal; the other end when the first cannot move
+    if {$late > $clock_insertion_goal_ps || $late - $median >= $median - $early} {
+        set sides {late early}
+    } else {
+        set sides {early late}
+    }
+    set done 0
+    foreach side $sides {
+        set name [get_full_name [expr {$side eq "late" ? $late_pin : $early_pin}]]
+        if {$name in $stuck} continue
+        if {[clock_swap $side]} {
+            incr clock_swaps
+            set done 1
+            break
+        }
+        lappend stuck $name
+        puts $clock_report "$side $name: no swap narrows the spread"
+    }
+    if {!$done} break
+}
+puts $clock_report [format "after: core_clk at SS %.1f to %.1f ps, skew %.1f ps, median %.1f ps; setup %.1f ps, hold %.1f ps; %d swaps" \
+    $early $late [expr {$late - $early}] $median $setup_slack $hold_slack $clock_swaps]
+close $clock_report
+puts [format "Clock balance by Vt: %d swaps, core_clk skew %.1f ps, insertion %.1f ps at SS" $clock_swaps [expr {$late - $early}] $late]
+
 lassign [worst_slacks] setup_slack hold_slack
 set hold_floor [expr {min($hold_slack, $post_route_hold_floor_ps)}]
 set swaps {}

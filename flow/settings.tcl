@@ -102,6 +102,14 @@ set post_route_hold_floor_ps 10
 set post_route_max_slvt 0.30
 set post_route_max_swaps 600
 
+# Clock balance by Vt after routing, on extracted parasitics: goals at SS in
+# ps, below the targets of 60 ps of core_clk skew and 400 ps of insertion by
+# the margin that the ECO (2.2 ps of skew in eco-4) and the final extraction need
+set clock_skew_goal_ps 50
+set clock_insertion_goal_ps 390
+set clock_balance_rounds 200
+set clock_balance_depth 3
+
 # Fill
 # Each Vt has fillers of its own, since the filler next to a cell must match its implant.
 set fill_cells {}

@@ -899,6 +899,26 @@ registered read valid of the cycle after an enabled read, which does not
 change. In ``shift`` the gate's test enable is ``scan_en`` as in every other
 gate, so the macros are clocked while their chip enables are held low.
 
+The tree stage balances on placement estimates, which do not hold at the leaf
+level: in run r11-1 that stage read 58.5 ps of core skew at SS, and sign-off's
+extraction of the same tree read 78.5 ps, set by a few outliers at both ends
+(the SRAM clock pins of ``u_act1`` and ``u_value``, fed over wires of 42 and
+63 um, and leaf groups of the array's carry gates). So the tree is balanced
+once more after routing, on the extracted parasitics, by the Vt of its own
+buffers and gates. The three Vt of a cell share one layout, so a swap changes
+no wire and the extraction stays exact. The cell nearest the latest sink goes
+to a faster Vt (RVT to LVT, LVT to SLVT), the cell nearest the earliest to a
+slower one, one cell at a time and at most three cells up from the sink, and
+a swap stands only if it narrows the spread of late arrivals at SS over the
+register and SRAM clock pins and keeps setup and hold above the floors of the
+repair after routing. The rounds stop at 50 ps of skew and 390 ps of
+insertion, which leaves room under the budgets below for the ECO (2.2 ps of
+skew in eco-4) and for the difference between the flow's extraction and
+sign-off's (3.2 ps on r11-1). On r11-1's routed database this took 18 swaps
+and brought the skew from 81.7 to 48.1 ps at SS and from 52.1 to 41.8 ps at
+FF, and the insertion from 406.9 to 379.9 ps, on the flow's extraction
+(record *Power recovery*, trial vt-1).
+
 We hold each tree to the budgets below, measured at SS and FF over every
 register clock pin and SRAM clock pin of the clock, with propagated clocks and
 extracted parasitics.

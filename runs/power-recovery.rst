@@ -168,5 +168,40 @@ state``, both inside the repair's incremental route and with the balance in
 an incremental route of its own. Its effect on the skew was not measured.
 
 The early groups' 320 delay buffers cost 0.59 mW. Run r11-2, with the names
-fixed and nothing else changed, was started at ``b312558``; its figures are
-not in this record.
+fixed and nothing else changed, was started at ``b312558``; it ended with the
+working session at 80% of detailed routing's first pass, and was not
+measured. Its clock tree and global route databases were kept: the release
+run, whose flow up to routing has the same inputs, builds the same tree.
+
+Clock balance after routing
+===========================
+
+The fourth attempt keeps the tree and balances it where the parasitics are
+exact: after routing, on the flow's extraction, by the Vt of the tree's own
+buffers and gates (``c525083``; the plan's section on clock trees gives the
+rule). The three Vt of a cell share one layout, so a swap changes no wire
+and the extraction stays valid.
+
+Trial vt-1 ran the post-route stage of ``c525083`` at 4 threads on r11-1's
+detailed route database and its post-route extraction (2 min 45 s for the
+stage). Its report ``post_route.clock_swaps.txt``, shortened::
+
+    before: core_clk at SS 325.2 to 406.9 ps, skew 81.7 ps, median 355.7 ps; setup 88.8 ps, hold -6.2 ps
+    late u_mem/u_act1/u_sram/clk  u_mem/u_act1/u_clock_gate/u_icg ICGx5_ASAP7_75t_L -> _SL: skew 81.7 -> 68.9 ps
+    late u_mem/u_act1/u_sram/clk  clkbuf_leaf_22_core_clk_west BUFx5_ASAP7_75t_L -> _SL: skew 68.9 -> 62.2 ps
+    late u_mem/u_value/u_sram/clk u_mem/u_value/u_clock_gate/u_icg ICGx5_ASAP7_75t_L -> _SL: skew 62.2 -> 58.4 ps
+    early u_array/difference_6[0] u_array/u_carry_6_gate/u_icg_leaf_101 BUFx2_ASAP7_75t_L -> _R: skew 58.4 -> 57.6 ps
+    ...
+    early u_array/half_3 core_clk_ungated_leaf_679 BUFx2_ASAP7_75t_L -> _R: skew 50.5 -> 48.1 ps
+    after: core_clk at SS 331.8 to 379.9 ps, skew 48.1 ps, median 354.9 ps; setup 88.8 ps, hold -6.2 ps; 18 swaps
+
+Twelve cells went to SLVT (the SRAM gates of ``u_act1`` and ``u_value``, the
+foot buffer and a first-level buffer over ``u_act1``, and eight gate copies
+of the late groups) and six leaf buffers to RVT. Measured on the same
+extraction in a session of its own, with both corners: skew 81.7 to 48.1 ps
+at SS and 52.1 to 41.8 ps at FF, insertion 406.9 to 379.9 ps at SS. Setup
+stayed at +88.8 ps, and the hold repair that follows made the same swap and
+left the same two endpoints (+2.0 ps) as in r11-1. On r11-1 sign-off's
+extraction read 3.2 ps less skew than the flow's (78.5 against 81.7 ps).
+The release run is the first whole run with this stage.
+

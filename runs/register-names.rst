@@ -153,12 +153,31 @@ Other checks of this work:
   wrappers and ``nce_mem`` moved, with the wrappers' clock gates of
   ``1e98b3d``.
 
+Whole sign-off of a final database
+==================================
+
+Run r11-1 took the new netlist to a final database, whose leaf nets were
+renamed in a copy (r11-1r, record *Power recovery*). A whole ``signoff run
+signoff/nce.toml -D flow=...`` of that copy at 4 jobs (r11-1s), beside the
+release run's flow at 8 threads, passed 28 checks. It failed only
+``record``, whose figures it compares with release 1.0's in
+``runs/signoff.csv`` (power 47.6 against 71.2 mW, setup, synthesized cells
+and endpoints), since it was run without ``--record``. Its ``rtl`` and
+``equiv`` points list only the lockup latches::
+
+    only in the final netlist: scan_lockup_0_0
+    only in the final netlist: scan_lockup_7_1
+
+``rtl`` passed after 1,909 s and ``equiv`` after 294 s, by the run's own
+times, with the other checks sharing 4 jobs (gate simulation 2,786 s, DRC
+3,477 s, mutants 3,563 s).
+
 Not run
 =======
 
-The clock tree, routing and the sign-off of a final database were not run
-with the new netlist, nor a whole ``make signoff``, so the failure on the
-slower machine was not repeated. The ECO was not rebuilt. Five constant
+Before r11-1s, the clock tree, routing and the sign-off of a final database
+were not run with the new netlist, nor a whole ``make signoff``, so the
+failure on the slower machine was not repeated. The ECO was not rebuilt. Five constant
 bits of ``u_seq.overlap_words`` and four of ``u_seq.channel_offset`` are
 removed by synthesis as before. ``rtl`` matched them without a point, and
 they were left in the RTL.

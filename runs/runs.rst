@@ -46,6 +46,12 @@ r11-1     c3b58c7  799ae38 8       sign-off      +88.8  0     +2.0   0         0
                                    (failed)                   (flow)
 r11-1r    c3b58c7  799ae38 4       sign-off      +83.2  0     +4.2   0         not    not read  *Power recovery*
                                    (6 checks)                                  run
+r11-1s    c3b58c7  c525083 4       sign-off      +83.2  0     +4.2   0         0+0    10,031    *Register names*
+                                   (28 pass)
+r11-2     c3b58c7  b312558 8       detail route  +61.9  0     not    0         not    not read  *Power recovery*
+                                   (ended)       (grt)        read             run
+vt-1      c3b58c7  c525083 4       repair after  +88.8  0     +2.0   0         not    not read  *Power recovery*
+                                   routing                    (flow)           run
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
@@ -70,7 +76,11 @@ through the stages after routing, and part of the ECO's sign-off ran on it.
 Since ``303c658`` the thread count is part of every stage's content stamp,
 so a run's stages all use one count. rel-1, before that, used 5 threads for
 placement, 6 for the clock tree and global route and 8 for detailed routing.
-For grt-b1 the slacks are the global route's before its repair. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+For grt-b1 the slacks are the global route's before its repair. r11-1s is the whole sign-off of r11-1r's copy under
+the configuration of ``c525083``; it failed only ``record``. r11-2 ended with
+the working session during detailed routing; its setup slack is the global
+route's. vt-1 ran the repair after routing of ``c525083`` on r11-1's detailed
+route database and extraction. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

@@ -913,11 +913,11 @@ a swap stands only if it narrows the spread of late arrivals at SS over the
 register and SRAM clock pins and keeps setup and hold above the floors of the
 repair after routing. The rounds stop at 50 ps of skew and 390 ps of
 insertion, which leaves room under the budgets below for the ECO (2.2 ps of
-skew in eco-4) and for the difference between the flow's extraction and
-sign-off's (3.2 ps on r11-1). On r11-1's routed database this took 18 swaps
-and brought the skew from 81.7 to 48.1 ps at SS and from 52.1 to 41.8 ps at
-FF, and the insertion from 406.9 to 379.9 ps, on the flow's extraction
-(record *Power recovery*, trial vt-1).
+skew in eco-4) and for a difference between the flow's extraction and
+sign-off's. In the release run this took 8 swaps and brought the skew from
+78.5 to 49.1 ps at SS and the insertion from 406.9 to 387.5 ps, on the flow's
+extraction (record *Power recovery*, sections Clock balance after routing
+and Release run).
 
 We hold each tree to the budgets below, measured at SS and FF over every
 register clock pin and SRAM clock pin of the clock, with propagated clocks and

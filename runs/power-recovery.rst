@@ -201,7 +201,73 @@ of the late groups) and six leaf buffers to RVT. Measured on the same
 extraction in a session of its own, with both corners: skew 81.7 to 48.1 ps
 at SS and 52.1 to 41.8 ps at FF, insertion 406.9 to 379.9 ps at SS. Setup
 stayed at +88.8 ps, and the hold repair that follows made the same swap and
-left the same two endpoints (+2.0 ps) as in r11-1. On r11-1 sign-off's
-extraction read 3.2 ps less skew than the flow's (78.5 against 81.7 ps).
-The release run is the first whole run with this stage.
+left the same two endpoints (+2.0 ps) as in r11-1.
 
+r11-1's own extraction read 81.7 ps of skew and +88.8 ps of setup before
+the repair, where sign-off read 78.5 ps and +83.2 ps on the renamed copy. In
+the release run, whose flow up to routing has the same inputs but the nets
+named apart, the same stage read 78.5 ps and +83.2 ps before the balance, as
+sign-off did. So the difference came from r11-1's 743 nets named as their
+instances, which we take to have been misread in its extraction (not
+traced), and trial vt-1's figures are on that extraction. The release run
+is the first whole run with this stage; its figures are in section Release
+run.
+
+
+Release run
+===========
+
+Run rel-5 is release 1.1's ``make signoff THREADS=8``, from an empty build
+folder in a clean clone of ``c525083``, started at 13:55 UTC. Its flow up to
+routing has the inputs of r11-2, and its clock tree and global route
+databases came out byte for byte the size of r11-2's. Flow 6,869 s, frozen
+sign-off 1,930 s, SIGNOFF PASS with 28 checks; ``check_targets`` passed all
+nine targets, and the scan shift and four-state runs passed.
+
+The clock balance after routing (``post_route.clock_swaps.txt``)::
+
+    before: core_clk at SS 328.3 to 406.9 ps, skew 78.5 ps, median 360.6 ps; setup 83.2 ps, hold 3.8 ps
+    late u_mem/u_act1/u_sram/clk u_mem/u_act1/u_clock_gate/u_icg ICGx5_ASAP7_75t_L -> ICGx5_ASAP7_75t_SL: skew 78.5 -> 65.7 ps
+    late u_mem/u_act1/u_sram/clk clkbuf_leaf_22_core_clk_west BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL: skew 65.7 -> 59.3 ps
+    early u_array/difference_5[27]$_DFF_P_/CLK u_array/u_carry_5_gate/u_icg_leaf_88 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R: skew 59.3 -> 52.8 ps
+    late u_mem/east_capture[79]$_DFF_P_/CLK u_mem/u_east_gate/u_icg_leaf_346 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL: skew 52.8 -> 52.7 ps
+    late u_mem/east_capture[205]$_DFF_P_/CLK u_mem/u_east_gate/u_icg_leaf_343 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL: skew 52.7 -> 52.6 ps
+    late u_mem/east_capture[91]$_DFF_P_/CLK: no swap narrows the spread
+    early u_array/difference_5[27]$_DFF_P_/CLK u_array/u_carry_5_gate/u_icg_1 ICGx3_ASAP7_75t_L -> ICGx3_ASAP7_75t_R: skew 52.6 -> 51.3 ps
+    early u_array/difference_6[13]$_DFF_P_/CLK u_array/u_carry_6_gate/u_icg_leaf_103 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R: skew 51.3 -> 50.7 ps
+    early u_array/difference_6[6]$_DFF_P_/CLK u_array/u_carry_6_gate/u_icg_leaf_101 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R: skew 50.7 -> 49.1 ps
+    after: core_clk at SS 338.4 to 387.5 ps, skew 49.1 ps, median 360.7 ps; setup 83.2 ps, hold 3.8 ps; 8 swaps
+
+Setup and hold did not move with the swaps. ``check_targets`` then read the
+same 49.1 ps and 387.5 ps at SS on sign-off's parasitics, and 40.8 ps of
+skew at FF (insertion 204.0 to 244.8 ps).
+
+================================ ========== ============== ==========
+Figure                           rel-4      rel-5          Limit
+================================ ========== ============== ==========
+``power_mw``                     71.21      47.61          60.0
+Standard cells                   14.76      13.04          13.3
+SRAM models                      24.45      2.57
+Clock network (sign-off)         5.65       4.08
+Flip-flops and latches           3.88       3.86
+Other logic                      5.23       5.10
+Leakage, inside the rows above   1.53       1.54
+Setup at SS, func                +58.9      +83.2          +40.0
+Hold at FF, func and shift       +5.9, +5.0 +7.5, +5.0     0
+Static IR drop                   1.89%      1.06%          3%
+core_clk skew at SS, FF          55.7, 40.3 49.1, 40.8     60
+core_clk insertion at SS         376.2      387.5          400
+Worst slew at SS                 0.294 ns   0.310 ns       0.32 ns
+Wire length                      774,856 um 771,074 um
+================================ ========== ============== ==========
+
+By unit in rel-5, in mW: ``u_array`` 7.75, ``u_mem`` 3.79 (the ten macros
+2.57 of it: 0.14 to 0.19 each, and the weight tiles 0.41 and 0.87),
+top-level cells 2.57, ``u_seq`` 0.66, ``u_regs`` 0.45, and 0.38 for the
+rest, against ``u_mem`` 25.77, ``u_array`` 7.69, top level 4.53 and
+``u_seq`` 0.67 in rel-4. The standard-cell figure equals r11-1r's to
+0.01 mW: the eight swaps of the balance do not show in it.
+
+Sign-off's own ``clock_skew_ns`` figure, which the configuration does not
+bound, read 67.3 ps here and on r11-1s, and 59.5 ps in rel-4. It did not
+move with the balance, and we have not traced which pins it spans.

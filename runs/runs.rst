@@ -52,6 +52,7 @@ r11-2     c3b58c7  b312558 8       detail route  +61.9  0     not    0         n
                                    (ended)       (grt)        read             run
 vt-1      c3b58c7  c525083 4       repair after  +88.8  0     +2.0   0         not    not read  *Power recovery*
                                    routing                    (flow)           run
+rel-5     c3b58c7  c525083 8       sign-off      +83.2  0     +5.0   0         0+0    10,031    *Power recovery*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the

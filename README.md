@@ -7,118 +7,94 @@ multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros.
 
-<img src="runs/release-routed.png" width="300" alt="Routed frozen design of run rel-4: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/release-1.1-routed.png" width="300" alt="Routed frozen design of run rel-5: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
 review table). The outline is frozen at a core of 243.108 x 252.720 um, and
 the RTL at `5e253d8` with the changes after the freeze that the plan lists
-(`8a920d8`, and `1dc68f6`, which is equivalent to it).
+(`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
+`c3b58c7` of release 1.1).
 
-**Release 1.1** (power recovery) is in progress and not signed off. What
-has landed since release 1.0:
+**Release 1.1** (power recovery) has its figures from run rel-5, the release
+run, and its ECO eco-5. The frozen design is signed off:
+
+- Frozen design (installed kit): **SIGNOFF PASS**, 28 checks passing, in
+  rel-5's `make signoff` itself, with every own script of the frozen design
+  passing.
+- Kit-update ECO (updated kit): the ECO stage of rel-5 was still running when this was written; its
+  figures below are still release 1.0's (eco-4).
+
+How the release run was made: one `make signoff THREADS=8`, from an empty
+build folder in a clean clone of `c525083`, started at 13:55 UTC. The
+frozen flow took 6,869 s and its sign-off 1,930 s.
+
+What changed since release 1.0 (record *Power recovery* for the figures):
 
 - Each SRAM is clocked through a clock gate on its chip enable (`1e98b3d`),
-  and the clock tree ends at gate copies over leaf buffers, so that most of
-  the tree and the registers stop in the cycles in which their gate is
-  disabled (plan, section Clock trees; record *Power recovery*).
-- Synthesis keeps every register's RTL name and encoding, and `rtl` and
-  `equiv` on a placed database list no unmatched RTL register (record
-  *Register names*).
+  since the macro model draws its clock energy on every edge. The saving
+  rests on that model, which has a typical view only, so it is an estimate.
+- The clock tree ends at gate copies over leaf buffers, so that most of the
+  tree and the registers stop in the cycles in which their gate is disabled
+  (`5963939` to `f262336`), and after routing the tree is balanced by the Vt
+  of its own cells on the extracted parasitics (`c525083`; plan, section
+  Clock trees).
+- Synthesis keeps every register's RTL name and encoding, so `rtl` and
+  `equiv` list no unmatched RTL register: in rel-5's sign-off only the two
+  scan lockup latches, which the layout flow adds, and `rtl` passed in 226 s
+  (record *Register names*). A whole `make signoff` of release 1.0 from a
+  clean checkout had failed `rtl` after 3,748 s with 54 registers unmatched
+  or undecided, where the same check alone passed.
 - Hand-off constraints for each mode, design and corner that need nothing but
-  the views, with an OpenSTA run that times each mode from the views alone
-  within 0.7 ps of sign-off's figures on rel-4's databases (record *Hand-off
-  constraints*).
-- The ECO keeps the frozen wires and routes only the nets that it changed:
-  its extraction had rewritten the frozen wires, which the router misread
+  the views (record *Hand-off constraints*; integration notes, section
+  Hand-off constraints).
+- The ECO keeps the frozen wires and routes only the nets that it changed
   (record *ECO route with the frozen wires kept*).
-- The power targets, the setup floor and the kit update's cost are judged by
-  `check_targets` and `check_eco`, and an extra bench loads and runs straight
-  after a core reset.
+- `check_targets` judges both power targets and the setup floor, `check_eco`
+  the kit update's cost, and an extra bench loads and runs straight after a
+  core reset.
 
-Figures of release 1.1 so far come from run r11-1 at `799ae38`, measured on
-a copy of its final database whose 743 leaf and stand-in nets were renamed
-(r11-1r), since that run named them as their buffers and its own sign-off
-could not read the netlist (fixed in `f262336`):
-
-| Target | Limit | rel-4 | r11-1r | State |
-|---|---|---|---|---|
-| Sign-off power on the workload | <= 60.0 mW | 71.2 mW | 47.6 mW (SRAM models 2.6 mW, an estimate) | met on the copy |
-| Standard-cell power | <= 13.3 mW | 14.76 mW | 13.04 mW | met on the copy, 0.26 mW to spare |
-| Setup at SS | >= 40 ps, or the update's cost + 10 | +58.9 ps | +83.2 ps | met on the copy |
-| Hold at FF, func and shift | >= 0 | +5.9, +5.0 ps | +7.5, +4.2 ps | met on the copy |
-| core_clk skew and insertion at SS | 60 ps, 400 ps | 55.7, 376.2 ps | 78.5, 406.9 ps | missed |
-| Static IR drop | <= 3% | 1.89% | 1.06% | met on the copy |
-
-The clock tree misses its skew and insertion targets (a row in
-`signoff/pending`), no whole sign-off of the frozen design or the ECO has
-passed at release 1.1's commits, and the release run has not been made.
-Run r11-2, at `b312558` with the names fixed, had not ended when this was
-written.
-
-**Release 1.0** is the commit that adds this paragraph, with its figures from
-run rel-4 and its ECO, eco-4. Both designs are signed off:
-
-- Frozen design (installed kit): **SIGNOFF PASS**, 28 checks passing, from
-  `signoff run signoff/nce.toml` at `31c2452` on rel-4's final database.
-- Kit-update ECO (updated kit): **SIGNOFF PASS**, 29 checks passing,
-  `frozen` among them, in rel-4's `make signoff` itself.
-
-How the release run was made: one `make signoff` at 8 threads, from an empty
-build folder in a clean checkout of `0df2870`, rebuilt the frozen design
-from the RTL and the ECO on its final database (4 h 31 min, 21:11 to 01:42
-UTC). Its frozen sign-off ended SIGNOFF FAIL with every check passing except
-`electrical`, whose only failing item was sign-off's rule that a pending row
-under which nothing fails must be removed: no pin was over a limit. The
-pending list without the slew rows (`31c2452`, which changes nothing else)
-was checked out in that folder before the ECO's sign-off began, and the
-frozen sign-off was run again on the same database at `31c2452`, which gave
-SIGNOFF PASS. Every own script passed in the run. From `0df2870` to this
-commit the pending list, the documents and the run records changed, and the
-kit update now writes its Liberty files with a fixed gzip header time, so
-that the updated kit's bytes repeat (they did not, which made a new
-checkout build the ECO again); the Liberty text inside is unchanged, which
-was compared.
-
-A second whole `make signoff` of release 1.0 (`a0f04df`) from an empty build
-folder, on a machine where every stage took about twice rel-4's time,
-repeated rel-4's frozen flow exactly (the same setup, hold, power and wire
-length), but its frozen sign-off ended SIGNOFF FAIL: `rtl` gave up after
-3,748 s with 54 of 10,967 registers unmatched or undecided, where the same
-check alone on the same database passed in 185 s. Synthesis had recoded a
-state machine, merged equal registers and dropped constant bits, so the check
-had to match registers by their function. The ECO half of that run was not
-reached. Release 1.0's frozen verdict therefore rests on register matching
-that did not repeat; the cause is being fixed for release 1.1 (record
-*Register names*).
+**Release 1.0** (`a0f04df`, tag `release-1.0`) has its figures from run
+rel-4 and its ECO eco-4, both SIGNOFF PASS (the frozen design on a sign-off
+run at `31c2452` of rel-4's final database, since rel-4's own frozen run
+failed only on a stale pending row). A second whole `make signoff` of
+`a0f04df` from an empty build folder repeated rel-4's frozen flow exactly but
+failed `rtl` as said above; that cause is fixed in release 1.1.
 
 ## Targets and results: frozen design
 
-Figures are from run rel-4 (records *Scan control nets and port buffers*,
-section Third attempt, and *Release 1.0* under `runs/`, and
-`runs/signoff.csv`). Timing is sign-off's, with extracted parasitics. Paths
-through the SRAMs and the IR figure are estimates, since the SRAM models
-have a typical view only.
+Figures are from run rel-5 (record *Power recovery*, section Release run, and
+`runs/signoff.csv`) beside rel-4's. Timing is sign-off's, with extracted
+parasitics. Paths through the SRAMs, the SRAM power and the IR figure are
+estimates, since the SRAM models have a typical view only.
 
-| Target | Limit | Measured (rel-4) | State |
-|---|---|---|---|
-| Setup, `func`, SS | >= 0, with 45.4 ps kept for the kit update | +58.9 ps (the update cost 17.3 ps) | met |
-| Hold, `func`, SS, TT and FF | >= 0 | +18.6, +17.4, +5.9 ps | met |
-| Hold, removal and output hold, `shift` | >= 0 | hold +18.6, +10.9, +5.0 ps at SS, TT, FF; removal and output hold met | met |
-| Clock slew at TT | <= 60 ps | met on every clock pin | met |
-| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.294 ns at SS (limit 0.32) | met |
-| Routing, DRC | clean | 0 router markers, 0 deck violations | met |
-| LVS, antenna, gate simulation, equivalence | clean | pass (antenna: no rules in the kit) | met |
-| Static IR drop | <= 3% per rail | 1.89% (13.3 mV) at 71.2 mW | met |
-| Cells | about 63,600 planned at LANES = 16 (ceiling 100,000) | 63,554 synthesized | met |
-| Lanes, conv busy share | 16 to 32, >= 90% | 16, 100% | met |
-| Quantizer stage, turnaround | <= 270 cycles at 32 lanes, <= 14 | 260.5 (521 at 16 lanes), 11 | met |
-| Bench, mutants, coverage | all pass, 85%/70%, 90% | 17 of 17 runs; 26 of 30 and 16 of 20; 99.4% lines, 99.2% branches | met |
-| Utilization | 56% at floorplan | 56.11% at floorplan, 57.53% final, local density 68.3% | met |
-| Aspect ratio | <= 1.3 | 1.04 | met |
-| SLVT share | <= 35% | 21.6% | met |
-| Signal and supply layers | M1 to M7, supply M8 and M9 | M2 to M7 signals, mesh on M8 and M9 | met |
-| Clock skew and insertion | 60 ps and 400 ps (core) | core skew 55.7 ps at SS, 40.3 ps at FF, insertion up to 376.2 ps | met |
-| Scan shift, four-state run | pass | pass (8 chains, 10,977 flops) | met |
+| Target | Limit | 1.0 (rel-4) | 1.1 (rel-5) | State |
+|---|---|---|---|---|
+| Sign-off power on the workload, at TT | <= 60.0 mW | 71.2 mW | 47.6 mW (SRAM models 2.6 mW, an estimate) | met |
+| Standard-cell power | <= 13.3 mW | 14.76 mW | 13.04 mW | met |
+| Setup, `func`, SS | >= 40 ps, and >= the update's cost + 10 ps | +58.9 ps | +83.2 ps | met |
+| Hold, `func`, SS, TT and FF | >= 0 | +18.6, +17.4, +5.9 ps | +20.0, +14.1, +7.5 ps | met |
+| Hold, `shift`, SS, TT and FF | >= 0 | +18.6, +10.9, +5.0 ps | +20.0, +12.6, +5.0 ps | met |
+| Clock slew at TT | <= 60 ps | 50.4 ps | 56.5 ps | met |
+| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.294 ns | no pin over; worst slew 0.310 ns at SS (limit 0.32) | met |
+| Routing, DRC | clean | 0 markers, 0 deck violations | 0 markers, 0 deck violations | met |
+| LVS, gate simulation, equivalence, RTL match | clean | pass | pass; `rtl` and `equiv` list only the 2 lockup latches | met |
+| Static IR drop | <= 3% per rail | 1.89% at 71.2 mW | 1.06% (7.4 mV) at 47.6 mW | met |
+| core_clk skew, SS and FF | <= 60 ps | 55.7, 40.3 ps | 49.1, 40.8 ps | met |
+| core_clk insertion | <= 400 ps | 376.2 ps | 387.5 ps at SS | met |
+| apb_pclk and pcm_clk skew | <= 100 ps | met | 3.9 and 9.6 ps at SS | met |
+| Cells | about 63,600 planned at LANES = 16 | 63,554 synthesized | 62,271 synthesized | met |
+| Bench, mutants, coverage | all pass, 85%/70%, 90% | 17 of 17; 26 of 30, 16 of 20; 99.4%, 99.2% | the same | met |
+| Utilization | 56% at floorplan | 56.11% at floorplan, 57.53% final | 55.96% at floorplan, 57.27% final, local density 68.7% | met |
+| Aspect ratio | <= 1.3 | 1.04 | 1.04 | met |
+| SLVT share | <= 35% | 21.6% | 21.8% | met |
+| Signal and supply layers | M1 to M7, supply M8 and M9 | met | M2 to M7 signals, mesh on M8 and M9 | met |
+| Scan shift, four-state run | pass | pass | 8 chains, 10,965 flops; pass | met |
+| Lanes, conv busy share, quantizer | 16 to 32, >= 90%, <= 270 cycles at 32 lanes | 16, 100%, 260.5 | the same | met |
+
+Skew and insertion are `check_targets`' figures, over every register and
+SRAM clock pin of `core_clk` with sign-off's parasitics. Sign-off's own
+`clock_skew_ns` figure, which the configuration does not bound, reads
+67.3 ps (59.5 ps in rel-4); we have not traced which pins it spans.
 
 ## Targets and results: kit-update ECO
 
@@ -139,23 +115,20 @@ frozen final database, timed by sign-off with the updated extraction rules
 | Own targets of the frozen design | as frozen | all pass: core skew 57.9 ps at SS, insertion up to 381.7 ps, SLVT 21.6%, utilization 57.55% | met |
 | Scan shift | pass | 8 chains, 10,977 flops | met |
 
-Stage times of rel-4 at 8 threads, from its databases' times: synthesis to
-detailed placement 16.5 min, clock tree 24.7 min, global route 13.5 min,
-detailed route 48.4 min (peak about 33 GB), repair after routing 4.4 min,
-fill and GDS 2.8 min; frozen sign-off run 34.8 min; ECO build 65.3 min (its
-detailed route 43.8 min, peak 33.0 GB); ECO sign-off run 41.5 min. The
-frozen sign-off again at `31c2452` took 42.6 min at 7 jobs, beside the
-ECO's steps after routing.
+Stage times of rel-5 at 8 threads: the frozen flow 6,869 s (to the final
+database, GDS and views), its sign-off run 1,930 s, `check_targets` 116 s
+and the scan shift 180 s.
 
 Closed: specification, model, RTL, testbench, scan chains, flow to GDS with
-setup and hold repair after routing in both modes, hand-off views for both
-designs, sign-off configuration, the own target checks, routing and DRC,
-clock skew, insertion and slew, hold in `shift`, setup margin for the kit
-update, electrical limits (third attempt, `0df2870`), and the kit-update ECO
-with its own checks. Open: the eight surviving mutants in `signoff/pending`,
-each with its reason (the mutation score itself passes at 86.7%). Signal
-layers and the IR drop are judged by the signoff command itself, the other
-physical targets by `scripts/check_targets.py`.
+setup and hold repair after routing in both modes, hand-off views and
+constraints for both designs, sign-off configuration, the own target checks,
+routing and DRC, clock skew, insertion and slew, power on the workload, hold
+in `shift`, setup margin for the kit update, electrical limits, and the
+kit-update ECO with its own checks at release 1.0 (eco-4). Open: the ECO of
+release 1.1 (eco-5), still running when this was written; the eight surviving mutants in
+`signoff/pending`, each with its reason (the mutation score itself passes at
+86.7%). Signal layers and the IR drop are judged by the signoff command
+itself, the other physical targets by `scripts/check_targets.py`.
 
 ## Use
 
@@ -166,7 +139,7 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `70d2002` passed it in 12 min 38 s at 4 threads, on a machine busy with a clock tree stage |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `c525083` passed it in 14 min 38 s at 4 threads, beside the release run's flow at 8 threads |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |

@@ -138,6 +138,12 @@ proc clock_swap {side} {
     }
     return 0
 }
+# The kit-update ECO keeps the frozen clock tree (the [frozen] table of its
+# sign-off), so there the balance reports the tree and swaps nothing: in
+# release run rel-5 it swapped two gates, which the frozen check refused.
+if {[info exists ::env(NCE_FROZEN)]} {
+    set clock_balance_rounds 0
+}
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     if {$late - $early <= $clock_skew_goal_ps && $late <= $clock_insertion_goal_ps} break
     # The end further from the median first, the late end also while

@@ -171,6 +171,12 @@ derived in *Amazonite-NCE design plan*, section Floorplan, and frozen at RTL
 freeze. Signals use M1 to M7, and the mesh on M8 and M9 is the block's supply
 connection.
 
+Sign-off measures 47.6 mW at TT on the workload of the function bench in
+release 1.1 (71.2 mW in release 1.0), of which 32 mW are the specification's
+figures for the macros, which the limits add. The block's own figure rests
+on the SRAM model for the macros, which has a typical view only, and each
+macro is clocked only in the cycles in which its chip enable is high.
+
 The block holds its static IR drop to 3% within its own grid. Drops add from
 level to level, so the chip's grid down to the block's mesh needs a budget of
 its own, taken from the chip's share of the supply tolerance.
@@ -188,8 +194,9 @@ updated capacitance, so the chip top must time its own wires to the block
 with the updated rules as well. On the frozen layout the new capacitance alone
 took 35.4 ps of setup slack at SS and no hold slack at FF on rel-1 (run record
 *Kit update*, section Cost on rel-1), 19.2 ps of setup slack at SS on
-rel-3b (+88.6 to +69.4 ps, record *Kit-update ECO*), and 17.3 ps on rel-4,
-the release run (+58.9 to +41.6 ps, same record).
+rel-3b (+88.6 to +69.4 ps, record *Kit-update ECO*), 17.3 ps on rel-4,
+release 1.0's run (+58.9 to +41.6 ps, same record), and 18.6 ps on rel-5,
+release 1.1's run (+83.2 to +64.6 ps, record *Power recovery*).
 
 The ECO is a stage of its own on the frozen final database. It changes no
 RTL and none of the frozen design's scripts, so ``make`` still rebuilds the
@@ -243,10 +250,11 @@ Hand-off views
 design into ``build/flow/views``, and ``make handoff`` adds the IR results of
 the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
-frozen set, IR results included, was built in run rel-4, the release run.
-The ECO's set was built by the same run (eco-4) after the ECO's sign-off
-run. The hand-off constraints of both sets were generated afterwards from
-rel-4's databases and views (run record *Hand-off constraints*).
+frozen set of release 1.1, hand-off constraints and IR results included,
+was built in run rel-5, the release run, and the ECO's set by its ECO stage
+(eco-5) after the ECO's sign-off run. Release 1.0's sets came from rel-4 and
+eco-4, with hand-off constraints generated afterwards from their databases
+(run record *Hand-off constraints*).
 
 ========= ======================== ===========================================
 View      File                     Corner and caveats
@@ -308,19 +316,21 @@ The latency is measured on the final database with that corner's SPEF, over
 every flip-flop of the clock, and is written at the head of the file. Under
 on-chip variation sign-off takes the late arrival in setup and the early
 arrival in hold, so each ``-max`` delay carries the mean late latency and
-each ``-min`` delay the mean early one. On rel-4, the release run, these
-were as follows, in ps (run record *Hand-off constraints*).
+each ``-min`` delay the mean early one. On rel-5, release 1.1's run, these
+were as follows, in ps, early / late (rel-4's are in run record *Hand-off
+constraints*).
 
 ========= ============= ============= =============
 Clock     SS            TT            FF
 ========= ============= ============= =============
-core_clk  300.1 / 348.5 227.5 / 263.6 186.9 / 215.9
-apb_pclk  327.0 / 371.5 243.9 / 276.5 197.2 / 223.0
-pcm_clk   330.1 / 377.1 246.3 / 280.9 199.3 / 226.6
+core_clk  309.5 / 360.7 232.5 / 270.0 189.3 / 219.1
+apb_pclk  329.2 / 373.5 244.8 / 277.1 197.1 / 222.5
+pcm_clk   329.9 / 375.7 245.8 / 279.3 198.3 / 224.8
 ========= ============= ============= =============
 
-The latencies at SS are 113 to 151 ps longer than at FF, so one file
-cannot serve every corner. Read with the FF views, the ``func`` file of SS
+The latencies at SS are 120 to 151 ps longer than at FF, so one file
+cannot serve every corner. The figures on rel-4's databases that follow
+show what a file of the wrong corner does. Read with the FF views, the ``func`` file of SS
 asks each output to hold 113 to 130 ps longer than the FF tree makes it.
 Output hold then reads -87.3 ps (``apb_prdata[24]``) where sign-off passes
 with +42.6 ps, and input setup loses 133 ps. The ECO's latencies differ from
@@ -371,3 +381,36 @@ nce_eco func  SS     +71.1        +71.1           +23.0       +23.5
               TT     +701.0       +701.0          +12.8       +12.8
               FF     +754.3       +754.3          +5.6        +5.6
 ======= ===== ====== ============ =============== =========== ==============
+
+The same timing on release 1.1's views (rel-5 and eco-5), run with
+``flow/handoff_timing.tcl`` after the release run, gave these worst slacks
+in ps beside sign-off's. The views agree with sign-off within 1.1 ps in
+setup. In hold the frozen views agree to the tenth, and the ECO's read up to
+1.9 ps more than sign-off (+14.8 against +12.9 ps at SS), which we have not
+traced.
+
+======= ===== ====== ============ =============== =========== ==============
+Design  Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
+======= ===== ====== ============ =============== =========== ==============
+nce     func  SS     +83.2        +83.2           +20.0       +20.0
+              TT     +318.1       +317.0          +14.1       +14.1
+              FF     +380.5       +379.8          +7.5        +7.5
+        shift SS     +646.9       +646.9          +20.0       +20.0
+              TT     +726.6       +726.6          +12.6       +12.6
+              FF     +772.6       +772.6          +5.0        +5.0
+nce_eco func  SS     +64.9        +64.9           +14.8       +12.9
+              TT     +310.0       +308.4          +11.4       +9.8
+              FF     +375.1       +374.4          +8.6        +7.7
+        shift SS     +635.6       +635.6          +14.8       +12.9
+              TT     +718.0       +718.0          +11.4       +9.8
+              FF     +765.9       +765.9          +6.3        +6.3
+======= ===== ====== ============ =============== =========== ==============
+
+In ``shift`` the views of release 1.1 leave 256 endpoints unconstrained in
+OpenSTA, the D pins of ``u_mem``'s ``narrow[0].capture`` register, at every
+corner and in both designs, where release 1.0's views left none (run
+record *Hand-off constraints*) and sign-off's ``constrained`` check finds no
+unconstrained endpoint in either mode. These registers take read data from
+an SRAM, whose clock now passes a clock gate. The cause was not traced; a
+chip top that times ``shift`` from the views should expect these endpoints.
+Sign-off's own ``shift`` timing times their scan inputs.

@@ -917,7 +917,8 @@ skew in eco-4) and for a difference between the flow's extraction and
 sign-off's. In the release run this took 8 swaps and brought the skew from
 78.5 to 49.1 ps at SS and the insertion from 406.9 to 387.5 ps, on the flow's
 extraction (record *Power recovery*, sections Clock balance after routing
-and Release run).
+and Release run). The kit-update ECO keeps the frozen tree, so the balance
+swaps nothing there.
 
 We hold each tree to the budgets below, measured at SS and FF over every
 register clock pin and SRAM clock pin of the clock, with propagated clocks and

@@ -271,3 +271,62 @@ rest, against ``u_mem`` 25.77, ``u_array`` 7.69, top level 4.53 and
 Sign-off's own ``clock_skew_ns`` figure, which the configuration does not
 bound, read 67.3 ps here and on r11-1s, and 59.5 ps in rel-4. It did not
 move with the balance, and we have not traced which pins it spans.
+
+The ECO of the release run
+--------------------------
+
+rel-5's ECO (eco-5) built in 2,287 s: 77 cells added, 13 resized, 4 moved
+and 169 nets routed again with the wires of 73,622 frozen nets kept, 0
+markers; the update cost 18.6 ps at SS (+83.2 to +64.6 ps before repair).
+Its sign-off then failed ``frozen``, with every other check that had run
+passing when the run was stopped::
+
+    FAIL  frozen       5 of 6 items passed, 220 s
+            fail clock_tree: 2 changes: u_mem.u_east_gate.u_icg_3 (was ICGx5_ASAP7_75t_L ..., is ICGx5_ASAP7_75t_SL ...),
+            u_mem.u_value.u_clock_gate.u_icg (was ICGx5_ASAP7_75t_L ..., is ICGx5_ASAP7_75t_SL ...)
+
+The ECO runs the frozen design's post-route stage, and the clock balance
+there had swapped two gates in the ECO too, while the ECO keeps the frozen
+clock tree. ``051b536`` runs the balance in the frozen design only. In
+rel-5's build folder at ``051b536`` the frozen post-route stage ran again
+and wrote a database with rel-5's SHA-256, so the frozen final database did
+not change. The ECO half of ``scripts/signoff.sh`` then ran again (eco-5,
+from the ECO's post-route stage on; its repair and route were up to date):
+the balance reported the ECO's tree and swapped nothing (51.2 ps, 393.5 ps
+at SS on the flow's extraction), the ECO's sign-off gave SIGNOFF PASS with
+29 checks, ``frozen`` among them (0 clock tree changes), and ``check_eco``
+and the ECO's scan shift passed.
+
+================================ ========== ============== ==========
+Figure                           eco-4      eco-5          Limit
+================================ ========== ============== ==========
+``power_mw``                     71.4       47.79          60.0
+Standard cells                   14.96      13.21          13.3
+SRAM models                                 2.58
+Clock network (sign-off)                    4.13
+Flip-flops and latches                      3.88
+Other logic                                 5.20
+Leakage, inside the rows above              1.54
+Setup at SS, func                +71.1      +64.9          0
+Hold at FF, func and shift       +5.6, +5.6 +7.7, +6.3     0
+Static IR drop                   1.89%      1.06%          3%
+core_clk skew at SS, FF          57.9       51.2, 42.3     60
+core_clk insertion at SS         381.7      393.5          400
+Worst slew at SS                 0.274 ns   0.297 ns       0.32 ns
+Clock slew at TT                            58.7 ps        60 ps
+================================ ========== ============== ==========
+
+The ECO added 0.17 mW of standard-cell power (0.20 mW in eco-4) and 2.1 ps
+of skew at SS (2.2 ps in eco-4), which leaves 0.09 mW under the cell limit.
+eco-4's cell figure is rel-4's 14.76 mW and the 0.20 mW that eco-4 added.
+
+Open
+----
+
+Both power targets and every target of release 1.0 are met in both designs.
+The two verdicts come from one build folder at two commits (``c525083`` for
+the frozen half, ``051b536`` for the ECO half), not from one clean run; the
+flows of the two commits differ only in the ECO's clock balance, and the
+frozen database was shown to be the same. The delay buffers of the early
+groups (0.63 mW in rel-5) are the largest part of the clock network that no
+attempt has removed yet.

@@ -53,6 +53,7 @@ r11-2     c3b58c7  b312558 8       detail route  +61.9  0     not    0         n
 vt-1      c3b58c7  c525083 4       repair after  +88.8  0     +2.0   0         not    not read  *Power recovery*
                                    routing                    (flow)           run
 rel-5     c3b58c7  c525083 8       sign-off      +83.2  0     +5.0   0         0+0    10,031    *Power recovery*
+eco-5     c3b58c7  051b536 8       sign-off      +64.9  0     +6.3   0         0+0    10,038    *Power recovery*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
@@ -81,7 +82,11 @@ For grt-b1 the slacks are the global route's before its repair. r11-1s is the wh
 the configuration of ``c525083``; it failed only ``record``. r11-2 ended with
 the working session during detailed routing; its setup slack is the global
 route's. vt-1 ran the repair after routing of ``c525083`` on r11-1's detailed
-route database and extraction. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+route database and extraction. rel-5 is release 1.1's run from an empty
+build folder at ``c525083``; its ECO's sign-off failed ``frozen`` on two
+clock gates that the clock balance swapped, and eco-5 is the ECO half run
+again in the same folder at ``051b536`` (record *Power recovery*, section
+Release run). Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

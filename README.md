@@ -15,18 +15,36 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
-**Release 1.1** (power recovery) has its figures from run rel-5, the release
-run, and its ECO eco-5. The frozen design is signed off:
+**Release 1.1** (power recovery, tag `release-1.1`) has its figures from
+run rel-5, the release run, and its ECO eco-5. Both designs are signed off
+and meet both power targets:
 
 - Frozen design (installed kit): **SIGNOFF PASS**, 28 checks passing, in
-  rel-5's `make signoff` itself, with every own script of the frozen design
-  passing.
-- Kit-update ECO (updated kit): the ECO stage of rel-5 was still running when this was written; its
-  figures below are still release 1.0's (eco-4).
+  rel-5's `make signoff` itself at `c525083`, with every own script of the
+  frozen design passing.
+- Kit-update ECO (updated kit): **SIGNOFF PASS**, 29 checks passing,
+  `frozen` among them, with every own script of the ECO passing, in the
+  ECO half of `make signoff` run again in rel-5's build folder at
+  `051b536` (below).
 
 How the release run was made: one `make signoff THREADS=8`, from an empty
 build folder in a clean clone of `c525083`, started at 13:55 UTC. The
-frozen flow took 6,869 s and its sign-off 1,930 s.
+frozen flow took 6,869 s and its sign-off 1,930 s; `check_targets`, the scan
+shift and the four-state run passed. The ECO's build passed (2,287 s, its
+detailed route keeping 73,622 frozen nets' wires and routing 169), but its
+sign-off failed `frozen`: the new clock balance after routing had also run in
+the ECO and swapped two clock gates to SLVT, which the ECO's frozen clock
+tree forbids. `051b536` runs the balance in the frozen design only and
+changes nothing else. In the same build folder, at `051b536`, the frozen
+post-route stage ran again and wrote a database identical to rel-5's (same
+SHA-256), so the frozen final database, its sign-off and its checks stand;
+the ECO half of `scripts/signoff.sh` (`check_kit`, `make eco`, the ECO's
+sign-off run, its views, `check_eco` and its scan shift) then ran from the
+ECO's post-route stage on and passed every step, ending at 18:20 UTC. So
+release 1.1 has no single clean-checkout run in which both verdicts pass;
+each verdict comes from a run of the commit that the tag holds, in one build
+folder. The tag is on the commit that adds this paragraph, whose flow,
+constraints and configuration equal `051b536`'s.
 
 What changed since release 1.0 (record *Power recovery* for the figures):
 
@@ -98,36 +116,49 @@ SRAM clock pin of `core_clk` with sign-off's parasitics. Sign-off's own
 
 ## Targets and results: kit-update ECO
 
-Figures are from run eco-4, the ECO stage of rel-4's `make signoff` on its
-frozen final database, timed by sign-off with the updated extraction rules
-(records *Kit-update ECO* and *Release 1.0* under `runs/`).
+Figures are from eco-5, the ECO on rel-5's frozen final database, timed by
+sign-off with the updated extraction rules (record *Power recovery*, section
+Release run), beside eco-4's of release 1.0.
 
-| Target | Limit | Measured (eco-4) | State |
-|---|---|---|---|
-| Banned cells | none in the netlist | 0 of 72,217 cells (183 banned cells, 61 per Vt); 0 in the frozen netlist | met |
-| Outline, pins, ports, logic, clock tree | as frozen | sign-off `frozen` check passes: 62 cells added, 18 resized, 2 moved | met |
-| Macro places and orientations | as frozen | all 10 | met |
-| Setup, `func`, SS | >= 0 | +71.1 ps (the update cost 17.3 ps: +58.9 to +41.6 ps before repair) | met |
-| Hold, `func` and `shift`, every corner | >= 0 | func +23.5, +16.6, +5.6 ps; shift +23.4, +12.8, +5.6 ps (SS, TT, FF) | met |
-| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.274 ns at SS | met |
-| Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 markers, 0 deck violations | met |
-| Static IR drop | <= 3% per rail | 1.89% at 71.4 mW | met |
-| Own targets of the frozen design | as frozen | all pass: core skew 57.9 ps at SS, insertion up to 381.7 ps, SLVT 21.6%, utilization 57.55% | met |
-| Scan shift | pass | 8 chains, 10,977 flops | met |
+| Target | Limit | 1.0 (eco-4) | 1.1 (eco-5) | State |
+|---|---|---|---|---|
+| Sign-off power on the workload | <= 60.0 mW | 71.4 mW | 47.8 mW | met |
+| Standard-cell power | <= 13.3 mW | 14.96 mW (eco-4 added 0.20) | 13.21 mW (0.17 added) | met, 0.09 mW to spare |
+| Banned cells | none in the netlist | 0 of 72,217 cells | 0 of 71,456 cells (183 banned cells) | met |
+| Outline, pins, ports, logic, clock tree | as frozen | `frozen` passes: 62 added, 18 resized, 2 moved | `frozen` passes: 77 added, 13 resized, 4 moved, 0 clock tree changes | met |
+| Macro places and orientations | as frozen | all 10 | all 10 | met |
+| Setup, `func`, SS | >= 0 | +71.1 ps (update cost 17.3 ps) | +64.9 ps (update cost 18.6 ps: +83.2 to +64.6 ps before repair) | met |
+| Hold, `func`, SS, TT, FF | >= 0 | +23.5, +16.6, +5.6 ps | +12.9, +9.8, +7.7 ps | met |
+| Hold, `shift`, SS, TT, FF | >= 0 | +23.4, +12.8, +5.6 ps | +12.9, +9.8, +6.3 ps | met |
+| Slew, capacitance, fanout | kit limits | no pin over; worst slew 0.274 ns | no pin over; worst slew 0.297 ns at SS | met |
+| Clock slew at TT | <= 60 ps | met | 58.7 ps | met |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass | pass; 0 markers, 0 deck violations | met |
+| Static IR drop | <= 3% per rail | 1.89% at 71.4 mW | 1.06% at 47.8 mW | met |
+| core_clk skew and insertion | 60 ps, 400 ps | 57.9 ps, 381.7 ps | 51.2 ps at SS (42.3 at FF), insertion up to 393.5 ps | met |
+| Own targets of the frozen design | as frozen | all pass | all pass: SLVT 21.8%, utilization 57.28% | met |
+| Scan shift | pass | 8 chains | 8 chains, 10,965 flops | met |
 
 Stage times of rel-5 at 8 threads: the frozen flow 6,869 s (to the final
-database, GDS and views), its sign-off run 1,930 s, `check_targets` 116 s
-and the scan shift 180 s.
+database, GDS and views; detailed route 36 min at a peak of 32.8 GB),
+its sign-off run 1,930 s, `check_targets` 116 s, the scan shift 180 s; the
+first ECO build 2,287 s. At `051b536`: the ECO from its post-route stage
+518 s, its sign-off run 2,011 s, its views 412 s, `check_eco` 112 s and its
+scan shift 145 s.
 
 Closed: specification, model, RTL, testbench, scan chains, flow to GDS with
 setup and hold repair after routing in both modes, hand-off views and
 constraints for both designs, sign-off configuration, the own target checks,
 routing and DRC, clock skew, insertion and slew, power on the workload, hold
 in `shift`, setup margin for the kit update, electrical limits, and the
-kit-update ECO with its own checks at release 1.0 (eco-4). Open: the ECO of
-release 1.1 (eco-5), still running when this was written; the eight surviving mutants in
+kit-update ECO with its own checks. Open: the eight surviving mutants in
 `signoff/pending`, each with its reason (the mutation score itself passes at
-86.7%). Signal layers and the IR drop are judged by the signoff command
+86.7%). Listed weaknesses: release 1.1's two verdicts come from one build
+folder at two commits, not from one clean run (above); the standard cells of
+the ECO are 0.09 mW under their limit, and the clock slew at TT 1.3 ps; in
+`shift`, OpenSTA on the views alone leaves 256 D pins of `u_mem`'s
+`narrow[0]` capture register unconstrained, where sign-off's `constrained`
+check finds none (integration notes, section Hand-off constraints; not
+traced). Signal layers and the IR drop are judged by the signoff command
 itself, the other physical targets by `scripts/check_targets.py`.
 
 ## Use

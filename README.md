@@ -170,7 +170,7 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `c525083` passed it in 14 min 38 s at 4 threads, beside the release run's flow at 8 threads |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `b148d54` (the release 1.1 tag's flow) passed it in 12 min 7 s at 8 threads with an empty HOME |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |

@@ -147,6 +147,7 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/nce_eco
 
 .PHONY: eco_handoff
 eco_handoff: eco_views
+	$(MAKE) --no-print-directory eco_handoff_timing
 	test -f $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv -a -f $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv
 	mkdir -p $(ECO)/views/ir
 	cp $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv $(ECO)/views/ir/

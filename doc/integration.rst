@@ -347,12 +347,16 @@ in the budget that the file of the same corner gives. The model keeps
 ``scan_en`` and ``scan_in`` free in ``func``, so it has arcs for them that
 the hand-off constraints hold constant.
 
-OpenSTA needs one change to the kit's Liberty for ``shift``. With
+OpenSTA needs two changes to the kit's Liberty for ``shift``. With
 ``scan_en`` held at 1 it takes a clock gate's unconditional CLK to GCLK arc
 for the default of the gate's conditional fall arc and disables it, so no
 rising edge passes a clock gate and every gated register goes unclocked.
-``make handoff_liberty`` writes a copy of the kit's sequential Liberty in
-which that one arc has no condition (``flow/handoff_liberty.py``). Both the
+And since the kit gives ``GCLK`` no function, OpenSTA closes a gate whose
+enable is held at 0 whatever its test enable. In ``shift`` that stops the
+clock of all ten SRAMs, whose gates follow the chip enable that
+``scan_mode`` holds low. ``make handoff_liberty`` writes a copy of the kit's
+sequential Liberty in which that one arc has no condition and ``GCLK`` has
+the function ``CLK * (ENA + SE)`` (``flow/handoff_liberty.py``). Both the
 generator and the timing check below read it, and a chip top that times
 ``shift`` in OpenSTA needs the same.
 
@@ -384,7 +388,7 @@ nce_eco func  SS     +71.1        +71.1           +23.0       +23.5
 
 The same timing on release 1.1's views (rel-5 and eco-5), run with
 ``flow/handoff_timing.tcl`` after the release run, gave these worst slacks
-in ps beside sign-off's. The views agree with sign-off within 1.1 ps in
+in ps beside sign-off's. The views agree with sign-off within 1.6 ps in
 setup. In hold the frozen views agree to the tenth, and the ECO's read up to
 1.9 ps more than sign-off (+14.8 against +12.9 ps at SS), which we have not
 traced.
@@ -406,11 +410,15 @@ nce_eco func  SS     +64.9        +64.9           +14.8       +12.9
               FF     +765.9       +765.9          +6.3        +6.3
 ======= ===== ====== ============ =============== =========== ==============
 
-In ``shift`` the views of release 1.1 leave 256 endpoints unconstrained in
-OpenSTA, the D pins of ``u_mem``'s ``narrow[0].capture`` register, at every
-corner and in both designs, where release 1.0's views left none (run
-record *Hand-off constraints*) and sign-off's ``constrained`` check finds no
-unconstrained endpoint in either mode. These registers take read data from
-an SRAM, whose clock now passes a clock gate. The cause was not traced; a
-chip top that times ``shift`` from the views should expect these endpoints.
-Sign-off's own ``shift`` timing times their scan inputs.
+With a Liberty copy that lacks the ``GCLK`` function, as release 1.1's
+did, the views leave 256 endpoints unconstrained in ``shift`` at every
+corner and in both designs. They are the D pins of ``u_mem``'s two
+activation capture registers, which only the SRAMs drive (run record
+*Hand-off views in shift*). With the present copy, release 1.1's views leave
+no unconstrained endpoint in either mode, and the worst slacks above stay
+as they are. ``shift`` from the views then also times the SRAM inputs and
+read paths, which sign-off's own ``shift`` timing leaves out because it
+sees the SRAM gates closed. Their least hold there is +12.1 ps at FF
+(+11.1 ps in the ECO). The timing check fails on any unconstrained endpoint,
+and the generator stops when a clock gate that ``scan_en`` holds open
+passes no clock.

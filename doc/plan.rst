@@ -939,6 +939,22 @@ than the 40 ps margin. The insertion limit is what the chip top has to balance
 against its own registers at the block's clock pins. The two slow clocks have
 nanoseconds of slack, so their skew limit only guards the hold side.
 
+Sign-off's own skew figure (``clock_skew_ns``) is the widest spread of any
+one clock at any corner. It counts the clock pins of the flip-flops and of
+the two scan lockup latches, and leaves the SRAM clock pins out. In rel-5 it
+read 67.3 ps (67.1 ps in eco-5), and that is ``pcm_clk`` at SS in both
+modes, from ``u_framer/u_fifo/g_word[0].value[3]`` at 349.8 ps to the lockup
+latch ``scan_lockup_0_0`` at 417.1 ps. The latch is open while its clock is
+low, and its figure is the mean arrival of the falling edge. Timed on
+rel-5's views at SS, the falling edge reaches the latch 59.7 ps after the
+rising one, 47 ps of it in the chain of delay buffers ahead of the tree's
+root. The latch hangs on the same leaf buffer as the read pointer
+synchronizers, and its rising edge arrives within 1 ps of theirs. Without
+it ``pcm_clk`` spreads 9.0 ps at SS, and ``core_clk`` 44.8 ps over its
+flip-flops and its own lockup latch. So the figure lies above 60 ps because
+it is taken on ``pcm_clk``, whose limit is 100 ps, and on a falling-edge
+sink. The latch's own hold check passed in rel-5 with +42.2 ps at SS.
+
 Port budgets
 ------------
 

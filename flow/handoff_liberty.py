@@ -1,4 +1,4 @@
-"""Kit sequential Liberty with unconditional clock-gate arcs, for scan shift in OpenSTA."""
+"""Kit sequential Liberty with clock gates that OpenSTA times as in silicon, for scan shift."""
 
 import argparse
 import collections
@@ -13,6 +13,13 @@ import sys
 CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 ARC = "timing_type : combinational_fall;"
 
+# Without a function on GCLK, OpenSTA sets the output of a clock gate to 0
+# whenever ENA is 0 and never looks at SE, so a gate whose enable is held low
+# while scan_en holds it open stops the clock. The SRAM gates are such gates in
+# shift. GCLK gets the gate's logic as seen at the rising clock edge.
+GATED_CLOCK_PIN = re.compile(r"\s*pin\s*\(\s*\"?GCLK\"?\s*\)\s*\{")
+GATED_CLOCK_FUNCTION = '      function : "(CLK * (ENA + SE))";\n'
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -25,6 +32,7 @@ def main():
     cell = None
     gates = set()
     dropped = collections.Counter()
+    functions = collections.Counter()
     for index, line in enumerate(lines):
         match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)", line)
         if match:
@@ -35,12 +43,17 @@ def main():
             dropped[cell] += 1
             continue
         kept.append(line)
+        if cell in gates and GATED_CLOCK_PIN.match(line):
+            kept.append(GATED_CLOCK_FUNCTION)
+            functions[cell] += 1
 
     if not gates or set(dropped) != gates or set(dropped.values()) != {1}:
         sys.exit(f"{args.source}: clock gates {sorted(gates)}, conditions dropped {dict(dropped)}")
+    if set(functions) != gates or set(functions.values()) != {1}:
+        sys.exit(f"{args.source}: clock gates {sorted(gates)}, GCLK functions added {dict(functions)}")
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("".join(kept))
-    print(f"{args.output}: condition dropped from the GCLK fall arc of {len(gates)} clock gates")
+    print(f"{args.output}: condition dropped from the GCLK fall arc and GCLK function added in {len(gates)} clock gates")
 
 
 if __name__ == "__main__":

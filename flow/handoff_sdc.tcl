@@ -13,8 +13,8 @@ proc project_path {path} {
 }
 
 # Liberty of this corner alone
-# The sequential cells come from the copy with unconditional clock-gate
-# arcs, which shift mode needs (flow/handoff_liberty.py).
+# The sequential cells come from the copy whose clock gates OpenSTA times as
+# in silicon, which shift mode needs (flow/handoff_liberty.py).
 set sequential_dir $::env(NCE_SEQ_LIBERTY)
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
@@ -182,6 +182,19 @@ foreach record $records {
         }
     }
 }
+
+# Clock gates held open by scan_en
+# Without the output function that flow/handoff_liberty.py gives the clock
+# gates, OpenSTA closes a gate whose enable is 0 even where its test enable
+# is 1, and in shift that stops the clock of every SRAM.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set name [get_full_name $gate]
+    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"
+        && [sta::pin_sim_logic_value [get_pins $name/GCLK]] eq "0"} {
+        error "clock gate $name passes no clock though its test enable is 1: $sequential_dir is not the copy that flow/handoff_liberty.py writes"
+    }
+}
+
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
@@ -308,8 +321,9 @@ puts $file "# the flip-flops of this database at $corner, and hold for nothing e
 puts $file "#"
 puts $file "# OpenSTA reads the kit's sequential cells from the copy that"
 puts $file "# flow/handoff_liberty.py writes, with no condition on the clock gates' fall"
-puts $file "# arc. With the kit's own files and scan_en held at 1, it passes no rising"
-puts $file "# edge through a clock gate."
+puts $file "# arc and a function on their output. With the kit's own files and scan_en"
+puts $file "# held at 1, it passes no rising edge through a clock gate, and no edge at"
+puts $file "# all through a gate whose enable is also held at 0 (the SRAM gates in shift)."
 puts $file "#"
 puts $file "#   clock        mean  early   late  flip-flops  earliest  latest"
 foreach line $latency_table { puts $file $line }

@@ -7,10 +7,10 @@ set report_dir $::env(NCE_REPORTS)
 file mkdir $report_dir
 
 # Liberty of the installed kit and of the SRAM macros, this corner alone
-# The sequential cells come from NCE_SEQ_LIBERTY: the copy with unconditional
-# clock-gate arcs (flow/handoff_liberty.py), or the kit's own files. The kit's
-# Liberty warns of timing groups on output ports (STA 1212), as in the kit's
-# own suppressions file, which is written for OpenROAD.
+# The sequential cells come from NCE_SEQ_LIBERTY: the copy whose clock gates
+# OpenSTA times as in silicon (flow/handoff_liberty.py), or the kit's own
+# files. The kit's Liberty warns of timing groups on output ports (STA 1212),
+# as in the kit's own suppressions file, which is written for OpenROAD.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sequential_dir $::env(NCE_SEQ_LIBERTY)
 suppress_msg 1212
@@ -119,3 +119,8 @@ set report [open $base.txt a]
 puts $report $summary
 close $report
 puts $summary
+
+# Every endpoint constrained
+if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained endpoints in $mode at $corner, first [lindex $unconstrained 0] ([file tail $base.txt])"
+}

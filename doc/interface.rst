@@ -122,3 +122,74 @@ APB access after ``apb_presetn`` rises        The first access that can start af
 ``pcm_ready`` after ``pcm_rst_n`` rises       Rises no earlier than the third ``pcm_clk``
                                               edge.
 ============================================= =============================================
+
+ERROR_CTRL in the metal-only ECO
+================================
+
+Release 1.2 adds one register, made in metal on spare cells of the tape-out
+database. It is present only in the metal-only ECO's design
+(``nce_metal_eco``). The base ``nce`` and the kit-update ECO ``nce_eco`` keep
+the register map above, in which 0x024 is unmapped. ID reads the same in all
+three designs.
+
+======= ================ ==== ======================================================
+Address Register         Type Fields
+======= ================ ==== ======================================================
+0x024   ERROR_CTRL       RW   0 STOP_ON_TAG_ERROR
+======= ================ ==== ======================================================
+
+===== =================== ==== ===== ================================================
+Bits  Field               Type Reset Meaning
+===== =================== ==== ===== ================================================
+0     STOP_ON_TAG_ERROR   RW   0     a PCM tag error also clears CTRL.RUN
+31:1  reserved            RO   0     read 0, writes ignored
+===== =================== ==== ===== ================================================
+
+Reads and writes of 0x024 end without ``apb_pslverr``, like those of every
+other mapped register, and a write sets bit 0 only when ``apb_pstrb[0]`` is
+high. The register resets to 0 with the rest of the core side, and while the
+core is in reset an access to it ends with ``apb_pslverr`` as any other does.
+
+With STOP_ON_TAG_ERROR at 0, its reset value, the block behaves exactly as
+``nce`` does. With it at 1, every PCM tag error sets IRQ_STATUS.PCM_TAG_ERROR
+as before and, in the same core cycle, clears CTRL.RUN. This happens for each
+tag error, also when PCM_TAG_ERROR is already set, and whatever IRQ_ENABLE
+holds. The clear has exactly the effect of a software write of RUN = 0:
+
+* the frame in progress finishes, with its four code words and the
+  FRAME_COUNT and FRAME_DONE of its end;
+* the loader goes on fetching while that frame runs, and after it stops
+  once the load in progress is done;
+* no new frame starts, so a complete frame buffer waits (STATUS.WAITING
+  reads 1) until software sets RUN again.
+
+The tag error itself still drops the frame being filled, and the framer waits
+for tag 0 as in ``nce``. Software sees PCM_TAG_ERROR set and CTRL.RUN reading
+0, and restarts the encoder by clearing PCM_TAG_ERROR and writing RUN = 1. The
+loader then goes on from where it stopped, so the weight stream continues in
+its usual order, and waiting frames start as usual.
+
+For example, with STOP_ON_TAG_ERROR set, a tag 3 in place of tag 2 in the
+samples of frame 5 while frame 4 runs gives frame 4's four code words and
+FRAME_COUNT 5, then CTRL reads 0 and the samples of frame 5 taken so far are
+dropped. The framer
+goes on filling buffers from the next tag 0 and stops taking samples once
+both are full. After RUN = 1 the first of them is encoded as frame 5.
+
+======================================== ===============================================
+Case                                     Outcome
+======================================== ===============================================
+CTRL write in the core cycle of a tag    The error wins: RUN is 0 after that cycle,
+error, with STOP_ON_TAG_ERROR set        whatever value was written.
+CTRL write of RUN = 1 in a later core    RUN is set again and frames resume.
+cycle than the error
+ERROR_CTRL write in the core cycle of a  The error is judged by the bit's value before
+tag error                                the write.
+======================================== ===============================================
+
+Both a CTRL write and a tag error cross from another clock (``apb_pclk`` and
+``pcm_clk``) with a latency that this page leaves open, so at the ports the
+order of a RUN = 1 write and a nearby tag error is free. Whichever order
+occurs, CTRL.RUN and the frames agree: if RUN reads 1 afterwards, waiting
+frames start, and if it reads 0, none starts. The same-cycle rule is seen
+only inside the register file.

@@ -41,7 +41,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci all kit synth floorplan grid scan global_place stitch resize detail_place place cts global_route detail_route route post_route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE
+.PHONY: ci all kit synth floorplan grid scan global_place spares stitch resize detail_place place cts global_route detail_route route post_route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE
 all: finish check_floorplan image views
 
 # Kit copy
@@ -108,7 +108,14 @@ $(FLOW)/global_place.stamp: $(FLOW)/scan.odb FORCE
 $(FLOW)/global_place.odb: $(FLOW)/global_place.stamp
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
 
-$(FLOW)/stitch.stamp: $(FLOW)/global_place.odb FORCE
+# Spare cells after global placement, so that they go where there is room
+$(FLOW)/spares.stamp: $(FLOW)/global_place.odb FORCE
+	$(call stamp,flow/spares.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+
+$(FLOW)/spares.odb: $(FLOW)/spares.stamp
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log
+
+$(FLOW)/stitch.stamp: $(FLOW)/spares.odb FORCE
 	$(call stamp,flow/stitch.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
 
 $(FLOW)/stitch.odb: $(FLOW)/stitch.stamp
@@ -127,6 +134,7 @@ $(FLOW)/detail_place.odb: $(FLOW)/detail_place.stamp
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/detail_place.log
 
 global_place: $(FLOW)/global_place.odb
+spares: $(FLOW)/spares.odb
 stitch: $(FLOW)/stitch.odb
 resize: $(FLOW)/resize.odb
 detail_place: $(FLOW)/detail_place.odb
@@ -204,8 +212,8 @@ views: $(FLOW)/views/nce.lef
 HANDOFF_MODES := func shift
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/nce_$(mode)_$(corner).sdc))
 
-# Sequential Liberty of the installed kit with unconditional clock-gate arcs,
-# for the latencies and the timing of scan shift in OpenSTA
+# Sequential Liberty of the installed kit whose clock gates OpenSTA times as in
+# silicon, for the latencies and the timing of scan shift
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SEQ_LIBERTY := $(BUILD)/handoff_liberty
 SEQ_LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach vt,LVT RVT SLVT,$(SEQ_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -241,7 +249,9 @@ handoff_timing: $(HANDOFF_TIMING)
 SIGNOFF_OUT ?= $(BUILD)/signoff/nce
 
 .PHONY: handoff
+# The views are timed alone in OpenSTA before they are handed off.
 handoff: views
+	$(MAKE) --no-print-directory handoff_timing
 	test -f $(SIGNOFF_OUT)/ir/VDD.voltage.csv -a -f $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	mkdir -p $(FLOW)/views/ir
 	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(FLOW)/views/ir/
@@ -316,4 +326,4 @@ check_targets_selftest:
 .PHONY: four_state
 four_state:
 	scripts/four_state.sh
-include eco.mk
+include eco.mk patch.mk

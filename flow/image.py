@@ -12,6 +12,7 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--routed", action="store_true", help="draw the signal wires of M2 to M7 as well")
+parser.add_argument("--spares", action="store_true", help="mark the spare cells in red")
 args = parser.parse_args()
 
 platform = os.environ["PLATFORM_DIR"]
@@ -25,6 +26,7 @@ lefdef.lef_files = (
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.produce_obstructions = True
+lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
 
 view = lay.LayoutView()
@@ -50,6 +52,20 @@ if args.routed:
              ("M5", "#ffbb78"), ("M6", "#ff9896"), ("M7", "#c5b0d5")]
     styles = [(layer, color, 0) for layer, color in wires] + [style for style in styles if style[0] != "OUTLINE"]
 layout = view.cellview(index).layout()
+
+# Spare cells, each a box on a layer of its own, drawn over the outlines
+if args.spares:
+    top = view.cellview(index).cell
+    spare_layer = layout.layer(db.LayerInfo(1000, 0, "SPARE"))
+    spares = 0
+    for instance in top.each_inst():
+        if str(instance.property("name")).startswith("spare_"):
+            top.shapes(spare_layer).insert(instance.bbox().enlarged(200, 200))
+            spares += 1
+    if not spares:
+        raise SystemExit(f"{args.def_file} has no spare cell")
+    styles.append(("SPARE", "#d62728", 0))
+
 for name, color, dither in styles:
     for layer_index in layout.layer_indexes():
         if layout.get_info(layer_index).name != name:

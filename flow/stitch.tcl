@@ -1,7 +1,7 @@
 # Scan chains: every SDFH on one of the chains, stitched by location
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $flow_dir/global_place.odb
+read_db $flow_dir/spares.odb
 setup_design
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -105,10 +105,15 @@ puts "[llength $first_stages] synchronizer first stages in [llength [lsort -uniq
 set core [$block getCoreArea]
 set strip_height [expr {round($scan_strip_height * [$block getDbUnitsPerMicron])}]
 set groups [dict create]
+set spare_groups [dict create]
 foreach inst $flops {
     set box [$inst getBBox]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+    set net [[$inst findITerm CLK] getNet]
+    if {[string match spare_g*_clk [$net getName]]} {
+        dict lappend spare_groups [$net getName] $inst
+        continue
+    }
+    dict lappend groups [$net getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
 }
 set keys {}
 dict for {net members} $groups {
@@ -150,11 +155,65 @@ foreach key $keys {
     }
 }
 
+# Spare flop groups at chain ends
+# A spare group's gate is closed in function, so a register after the group
+# would have no timed scan input there. Each group therefore ends a chain,
+# whose last link goes to the scan_out gate, which scan_mode holds low in
+# function. A group goes to the core_clk chain whose end, cut without the
+# spares, lies nearest to it.
+set total [expr {[llength $order] + [llength [concat {*}[dict values $spare_groups]]]}]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend lengths [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+}
+set ends {}
+set start -1
+foreach length $lengths {
+    incr start $length
+    set last [lindex $order [expr {min($start, [llength $order] - 1)}]]
+    lappend ends $last
+}
+set spare_chain [dict create]
+dict for {net members} $spare_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set best -1
+    set best_distance Inf
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set last [lindex $ends $chain]
+        if {$chain in [dict values $spare_chain] || [dict get $domain $last] ne "core_clk"} continue
+        lassign [$last getLocation] last_x last_y
+        set distance [expr {abs($last_x - $x) + abs($last_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $chain
+        }
+    }
+    if {$best < 0} {
+        error "no chain ends on core_clk for the spare group on $net"
+    }
+    dict set spare_chain $net $best
+    puts [format "spare group on %s ends chain %d, %.1f um from its last register" $net $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Cut into chains within one flop of each other
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {[llength $order] / $scan_chains + ($chain < [llength $order] % $scan_chains)}]
+    set spares {}
+    dict for {net group} $spare_chain {
+        if {$group == $chain} {
+            set spares [dict get $spare_groups $net]
+        }
+    }
+    set length [expr {[lindex $lengths $chain] - [llength $spares]}]
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
@@ -172,7 +231,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [lreplace $members $k $k [lindex $members $last]]
         set members [lreplace $members $last $last $candidate]
     }
-    lappend chains $members
+    lappend chains [concat $members $spares]
 }
 
 # Stitching

@@ -429,17 +429,31 @@ def check_chain_ends(scan):
     return f"no chain ends on one of {len(stages)} synchronizer first stages"
 
 
+# A spare group's clock gate takes scan_en on its enable, with its test enable
+# tied low, since OpenSTA takes a gate whose enable is held at 0 as closed.
+SPARE_GATE = re.compile(r"^spare_g\d+_gate(_\d+)?$")
+
+
 def check_scan_enable(block):
     count = 0
+    spare_gates = 0
     for inst in block.getInsts():
         master = master_name(inst)
         if not (SCAN_FLOP.match(master) or master.startswith("ICG")):
             continue
-        driver, inverters = through_buffers(inst.findITerm("SE"))
+        pin = "SE"
+        if master.startswith("ICG") and SPARE_GATE.match(inst.getName()):
+            pin = "ENA"
+            test_enable = inst.findITerm("SE").getNet()
+            drivers = [iterm for iterm in test_enable.getITerms() if iterm.isOutputSignal()] if test_enable else []
+            if len(drivers) != 1 or not master_name(drivers[0].getInst()).startswith("TIELO"):
+                raise Failure(f"{inst.getName()}/SE of a spare clock gate is not tied low")
+            spare_gates += 1
+        driver, inverters = through_buffers(inst.findITerm(pin))
         if not isinstance(driver, odb.dbBTerm) or driver.getName() != "scan_en" or inverters % 2:
-            raise Failure(f"{inst.getName()}/SE is not on scan_en")
+            raise Failure(f"{inst.getName()}/{pin} is not on scan_en")
         count += 1
-    return f"SE of {count} scan flops and clock gates on scan_en"
+    return f"SE of {count - spare_gates} scan flops and clock gates and ENA of {spare_gates} spare clock gates on scan_en"
 
 
 def run_checks(floorplan, placed, settings, legal=True):

@@ -37,7 +37,8 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # The entries below follow signoff/nce.toml and must be kept equal to it:
 # modes, macros, scan, retimed registers, allowed cells and inputs,
-# crossings, the extra bench, power and coverage exclusions.
+# crossings, the extra bench, power and coverage exclusions. The second extra
+# bench is this design's own.
 
 # Modes
 
@@ -175,6 +176,13 @@ reason = "closing reports of the core reset from pcm_clk and apb_pclk back into 
 top = "nce_reset_load_tb"
 files = ["$patched/tb/nce_tb_apb_master.sv", "$patched/tb/nce_tb_pcm_source.sv", "$patched/tb/nce_tb_weight_dma.sv", "$patched/tb/nce_tb_packetizer.sv", "$patched/tb/extra/nce_reset_load_tb.sv"]
 plusargs = ["+case=workload +seed=1", "+case=edge +seed=2"]
+
+# ERROR_CTRL at the ports: the register, a stop on a PCM tag error with the
+# frames held and resumed, the bit clear, and RUN written across an error
+[[extra_bench]]
+top = "nce_error_ctrl_tb"
+files = ["$patched/tb/nce_tb_apb_master.sv", "$patched/tb/nce_tb_pcm_source.sv", "$patched/tb/nce_tb_weight_dma.sv", "$patched/tb/nce_tb_packetizer.sv", "$patched/tb/extra/nce_error_ctrl_tb.sv"]
+plusargs = ["+test=regs", "+test=stop", "+test=clear", "+test=sweep +seed=1"]
 
 # Power
 # The whole workload run gives the activity, reset, memory clearing and weight

@@ -13,7 +13,8 @@ through layout. They were handled in the same way. Cases 23 to 26 come from
 the check of the release 1.1 plan for power recovery, and cases 27 to 32 from
 the check of its changed clocking (the SRAM clock gates and the new tree),
 which was worked from the requirements and the changed plan alone while the
-first trials of the new tree ran.
+first trials of the new tree ran. Cases 33 to 37 come from the check of the
+release 1.2 plan for spare cells and a metal-only change.
 
 Plain names in the last column, such as reset_core, are testbench runs,
 selected with ``+test=NAME``. The other checks are described under the table.
@@ -282,6 +283,53 @@ Results are kept with the run records and the sign-off reports, not here.
      - The delay buffer is LVT BUFx2, and the flow's dont-use list bars every
        cell below x1, hold buffers included.
      - check_eco ``banned_cells`` in the release run
+   * - 33
+     - Spare flops as free-running sinks of ``core_clk``: about 75 flops at
+       about 0.9 uW each, with leaf buffers for lone spares, cost 0.07 to
+       0.3 mW against the 0.09 mW that eco-5 left under 13.3 mW, so the
+       standard-cell power target fails in both ECOs, and each lone spare is a
+       new branch with 6.5 ps left under the 400 ps insertion limit.
+     - High
+     - Spare flops stand in three groups of 16, each behind its own clock gate
+       that only ``scan_en`` opens. A used spare gets its group's enable in
+       metal. The spares' share of the power is measured on the base.
+     - check_targets power, cell power and insertion on all three designs,
+       and the spare report's power share, in the release run
+   * - 34
+     - Listing the spares in the sign-off configuration fails: tied spares with
+       open outputs raise no ``structure`` finding, and an ``allow`` or
+       ``frozen`` exception that matches nothing fails.
+     - Medium
+     - No entry for spares. The reason for the ties is in the plan and the
+       spare report.
+     - Whole sign-off of ``nce`` with spares
+   * - 35
+     - Spares densest beside the register file break the 70% local density
+       target: rel-5 peaked at 68.7%, and one cluster is about 1.1 points of a
+       10.8 um bin.
+     - Medium
+     - At most one cluster a bin, only in a bin that stays at 68% or less with
+       it, counted as the target counts.
+     - check_targets local density on all three designs, spare report
+       (clusters in distinct bins)
+   * - 36
+     - A RUN write in the same core cycle as a tag error cannot be arranged
+       from the ports, since both cross from other clocks with open latencies,
+       so a port check of "the error wins" is empty or tuned to the RTL.
+     - Medium
+     - A unit bench of ``nce_regs`` drives both in one cycle. The port bench
+       sweeps the write across the error and checks that RUN and the frames
+       agree.
+     - nce_regs unit bench (``scripts/eco_benches.sh``), port bench
+       ``nce_error_ctrl_tb`` (sweep), mutants of the patched RTL
+   * - 37
+     - The kit has no MUX2 cell, so a spare script that asks for one stops. The
+       kit update bans the delay cells, so hold repair in the metal-only ECO
+       must use spare buffers, and a Vt swap there changes a base layer.
+     - Low
+     - AO22 with an inverter is the spare multiplexer, BUFx2 spares serve
+       hold, and the metal-only ECO neither resizes nor swaps Vt.
+     - Spare report, ``frozen`` (``base_layers``) of ``nce_metal_eco``
 
 The other checks named in the table are these:
 
@@ -297,5 +345,12 @@ The other checks named in the table are these:
   in the coverage and mutants checks only, not in ``bench``, and leaves it
   out at a release.
 * The goals check is part of every sign-off run.
+* The spare report (``scripts/spare_report.py``) runs on each design's final
+  database in the release run and fails on a banned spare type, a spare that
+  is not tied and open where none is used, two clusters in one bin or a spare
+  flop on no chain.
+* ``scripts/eco_benches.sh`` runs the unit bench of the patched register file
+  in CI, and with ``--selftest`` shows both ERROR_CTRL benches failing on
+  broken copies.
 * The trial-netlist run record reports the cell count of each unit after the
   first synthesis.

@@ -814,6 +814,55 @@ that much under both limits. The macros' share rests on a model with a
 typical view only, which draws its clock energy on every edge, and is an
 estimate.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a logic change after tape-out can be
+made in metal and via layers alone. They take about 1% of the standard-cell
+area and are placed by their own stage after global placement, when the
+placer has shown where the logic lies and where there is room.
+
+Gate clusters stand on the logic itself. Each cluster holds two inverters,
+two BUFx2, a NAND2, NOR2, AND2, OR2, AO21, OA21, XOR2 and an AO22, and one
+TIELOx1 whose output ties every input of the cluster, with every output left
+open. The kit has no MUX2, so a multiplexer is built from the AO22 and an
+inverter on its select. The BUFx2 cells also serve hold repair in a
+metal-only change, since the kit update bans the delay cells. Every spare is
+RVT, which leaks least, of x1 drive or more and of no type that the kit
+update bans, because a metal-only change is made on the updated kit's
+database. The stage puts at most one cluster in a 10.8 um density bin, and
+only in a bin that is at least a quarter full and stays at 68% or less with
+it, counted as the final density target counts, so that the 70% target holds
+after the tree and repair add their cells. Bins are taken one at a time, each
+the bin of logic farthest from every cluster so far, with distances within
+30 um of ``u_regs``, ``u_seq`` and ``u_apb_bridge`` counted at half, so the
+clusters spread evenly and stand twice as dense beside the units that a
+register change most likely touches.
+
+Spare flops are SDFHx1 scan flops in three groups of 16, one beside each of
+those three units, all on ``core_clk``. Each group has a clock gate of its
+own, built into the tree like any other gate. The gate's enable is on
+``scan_en`` and its test enable is tied low, so the group shifts in scan and
+gets no clock edge in function, where a free-running group would cost about
+1 uW a flop. The usual order, enable tied low and test enable on
+``scan_en``, works the same in silicon, but OpenSTA takes a kit clock gate
+whose enable is held at 0 as closed whatever its test enable holds, so sign-off
+would leave the spares untimed in ``shift``. A group closed in function
+gives a register after it no timed scan input, so each group ends one of the
+eight chains, whose last link goes to the ``scan_out`` gate that
+``scan_mode`` holds low. The chains stay within one flop of each other. To
+use a spare flop, its group's gate is given the register's own enable (or a
+tie-high) in metal, with its test enable moved to ``scan_en``, which changes
+no clock tree cell, place or sink.
+
+Spare inputs are tied and their outputs open, which sign-off's structure
+check accepts without an entry, so the sign-off configuration lists no
+spares. The spare report (``scripts/spare_report.py``) gives the spares by
+type and area, the largest distance from a standard cell to its nearest
+cluster, the chains and the spares' share of the standard-cell power, and
+fails on a banned type, a spare that is not tied and open, two clusters in one
+bin or a spare flop on no chain.
+
 Timing budgets
 ==============
 

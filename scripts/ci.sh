@@ -27,30 +27,46 @@ step() {
 
 step model python3 -m pytest -q tests/test_model.py
 
-# The sign-off of the function reads only the RTL and the bench, so it runs
-# beside the flow; its log is printed when it ends.
+# The patched copy of the metal-only ECO: its model tests, the unit bench of
+# the register file and the model check of the port bench's codes
+step patched make THREADS="$THREADS" patched
+step patched_model make patched_model_test
+step eco_benches scripts/eco_benches.sh
+
+# The sign-off of the function reads only the RTL and the benches, so it runs
+# beside the flow, first for the base and then for the patched copy; the logs
+# are printed when they end.
 mkdir -p build/signoff
+CHECKS="${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 function_checks() {
-    signoff run signoff/nce.toml --only "${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j "$THREADS" --out build/signoff/ci-function
+    signoff run signoff/nce.toml --only "$CHECKS" -j "$THREADS" --out build/signoff/ci-function \
+        > build/signoff/ci-function.log 2>&1
+    echo $? > build/signoff/ci-function.rc
+    signoff run signoff/nce_metal_eco.toml --only "$CHECKS" -j "$THREADS" --out build/signoff/ci-patched \
+        > build/signoff/ci-patched.log 2>&1
+    echo $? > build/signoff/ci-patched.rc
 }
-function_checks > build/signoff/ci-function.log 2>&1 &
+rm -f build/signoff/ci-function.rc build/signoff/ci-patched.rc
+function_checks &
 function_pid=$!
 
 step place make THREADS="$THREADS" stitch
 step early signoff run signoff/nce.toml --early build/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early
 step floorplan make THREADS="$THREADS" check_floorplan_global
 
-echo "=== function: signoff run --only (beside the flow)"
-if wait "$function_pid"; then
-    passed=$((passed + 1))
-    cat build/signoff/ci-function.log
-    echo "=== function passed"
-else
-    failed=$((failed + 1))
-    failures+=(function)
-    cat build/signoff/ci-function.log
-    echo "=== function FAILED"
-fi
+wait "$function_pid"
+for name in function patched; do
+    echo "=== $name: signoff run --only (beside the flow)"
+    cat "build/signoff/ci-$name.log"
+    if [[ "$(cat "build/signoff/ci-$name.rc" 2>/dev/null)" == 0 ]]; then
+        passed=$((passed + 1))
+        echo "=== $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED"
+    fi
+done
 
 if ((failed)); then
     echo "failed: ${failures[*]}"

@@ -326,4 +326,14 @@ check_targets_selftest:
 .PHONY: four_state
 four_state:
 	scripts/four_state.sh
-include eco.mk patch.mk
+
+# Spare cells of a final database, with their share of its sign-off power
+SPARE_REPORT := openroad -no_init -no_splash -exit -python scripts/spare_report.py
+.PHONY: spare_report spare_report_selftest eco_spare_report
+
+spare_report: $(FLOW)/final.odb
+	$(SPARE_REPORT) --final $(FLOW)/final.odb --signoff $(CHECK_SIGNOFF) --out $(REPORTS)/spares.txt
+
+spare_report_selftest: $(FLOW)/final.odb
+	$(SPARE_REPORT) --final $(FLOW)/final.odb --signoff $(CHECK_SIGNOFF) --selftest
+include eco.mk patch.mk metal_eco.mk

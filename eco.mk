@@ -168,3 +168,6 @@ check_eco_selftest: $(ECO)/final.odb
 
 eco_scan_shift: $(ECO)/final.odb
 	SCAN_WORK=$(ECO)/scan_shift PLATFORM_DIR=$(UPDATED_KIT) scripts/scan_shift.sh $(ECO)/final.odb
+
+eco_spare_report: $(ECO)/final.odb
+	$(SPARE_REPORT) --final $(ECO)/final.odb --signoff $(ECO_SIGNOFF_OUT) --out $(ECO)/reports/spares.txt

@@ -243,6 +243,48 @@ Command                                       What it judges
                                               frozen outline, pins, ports, logic and clock tree
 ============================================= ===================================================
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 the block carries spare cells, about 1% of its
+standard-cell area, so that a logic change after tape-out can be made in
+metal and via layers alone. The design plan (section Spare cells) gives
+their kinds and how they are placed. In short, gate clusters stand on the
+logic, at most one in a 10.8 um bin and twice as dense within 30 um of
+``u_regs``, ``u_seq`` and ``u_apb_bridge``, and three groups of 16 spare scan
+flops stand beside those three units. Every spare is named ``spare_...``: a
+cluster's cells are ``spare_cK_TYPEn`` with their tie ``spare_cK_tielo``, and
+a group's flops are ``spare_gJ_flopN`` behind the clock gate
+``spare_gJ_gate``. ``scripts/spare_report.py`` lists them with their places
+for any of the three databases.
+
+A metal-only change is made on the tape-out database, the kit-update ECO's,
+and signed off as the design ``nce_metal_eco``. The change to the RTL, the
+model and the tests stays a patch in ``eco/``, which ``make patched`` applies
+to a copy under ``build/patched``, so ``rtl/`` and the base's scripts stay as
+they are. The steps are these:
+
+1. The patched copy is synthesised with the base's settings, and
+   ``scripts/eco_diff.py`` compares it with the base's synthesis and names
+   the changed cones and the base nets that they read.
+2. The cones are written as a short map (``flow/metal_eco.map``), one spare
+   function a line, and ``flow/metal_eco.tcl`` puts each line on the nearest
+   free spare of its type, takes its inputs off the tie, connects them and
+   moves the loads that the change takes over. A used spare flop gets its
+   group's clock gate opened by the register's own enable, with the gate's
+   test enable moved from the tie to ``scan_en``.
+3. The patched layout is compared with the patched synthesis before routing.
+   Only the nets that changed lose their wires, and the router keeps every
+   other wire. Hold, if the change needs it, is repaired with spare BUFx2
+   cells, since a new cell, a resize or a Vt swap would change a base layer.
+4. The finish stage writes the fill, netlist, GDS and parasitics as for the
+   other designs, and sign-off compares the result with the kit-update ECO's
+   database: base layers, pins, pin order, outline, ports and clock tree must
+   be unchanged.
+
+Release 1.2 makes one such change, the ``ERROR_CTRL`` register of
+*Amazonite-NCE interface*, which only ``nce_metal_eco`` has.
+
 Hand-off views
 ==============
 

@@ -36,6 +36,12 @@ eco_signoff_run() {
     tail -n 1 build/signoff/nce_eco.log | grep -q '^SIGNOFF PASS'
 }
 
+# The metal-only ECO's sign-off, on the patched RTL and the updated kit
+metal_signoff_run() {
+    signoff run signoff/nce_metal_eco.toml --record -j "$THREADS" --out build/signoff/nce_metal_eco | tee build/signoff/nce_metal_eco.log
+    tail -n 1 build/signoff/nce_metal_eco.log | grep -q '^SIGNOFF PASS'
+}
+
 # Frozen design
 step flow make THREADS="$THREADS" all
 
@@ -47,6 +53,7 @@ step handoff make THREADS="$THREADS" handoff
 step targets make THREADS="$THREADS" check_targets
 step scan_shift make THREADS="$THREADS" scan_shift
 step four_state make THREADS="$THREADS" four_state
+step spares make THREADS="$THREADS" spare_report
 
 # Kit-update ECO on the frozen final database
 step check_kit make THREADS="$THREADS" check_kit
@@ -59,6 +66,21 @@ step eco_handoff make THREADS="$THREADS" eco_handoff
 # first timing, so check_eco judges that part and fails this run with it.
 step check_eco make THREADS="$THREADS" check_eco
 step eco_shift make THREADS="$THREADS" eco_scan_shift
+step eco_spares make THREADS="$THREADS" eco_spare_report
+
+# Metal-only ECO on the kit-update ECO's final database: the patched copy
+# and its benches, the patched synthesis, the change on spares, its sign-off
+# and its own checks
+step patched make THREADS="$THREADS" patched
+step eco_benches scripts/eco_benches.sh --selftest
+step metal_eco make THREADS="$THREADS" metal_eco metal_eco_diff
+step metal_signoff metal_signoff_run
+step metal_handoff make THREADS="$THREADS" metal_eco_handoff
+step check_metal make THREADS="$THREADS" check_metal_eco
+step metal_targets make THREADS="$THREADS" check_metal_targets
+step metal_gatesim scripts/eco_gatesim.sh build/metal_eco/final.odb
+step metal_shift make THREADS="$THREADS" metal_eco_scan_shift
+step metal_spares make THREADS="$THREADS" metal_eco_spare_report
 
 # Flow stages from the databases' times
 # A stage that make found up to date keeps the time of an earlier run.
@@ -66,7 +88,7 @@ step eco_shift make THREADS="$THREADS" eco_scan_shift
     echo
     echo "flow databases, each with the time since the one before"
     previous=$(stat -c %Y build/flow/synth.v 2>/dev/null || echo 0)
-    for database in $(ls -tr build/flow/*.odb build/eco/*.odb 2>/dev/null); do
+    for database in $(ls -tr build/flow/*.odb build/eco/*.odb build/metal_eco/*.odb 2>/dev/null); do
         written=$(stat -c %Y "$database")
         printf '%-32s %s %6d s\n' "$(basename "$(dirname "$database")")/$(basename "$database")" "$(date -u -d "@$written" '+%Y-%m-%d %H:%M:%S')" $((written - previous))
         previous=$written

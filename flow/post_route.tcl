@@ -95,6 +95,12 @@ proc vt_twin {master step} {
     expr {$twin eq "NULL" ? "" : $twin}
 }
 set clock_sinks [concat [all_registers -clock core_clk -clock_pins] [get_pins -hierarchical */u_sram/clk]]
+# The spare flops' gates are closed in function, so they have no arrival
+# here. They stay in the targets' skew, which is measured with scan_en free.
+set clock_sinks [lmap pin $clock_sinks {
+    if {[string match spare_g* [get_full_name $pin]]} continue
+    set pin
+}]
 proc clock_spread {} {
     set arrivals [lmap pin $::clock_sinks { get_property $pin arrival_max_rise }]
     set sorted [lsort -real -indices $arrivals]

@@ -220,6 +220,9 @@ foreach clock [all_clocks] {
     set latest ""
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        # Only scan_en opens the spare flops' gates, so in func no clock
+        # reaches them.
+        if {![llength [get_property $pin clocks]] && [string match spare_g* [get_full_name $pin]]} continue
         if {[llength [get_property $pin clocks]] != 1} {
             error "cannot measure the latency of $name: [get_full_name $pin] is reached by [llength [get_property $pin clocks]] clocks"
         }

@@ -171,3 +171,15 @@ metal_eco_scan_shift: $(METAL_ECO)/final.odb
 
 metal_eco_spare_report: $(METAL_ECO)/final.odb
 	$(SPARE_REPORT) --final $(METAL_ECO)/final.odb --signoff $(METAL_SIGNOFF_OUT) --used --out $(METAL_REPORTS)/spares.txt
+
+# The ERROR_CTRL port bench on the metal-only ECO's netlist, from random and
+# all-ones starts; the self-test also runs it on the kit-update ECO's
+# netlist, which lacks the change, and on a copy with one ECO load broken
+METAL_GATESIM := ECO_GATESIM_WORK=$(METAL_ECO)/gatesim PLATFORM_DIR=$(UPDATED_KIT) THREADS=$(THREADS) scripts/eco_gatesim.sh
+.PHONY: metal_eco_gatesim metal_eco_gatesim_selftest
+
+metal_eco_gatesim: $(METAL_ECO)/final.odb $(PATCHED)/design.json
+	$(METAL_GATESIM) $(METAL_ECO)/final.odb
+
+metal_eco_gatesim_selftest: $(METAL_ECO)/final.odb $(ECO)/final.odb $(PATCHED)/design.json
+	$(METAL_GATESIM) --selftest $(METAL_ECO)/final.odb $(ECO)/final.odb

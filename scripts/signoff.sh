@@ -78,7 +78,7 @@ step metal_signoff metal_signoff_run
 step metal_handoff make THREADS="$THREADS" metal_eco_handoff
 step check_metal make THREADS="$THREADS" check_metal_eco
 step metal_targets make THREADS="$THREADS" check_metal_targets
-step metal_gatesim scripts/eco_gatesim.sh build/metal_eco/final.odb
+step metal_gatesim make THREADS="$THREADS" metal_eco_gatesim metal_eco_gatesim_selftest
 step metal_shift make THREADS="$THREADS" metal_eco_scan_shift
 step metal_spares make THREADS="$THREADS" metal_eco_spare_report
 

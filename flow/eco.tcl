@@ -336,7 +336,12 @@ if {![llength $total] || [lindex [lindex $total end] end] > 0} {
     error "incremental global route overflows: [lindex $total end]"
 }
 
+# Only scan_en opens the spare flops' gates, so with scan_en held at 0 their
+# inputs have no clock. The check runs with scan_en free, as the flow's own
+# stages time func.
+unset_case_analysis [get_ports scan_en]
 check_constraints
+set_case_analysis 0 [get_ports scan_en]
 check_supplies
 report_timing_summary eco_after_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_after_repair.electrical.txt

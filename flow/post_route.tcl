@@ -357,6 +357,48 @@ if {$setup_slack < $setup_floor - 0.05} {
     error [format "the shift repair took func setup from %.1f to %.1f ps" $setup_floor $setup_slack]
 }
 
+# Slew repair by Vt
+# Routing can leave a long wire behind a weak driver over the slew limit
+# (three pins in u_mem at 321 to 339 ps in trial r12-1). Each such pin's
+# driver goes to the next faster Vt, which moves no wire, as long as hold
+# stays above its floor.
+lassign [worst_slacks] setup_slack hold_slack
+set hold_floor [expr {min($hold_slack, $post_route_hold_floor_ps)}]
+set slew_swaps {}
+for {set round 0} {$round < 4} {incr round} {
+    tee -quiet -variable slew_log {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $slew_log \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            if {$inst ni $drivers} { lappend drivers $inst }
+        }
+    }
+    if {![llength $drivers]} break
+    set swapped 0
+    foreach inst $drivers {
+        set master [$inst getMaster]
+        set twin [vt_twin [$master getName] 1]
+        if {$twin eq ""} continue
+        $inst swapMaster $twin
+        lassign [worst_slacks] new_setup new_hold
+        if {$new_hold < $hold_floor} {
+            $inst swapMaster $master
+            continue
+        }
+        lappend slew_swaps "[$inst getName] [$master getName] [$twin getName]"
+        incr swapped
+    }
+    if {!$swapped} break
+}
+puts "Slew repair by Vt: [llength $slew_swaps] swaps"
+set report [open $report_dir/post_route.slew_swaps.txt w]
+puts $report [join $slew_swaps \n]
+close $report
+
 report_timing_summary post_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/post_route.electrical.txt
 check_placement -verbose

@@ -65,10 +65,10 @@ $(ECO)/repair.odb: $(ECO)/repair.stamp
 eco_repair: $(ECO)/repair.odb
 
 $(ECO)/route.stamp: $(ECO)/repair.odb FORCE
-	$(call stamp,flow/eco_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
+	$(call stamp,flow/eco_route.tcl scripts/eco_route.sh flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $<)
 
 $(ECO)/detail_route.odb: $(ECO)/route.stamp
-	$(ECO_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/detail_route.log
+	$(ECO_ENV) NCE_THREADS=$(THREADS) scripts/eco_route.sh $(ECO_LOGS)/detail_route.log
 
 eco_route: $(ECO)/detail_route.odb
 

@@ -70,10 +70,10 @@ metal_eco_patch: $(METAL_REPORTS)/patch_screen.txt
 # Detailed route of the changed nets by the kit-update ECO's route stage,
 # which routes repair.odb of the folder in NCE_FLOW
 $(METAL_ECO)/route.stamp: $(METAL_REPORTS)/patch_screen.txt FORCE
-	$(call stamp,flow/eco_route.tcl flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(METAL_ECO)/repair.odb)
+	$(call stamp,flow/eco_route.tcl scripts/eco_route.sh flow/common.tcl flow/settings.tcl $(CONSTRAINTS) $(METAL_ECO)/repair.odb)
 
 $(METAL_ECO)/detail_route.odb: $(METAL_ECO)/route.stamp
-	$(METAL_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(METAL_LOGS)/detail_route.log
+	$(METAL_ENV) NCE_THREADS=$(THREADS) scripts/eco_route.sh $(METAL_LOGS)/detail_route.log
 
 metal_eco_route: $(METAL_ECO)/detail_route.odb
 

@@ -24,6 +24,27 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr open } else { incr kept }
 }
 puts "nets to route: $open, frozen wires kept: $kept"
+
+# Pins that stopped an earlier attempt
+# The router can stop after its first pass on a pin of a net that the ECO
+# did not touch, which a new neighbour has left without an access point
+# (DRT-1231). scripts/eco_route.sh then runs the route again with each such
+# pin named here, and its net loses its wire too.
+set unwire [expr {[info exists ::env(NCE_ROUTE_UNWIRE)] ? $::env(NCE_ROUTE_UNWIRE) : ""}]
+foreach name [regexp -all -inline {\S+} $unwire] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+        error "no instance [file dirname $name] for the pin $name"
+    }
+    set net [[$inst findITerm [file tail $name]] getNet]
+    if {$net eq "NULL"} {
+        error "no net on the pin $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "[$net getName] loses its wire, since $name had no access point"
+}
 detailed_route -output_drc $report_dir/detail_route.drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $report_dir/detail_route.antennas.txt
 if {![design_is_routed -verbose]} {

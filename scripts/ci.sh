@@ -32,6 +32,8 @@ step model python3 -m pytest -q tests/test_model.py
 step patched make THREADS="$THREADS" patched
 step patched_model make patched_model_test
 step eco_benches scripts/eco_benches.sh
+# The metal-only ECO's configuration names the updated kit's extraction rules
+step kit_eco make THREADS="$THREADS" kit_eco
 
 # The sign-off of the function reads only the RTL and the benches, so it runs
 # beside the flow, first for the base and then for the patched copy; the logs

@@ -42,6 +42,8 @@ set max_bin_density 0.68
 set unit_radius 30.0
 set unit_weight 0.5
 set min_bin_density 0.25
+# A flop group is about 5.3 points of a bin, so its bin must have more room.
+set max_group_bin_density 0.62
 
 proc master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -115,8 +117,13 @@ foreach inst [$block getInsts] {
         dict lappend unit_points $unit $x $y
     }
 }
+# The bins along the core's edges are left out. Port buffers and their hold
+# buffers are added there after placement, and in trial r12-1 a south edge
+# bin with a flop group grew from 56% at global placement to 74% at the end.
 set bins {}
-foreach key [array names free] {
+foreach key [lsort [array names free]] {
+    lassign [split $key ,] i j
+    if {$i == 0 || $j == 0 || $i == $columns - 1 || $j == $rows - 1} continue
     if {$free($key) >= $size * $size / 2.0} {
         lappend bins $key
     }
@@ -128,8 +135,11 @@ proc bin_centre {key} {
     list [expr {[$::core xMin] + $i * $::size + $::size / 2}] [expr {[$::core yMin] + $j * $::size + $::size / 2}]
 }
 
-proc room {key area} {
-    expr {($::used($key) + $area * $::dbu * $::dbu) / $::free($key) <= $::max_bin_density}
+proc room {key area {limit ""}} {
+    if {$limit eq ""} {
+        set limit $::max_bin_density
+    }
+    expr {($::used($key) + $area * $::dbu * $::dbu) / $::free($key) <= $limit}
 }
 
 proc take {key area} {
@@ -227,7 +237,7 @@ foreach unit $flop_group_units {
     set best ""
     set best_distance Inf
     foreach key $bins {
-        if {[info exists taken($key)] || ![room $key $group_area]} continue
+        if {[info exists taken($key)] || ![room $key $group_area $max_group_bin_density]} continue
         lassign [bin_centre $key] x y
         set distance [expr {hypot($x - $unit_x, $y - $unit_y)}]
         if {$distance < $best_distance} {

@@ -90,3 +90,70 @@ The spare report of the base::
 
 The farthest cell is an SRAM's clock gate at a macro's pin, north of the
 logic, where no bin is a quarter full.
+
+Kit-update ECO
+==============
+
+The kit-update ECO on that base (``188ed7c``, its route run again at
+``0dae561``) added 90 cells, resized 15 and moved 5, and unwired 194 nets. Its
+detailed route stopped after the first pass::
+
+    [ERROR DRT-1231] Pin u_softmax/store\[113\]$_DFF_P_/SI does not have access point
+
+on a scan input whose net the ECO had not touched. The route now runs again
+with such a pin's net unwired as well (``scripts/eco_route.sh``), as the
+ECO notes of the closing advice describe. Run again with that net named from
+the start, the route ended with 0 markers after four passes (1,400, 75, 56
+and 0 violations), keeping the wires of 73,875 nets. The repair by Vt after
+routing then made no clock swap (skew 48.9 ps and insertion 389.0 ps at SS
+without the spares) and no slew swap, and left hold at +3.1 ps in func.
+
+Its first sign-off run was stopped by our own memory guard at 23:56 UTC,
+with 0.9 GB left beside the metal-only ECO's detailed route (33 GB), after
+``frozen``, ``rtl``, ``equiv``, ``coverage``, ``bench`` and ``placement``
+had passed. Run again beside the metal-only ECO's sign-off, it passed::
+
+    SIGNOFF PASS nce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with setup +61.0 ps at SS, hold +6.6 ps in func and +5.9 ps in shift at FF,
+47.85 mW in all and 13.27 mW in standard cells, 0.03 mW under the 13.3 mW
+target, clock slew 57.2 ps at TT and IR drop 1.13%. ``check_eco``,
+``check_targets`` and the scan shift were not run on it in this session.
+
+Metal-only ECO
+==============
+
+The metal-only ECO ran on the kit-update ECO's final database. Its patch
+stage first stopped on its unconstrained-endpoint check, which found the
+unused groups' scan inputs without a clock in func, and now runs it with
+``scan_en`` free as the kit-update ECO does. Then the map put the change on
+ten spares and one spare flop, all beside ``u_regs``::
+
+    stop_enable ao spare_c40_ao0 (136.782, 18.630) -> eco_stop_enable
+    stop_on_tag_error_n flop spare_g0_flop3 (145.260, 29.430) -> scan_chain_0_819
+    run_next oa spare_c43_oa0 (137.106, 39.960) -> eco_run_next
+    move u_regs/run$_SDFFE_PP0P_/D u_regs/_07473_ -> eco_run_next
+
+The screen of the patched layout against the patched synthesis found no
+difference (4,002 unchanged registers compared on random patterns only).
+No hold buffer was needed on the estimate. The route of the 25 changed nets
+ended with 0 markers. ``check_metal_eco``::
+
+    PASS spares: 10 of 852 spares used
+    PASS cells: 916539 cells in both, 0 added, 0 removed, 0 with another master, 0 moved or turned
+    PASS nets: 25 nets with changed connections, 13 more rerouted
+
+The 13 nets that were rerouted with the same connections (four clock
+roots among them, with changes under 0.3 um, and six signal nets of up to
+7.7 um) show that the router does not keep every other wire exactly, as the
+change asks. ``frozen`` judges cells, fill, pins and the clock tree's cells,
+places and sinks, and not wires, so this is listed as a weakness. Wire
+length grew by 196 um over M2 to M6.
+
+The port bench passed on the metal-only ECO's netlist
+(``make metal_eco_gatesim``): all four runs from three random starts and all
+ones, 16 of 16. Its sign-off was still running when this record was
+written, with 27 checks passed and none failed, ``drc`` and ``routing``
+among those still to come. ``check_metal_targets``, its scan shift and its
+spare report were not run in this session.
+

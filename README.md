@@ -15,6 +15,46 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
+**Release 1.2** (spare cells and a metal-only change) is in progress and
+not signed off; release 1.1 below stays the signed-off release. What has
+landed for it:
+
+- Spare cells in the base, a layout addition with `rtl/` unchanged: 67 gate
+  clusters and three groups of 16 scan flops behind clock gates that only
+  `scan_en` opens, 1.00% of the standard-cell area (plan, section Spare
+  cells; `scripts/spare_report.py`).
+- `ERROR_CTRL` as a patch in `eco/` that `make patched` applies to a copy
+  under `build/patched`, with a port bench and a unit bench of the register
+  file written from the interface; the locked bench, the new benches and
+  the mutants pass on the patched copy, and CI runs them.
+- The metal-only ECO `nce_metal_eco` (`metal_eco.mk`, `flow/metal_eco.map`,
+  `signoff/nce_metal_eco.toml`): the patched synthesis, the changed cones
+  found against the base, the map onto spares, a screen of the patched
+  layout against the patched synthesis, the route of the changed nets, its
+  own report and a gate simulation of the port bench.
+- Release 1.1's open items: the views leave no unconstrained endpoint in
+  `shift` (record *Hand-off views in shift*), and sign-off's
+  `clock_skew_ns` is traced to `pcm_clk`'s lockup latch (plan, section Clock
+  trees).
+
+Trial r12-1 (record *Spare cells*) took all three designs through the flow
+at 8 threads. The base's sign-off (flow at `a1fe021`) passed 28 checks and
+failed `electrical` on three pins at up to 0.339 ns, which the slew repair
+of `188ed7c` removed without a new sign-off, and `check_targets` failed local
+density at 73.8% in a south edge bin with a flop group, which branch
+`spares-edges` addresses and which has not been run past the spare stage.
+Power was 47.66 mW with 13.09 mW in standard cells, the spares 0.005 mW of
+it. Its kit-update ECO (route at `0dae561`) gave **SIGNOFF PASS** with 30
+checks: setup +61.0 ps, hold +6.6/+5.9 ps at FF in func/shift, 47.85 mW,
+standard cells 13.27 mW, 0.03 mW under the target. The metal-only ECO put
+the change on ten spares and one spare flop with no cell added, moved or
+resized, routed 25 changed nets with 0 markers (13 other nets got new wires
+too, a listed weakness), and its port bench passed in gate simulation of its
+netlist (16 runs); its sign-off had passed 27 checks with none failed when
+this README was written. Open: the two base fixes in a new base, the
+kit-update ECO's 0.03 mW margin, and the one clean `make signoff THREADS=8`
+that gives all three verdicts.
+
 **Release 1.1** (power recovery, tag `release-1.1`) has its figures from
 run rel-5, the release run, and its ECO eco-5. Both designs are signed off
 and meet both power targets:
@@ -112,7 +152,9 @@ estimates, since the SRAM models have a typical view only.
 Skew and insertion are `check_targets`' figures, over every register and
 SRAM clock pin of `core_clk` with sign-off's parasitics. Sign-off's own
 `clock_skew_ns` figure, which the configuration does not bound, reads
-67.3 ps (59.5 ps in rel-4); we have not traced which pins it spans.
+67.3 ps (59.5 ps in rel-4). It is `pcm_clk` at SS, to the lockup latch
+`scan_lockup_0_0` counted at its falling edge, under `pcm_clk`'s 100 ps
+limit (plan, section Clock trees).
 
 ## Targets and results: kit-update ECO
 
@@ -154,12 +196,15 @@ kit-update ECO with its own checks. Open: the eight surviving mutants in
 `signoff/pending`, each with its reason (the mutation score itself passes at
 86.7%). Listed weaknesses: release 1.1's two verdicts come from one build
 folder at two commits, not from one clean run (above); the standard cells of
-the ECO are 0.09 mW under their limit, and the clock slew at TT 1.3 ps; in
-`shift`, OpenSTA on the views alone leaves 256 D pins of `u_mem`'s
-`narrow[0]` capture register unconstrained, where sign-off's `constrained`
-check finds none (integration notes, section Hand-off constraints; not
-traced). Signal layers and the IR drop are judged by the signoff command
-itself, the other physical targets by `scripts/check_targets.py`.
+the ECO are 0.09 mW under their limit, and the clock slew at TT 1.3 ps.
+Release 1.1's views left 256 D pins of `u_mem`'s capture registers
+unconstrained in `shift` in OpenSTA; the cause, the kit's clock gates
+without a `GCLK` function, is fixed in the views' Liberty copy since
+(record *Hand-off views in shift*). Sign-off's own `shift` timing leaves the
+SRAM paths untimed for the same reason, a `tool:` row in `signoff/pending`,
+with the views' timing standing in. Signal layers and the IR drop are judged
+by the signoff command itself, the other physical targets by
+`scripts/check_targets.py`.
 
 ## Use
 
@@ -173,11 +218,14 @@ KLayout and Python 3 with numpy.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `b148d54` (the release 1.1 tag's flow) passed it in 12 min 7 s at 8 threads with an empty HOME |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
-| `make signoff` | the frozen design: `make all`, the whole `signoff run --record`, the IR results beside the views, `check_targets`, `scan_shift` and `four_state`; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views with their IR results, `check_eco` and the ECO's scan shift; stage times in `build/signoff/stages.txt` |
+| `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
 | `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a detailed route of the changed nets with the frozen wires kept, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |
-| `make handoff_sdc`, `make handoff_timing` (and `eco_` of each) | hand-off constraints for each mode and corner beside the views, and OpenSTA timing of each mode from the views alone |
+| `make handoff_sdc`, `make handoff_timing` (and `eco_` and `metal_eco_` of each) | hand-off constraints for each mode and corner beside the views, and OpenSTA timing of each mode from the views alone, which fails on an unconstrained endpoint |
+| `make patched`, `scripts/eco_benches.sh` | the copy of the RTL, model and tests with `eco/error_ctrl.patch` applied under `build/patched`, and the unit bench of its register file (`--selftest` breaks nine copies) |
+| `make metal_eco`, `make check_metal_eco`, `make metal_eco_gatesim` | the metal-only ECO on the kit-update ECO's final database under `build/metal_eco` (patched synthesis, the map onto spares, the route of the changed nets, fill and GDS), its own report, and the port bench on its netlist |
+| `make spare_report` (and `eco_`, `metal_eco_`) | the spares of a final database: types, places, ties, chains and power share |
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is

@@ -215,7 +215,7 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check; a clean clone of `b148d54` (the release 1.1 tag's flow) passed it in 12 min 7 s at 8 threads with an empty HOME |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, and for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks; a clean clone of `0dae561` with the spare placement of `e0ae93d` passed it in 35 min 27 s at 4 threads with an empty HOME, beside two sign-off runs |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt` |

@@ -56,8 +56,7 @@ rel-5     c3b58c7  c525083 8       sign-off      +83.2  0     +5.0   0         0
 eco-5     c3b58c7  051b536 8       sign-off      +64.9  0     +6.3   0         0+0    10,038    *Power recovery*
 r12-1     c3b58c7  a1fe021 8       sign-off      +80.2  0     +4.2   0         0+0    10,135    *Spare cells*
 r12-1e    c3b58c7  0dae561 8       sign-off      +61.0  0     +5.9   0         0+0    10,143    *Spare cells*
-r12-1m    patched  0dae561 8       sign-off      see    see   see    0         0+0    not read  *Spare cells*
-                                                 record record record
+r12-1m    patched  0dae561 8       sign-off      +61.0  0     +7.0   0         0+0    not read  *Spare cells*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the

@@ -152,8 +152,16 @@ length grew by 196 um over M2 to M6.
 
 The port bench passed on the metal-only ECO's netlist
 (``make metal_eco_gatesim``): all four runs from three random starts and all
-ones, 16 of 16. Its sign-off was still running when this record was
-written, with 27 checks passed and none failed, ``drc`` and ``routing``
-among those still to come. ``check_metal_targets``, its scan shift and its
-spare report were not run in this session.
+ones, 16 of 16. Its sign-off, run without ``--record``, passed 29 checks
+(``frozen`` with ``base_layers`` among them) and failed only ``record``,
+since ``runs/signoff.csv`` has no row for ``nce_metal_eco`` until a run with
+``--record`` writes one, as ``make signoff`` does::
+
+    error run: runs/signoff.csv has no row for nce_metal_eco: run once with --record, and commit it
+    SIGNOFF FAIL nce_metal_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup +61.0 ps at SS, hold +7.3 ps in func and +7.0 ps in shift
+at FF, 47.85 mW, standard cells 13.27 mW, clock slew 57.2 ps at TT and IR
+drop 1.13%. ``check_metal_targets``, its scan shift and its spare report
+were not run in this session.
 

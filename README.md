@@ -50,8 +50,9 @@ standard cells 13.27 mW, 0.03 mW under the target. The metal-only ECO put
 the change on ten spares and one spare flop with no cell added, moved or
 resized, routed 25 changed nets with 0 markers (13 other nets got new wires
 too, a listed weakness), and its port bench passed in gate simulation of its
-netlist (16 runs); its sign-off had passed 27 checks with none failed when
-this README was written. Open: the two base fixes in a new base, the
+netlist (16 runs); its sign-off passed 29 checks, `frozen` with
+`base_layers` among them, and failed only `record` for want of a first
+`--record` row (setup +61.0 ps, hold +7.0 ps, standard cells 13.27 mW). Open: the two base fixes in a new base, the
 kit-update ECO's 0.03 mW margin, and the one clean `make signoff THREADS=8`
 that gives all three verdicts.
 

@@ -34,11 +34,12 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # Content stamps: a stamp is rewritten only when the hashes of its inputs change,
 # so stages follow content and not the dates of a fresh checkout. The thread
 # count is part of every stamp, since the placer and router give results that
-# repeat only at one count.
+# repeat only at one count. Each make writes its own temporary file and renames
+# it, so that two makes that run side by side can check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "threads $(THREADS)"; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: ci all kit synth floorplan grid scan global_place spares stitch resize detail_place place cts global_route detail_route route post_route finish views check_floorplan check_floorplan_selftest check_floorplan_global check_floorplan_global_selftest scan_shift scan_shift_selftest image clean FORCE

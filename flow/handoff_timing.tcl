@@ -91,11 +91,37 @@ foreach line [read_lines $base.setup] {
     }
 }
 
+# Unused spare flops
+# A spare flop group's clock gate has its enable tied low and its test enable
+# on scan_en, so in func, where scan_en is held at 0, the group gets no clock
+# edge: its flops hold their value and their scan inputs end no timed path.
+# Such an endpoint is listed apart if it is a spare flop's input and its
+# flop's clock pin has no clock in this mode. Any other unconstrained
+# endpoint fails the run below. In shift the groups are clocked and timed.
+set unclocked_spares {}
+set others {}
+foreach name $unconstrained {
+    set pin [sta::find_pin $name]
+    set unclocked 0
+    if {$pin ne "NULL"} {
+        set inst [$pin instance]
+        if {[regexp {^spare_g\d+_flop\d+$} [get_full_name $inst]]} {
+            set clock_pins [get_pins -quiet -of_objects $inst -filter "is_clock"]
+            if {[llength $clock_pins] == 1 && [llength [get_property $clock_pins clocks]] == 0} {
+                set unclocked 1
+            }
+        }
+    }
+    if {$unclocked} { lappend unclocked_spares $name } else { lappend others $name }
+}
+set unconstrained $others
+
 # Reports
 set report [open $base.txt w]
 puts $report "Views: [file normalize $view_dir], constraints [file tail $sdc], sequential Liberty from $sequential_dir"
 puts $report "Drivers without parasitics: $unannotated with loads, $unloaded without"
 puts $report "Unconstrained endpoints: [llength $unconstrained] [join $unconstrained {, }]"
+puts $report "Inputs of spare flops that get no clock in this mode: [llength $unclocked_spares] [join $unclocked_spares {, }]"
 puts $report "Endpoints bounded by set_max_delay alone: [llength $bounded] [join $bounded {, }]"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $base.txt
@@ -114,7 +140,7 @@ close $table
 set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set summary "nce $mode $corner from the views: setup $setup ps, hold $hold ps, $unannotated loaded drivers\
- without parasitics, [llength $unconstrained] unconstrained endpoints"
+ without parasitics, [llength $unconstrained] unconstrained endpoints, [llength $unclocked_spares] inputs of unclocked spare flops"
 set report [open $base.txt a]
 puts $report $summary
 close $report

@@ -3,35 +3,53 @@ nce,bench_conv_busy_pct,100
 nce,bench_lanes,16
 nce,bench_rvq_stage_cycles,521
 nce,bench_rvq_turnaround_cycles,11
-nce,cell_area_um2,10030.9
+nce,cell_area_um2,10138.2
 nce,core_area_um2,61438.3
 nce,die_area_um2,63598.9
 nce,excepted_endpoints,250
 nce,exceptions,15
-nce,hold_slack_ns,0.005006
+nce,hold_slack_ns,0.00091
 nce,max_delays_ns,1.176
 nce,period_ns,1.176
-nce,power_mw,47.6099
+nce,power_mw,47.6531
 nce,rvq_stage_cycles_at_32_lanes,260.5
-nce,setup_slack_ns,0.083241
+nce,setup_slack_ns,0.075116
 nce,synth_cells,62271
-nce,timed_endpoints,47219
-nce,wire_length_um,771074
+nce,timed_endpoints,47267
+nce,wire_length_um,772658
 nce_eco,bench_conv_busy_pct,100
 nce_eco,bench_lanes,16
 nce_eco,bench_rvq_stage_cycles,521
 nce_eco,bench_rvq_turnaround_cycles,11
-nce_eco,cell_area_um2,10038.5
+nce_eco,cell_area_um2,10145.8
 nce_eco,core_area_um2,61438.3
 nce_eco,die_area_um2,63598.9
 nce_eco,excepted_endpoints,250
 nce_eco,exceptions,15
-nce_eco,hold_slack_ns,0.006275
+nce_eco,hold_slack_ns,0.006948
 nce_eco,max_delays_ns,1.176
 nce_eco,period_ns,1.176
-nce_eco,power_mw,47.7923
+nce_eco,power_mw,47.8363
 nce_eco,rvq_stage_cycles_at_32_lanes,260.5
-nce_eco,setup_slack_ns,0.064913
+nce_eco,setup_slack_ns,0.056403
 nce_eco,synth_cells,62271
-nce_eco,timed_endpoints,47219
-nce_eco,wire_length_um,770735
+nce_eco,timed_endpoints,47267
+nce_eco,wire_length_um,772429
+nce_metal_eco,bench_conv_busy_pct,100
+nce_metal_eco,bench_lanes,16
+nce_metal_eco,bench_rvq_stage_cycles,521
+nce_metal_eco,bench_rvq_turnaround_cycles,11
+nce_metal_eco,cell_area_um2,10145.8
+nce_metal_eco,core_area_um2,61438.3
+nce_metal_eco,die_area_um2,63598.9
+nce_metal_eco,excepted_endpoints,250
+nce_metal_eco,exceptions,15
+nce_metal_eco,hold_slack_ns,0.00695
+nce_metal_eco,max_delays_ns,1.176
+nce_metal_eco,period_ns,1.176
+nce_metal_eco,power_mw,47.8363
+nce_metal_eco,rvq_stage_cycles_at_32_lanes,260.5
+nce_metal_eco,setup_slack_ns,0.05642
+nce_metal_eco,synth_cells,62166
+nce_metal_eco,timed_endpoints,47287
+nce_metal_eco,wire_length_um,772646

@@ -285,6 +285,25 @@ they are. The steps are these:
 Release 1.2 makes one such change, the ``ERROR_CTRL`` register of
 *Amazonite-NCE interface*, which only ``nce_metal_eco`` has.
 
+Where the spares are, in run rel-6: the 67 clusters stand in 67 distinct
+10.8 um bins over the logic, none in a bin along the core's edge, so that
+no standard cell is farther than 86.9 um from the centre of a cluster (the
+farthest is an SRAM's clock gate north of the logic). The flop groups stand
+around (148.0, 29.6) um beside ``u_regs``, (158.8, 62.0) um beside
+``u_seq`` and (148.0, 18.8) um beside ``u_apb_bridge``, and end scan chains
+0, 1 and 2 (16 spare flops each). The ``ERROR_CTRL`` change of metal-6 used
+ten gate spares within about 30 um of ``u_regs`` and ``spare_g0_flop3``;
+the other 842 spares stay free.
+
+Timing a block with spares from its views: in ``func`` the unused groups'
+gates stay closed (enable tied low, test enable on ``scan_en``, held at 0),
+so their flops get no clock, and OpenSTA lists the scan inputs of 45 of the
+48 flops as unconstrained endpoints (``spare_g0_flop2``, ``spare_g1_flop15``
+and ``spare_g2_flop1`` are not listed; why was not traced). A chip top sees these 45 endpoints as unconstrained in func
+and may list them as expected; in ``shift`` they are timed like every other
+flop. In ``nce_metal_eco`` group 0 is clocked through the register's enable,
+so only groups 1 and 2 remain unclocked.
+
 Hand-off views
 ==============
 

@@ -16,13 +16,26 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 `c3b58c7` of release 1.1).
 
 **Release 1.2** (spare cells and a metal-only change) is in progress and
-not signed off; release 1.1 below stays the signed-off release. What has
-landed for it:
+not signed off; release 1.1 below stays the signed-off release. Its first
+release run, rel-6 (one `make signoff THREADS=8` from an empty build folder
+in a clean clone of `913ee39`, 01:31 to 06:36 UTC on 2026-12-26, record
+*Release 1.2*), gave **SIGNOFF PASS** for all three designs: the base `nce`
+(28 checks), its kit-update ECO `nce_eco` (eco-6, 29
+checks, `frozen` among them) and the metal-only ECO `nce_metal_eco`
+(metal-6, 29 checks, `frozen` with `base_layers` among them).
+Every own script passed except the hand-off timing of the three designs'
+views, which failed in func on the 45 scan inputs of the unused spare
+flops, whose group gates get no clock in func. `b4d0528` lists those inputs
+apart and still fails on any other unconstrained endpoint; on rel-6's views
+it then reads 0 unconstrained endpoints for every design, mode and corner.
+Since a fault that the release run finds needs the whole run again, release
+1.2 waits for that run; the flow is unchanged by the fix, so it should
+repeat rel-6's databases. What has landed for release 1.2:
 
 - Spare cells in the base, a layout addition with `rtl/` unchanged: 67 gate
   clusters and three groups of 16 scan flops behind clock gates that only
-  `scan_en` opens, 1.00% of the standard-cell area (plan, section Spare
-  cells; `scripts/spare_report.py`).
+  `scan_en` opens, 1.00% of the standard-cell area at placement (plan,
+  section Spare cells; `scripts/spare_report.py`).
 - `ERROR_CTRL` as a patch in `eco/` that `make patched` applies to a copy
   under `build/patched`, with a port bench and a unit bench of the register
   file written from the interface; the locked bench, the new benches and
@@ -32,29 +45,15 @@ landed for it:
   found against the base, the map onto spares, a screen of the patched
   layout against the patched synthesis, the route of the changed nets, its
   own report and a gate simulation of the port bench.
+- After routing, a driver whose pin is over the slew limit goes to the next
+  faster Vt; the ECOs' routes run again with a pin's net unwired when the
+  router finds no access point (DRT-1231), which eco-6 needed once.
 - Release 1.1's open items: the views leave no unconstrained endpoint in
   `shift` (record *Hand-off views in shift*), and sign-off's
   `clock_skew_ns` is traced to `pcm_clk`'s lockup latch (plan, section Clock
   trees).
-
-Trial r12-1 (record *Spare cells*) took all three designs through the flow
-at 8 threads. The base's sign-off (flow at `a1fe021`) passed 28 checks and
-failed `electrical` on three pins at up to 0.339 ns, which the slew repair
-of `188ed7c` removed without a new sign-off, and `check_targets` failed local
-density at 73.8% in a south edge bin with a flop group, which branch
-`spares-edges` addresses and which has not been run past the spare stage.
-Power was 47.66 mW with 13.09 mW in standard cells, the spares 0.005 mW of
-it. Its kit-update ECO (route at `0dae561`) gave **SIGNOFF PASS** with 30
-checks: setup +61.0 ps, hold +6.6/+5.9 ps at FF in func/shift, 47.85 mW,
-standard cells 13.27 mW, 0.03 mW under the target. The metal-only ECO put
-the change on ten spares and one spare flop with no cell added, moved or
-resized, routed 25 changed nets with 0 markers (13 other nets got new wires
-too, a listed weakness), and its port bench passed in gate simulation of its
-netlist (16 runs); its sign-off passed 29 checks, `frozen` with
-`base_layers` among them, and failed only `record` for want of a first
-`--record` row (setup +61.0 ps, hold +7.0 ps, standard cells 13.27 mW). Open: the two base fixes in a new base, the
-kit-update ECO's 0.03 mW margin, and the one clean `make signoff THREADS=8`
-that gives all three verdicts.
+- `make signoff` runs all three designs and overlaps stages where memory
+  allows; rel-6 took 5 h 5 min.
 
 **Release 1.1** (power recovery, tag `release-1.1`) has its figures from
 run rel-5, the release run, and its ECO eco-5. Both designs are signed off
@@ -119,7 +118,35 @@ failed only on a stale pending row). A second whole `make signoff` of
 `a0f04df` from an empty build folder repeated rel-4's frozen flow exactly but
 failed `rtl` as said above; that cause is fixed in release 1.1.
 
-## Targets and results: frozen design
+## Targets and results: release 1.2's run rel-6
+
+Sign-off's figures of rel-6 (`runs/signoff.csv`), with extracted parasitics;
+skew, insertion, density and SLVT are `check_targets`' figures. These are
+not yet release figures (above). Paths through the SRAMs, the SRAM power and
+the IR figure are estimates, since the SRAM models have a typical view only.
+
+| Target | Limit | Base `nce` (rel-6) | Kit-update ECO (eco-6) | Metal-only ECO (metal-6) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| Sign-off power on the workload, TT | <= 60.0 mW | 47.65 mW | 47.84 mW | 47.84 mW |
+| Standard-cell power | <= 13.3 mW | 13.08 mW (spares 0.005) | 13.26 mW | 13.26 mW |
+| Setup, `func`, SS | base >= 40 ps and >= the update's cost + 10 ps; ECOs >= 0 | +75.1 ps | +56.4 ps (update cost 19.0 ps) | +56.4 ps |
+| Hold, `func`, SS, TT, FF | >= 0 | +13.5, +7.6, +2.4 ps | +17.7, +14.2, +7.9 ps | +14.5, +11.8, +7.9 ps |
+| Hold, `shift`, SS, TT, FF | >= 0 | +16.6, +9.7, +0.9 ps | +18.4, +14.2, +6.9 ps | +14.5, +13.1, +6.9 ps |
+| Clock slew at TT; slew, capacitance, fanout | <= 60 ps; kit limits | 55.4 ps; no pin over | 58.6 ps; no pin over | 58.6 ps; no pin over |
+| core_clk skew at SS and FF, spares included | <= 60 ps | 49.5, 41.8 ps | 51.4, 42.9 ps | 51.4, 42.8 ps |
+| core_clk insertion at SS | <= 400 ps | 387.6 ps | 393.5 ps | 393.4 ps |
+| Local density, 10.8 um bins | <= 70% | 68.3% | 68.3% | 68.3% |
+| SLVT share | <= 35% | 21.4% | 21.4% | 21.4% |
+| Static IR drop | <= 3% per rail | 1.07% | 1.06% | 1.06% |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | 0 markers, 0 deck violations | the same | the same |
+| Layout changes against the start | ECO: as frozen; metal: base layers kept | none (the base) | 85 cells added, 12 resized, 4 moved, 0 banned | 0 cells added, moved or resized; 10 spares and 1 spare flop used; 25 nets changed |
+| Utilization at floorplan, scan chains | 56%; 8 balanced chains | 55.96%; 8 chains of 1,376 to 1,377 flops | 8 chains | 8 chains |
+| Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same | on the patched RTL: pass; 86.7%, 80.0%; 99.4%, 99.2% |
+| `ERROR_CTRL` port bench in gate simulation | pass | not in the base | not in this design | 16 of 16 runs |
+| Hand-off timing from the views alone | no unconstrained endpoint | failed in rel-6; 0 with `b4d0528` | the same | the same |
+
+## Targets and results: release 1.1, frozen design
 
 Figures are from run rel-5 (record *Power recovery*, section Release run, and
 `runs/signoff.csv`) beside rel-4's. Timing is sign-off's, with extracted
@@ -157,7 +184,7 @@ SRAM clock pin of `core_clk` with sign-off's parasitics. Sign-off's own
 `scan_lockup_0_0` counted at its falling edge, under `pcm_clk`'s 100 ps
 limit (plan, section Clock trees).
 
-## Targets and results: kit-update ECO
+## Targets and results: release 1.1, kit-update ECO
 
 Figures are from eco-5, the ECO on rel-5's frozen final database, timed by
 sign-off with the updated extraction rules (record *Power recovery*, section
@@ -207,6 +234,19 @@ with the views' timing standing in. Signal layers and the IR drop are judged
 by the signoff command itself, the other physical targets by
 `scripts/check_targets.py`.
 
+Release 1.2, open: the one clean run of all three designs with every own
+script passing (rel-6 failed only the hand-off timing, fixed since). Listed
+weaknesses of rel-6: the base's least hold is +0.9 ps at FF in `shift` and
++2.4 ps in `func`, both on the port path from `wgt_data[27]` into
+`u_wstream`, which the repair by Vt after routing could not raise further;
+the kit-update ECO's standard cells are 0.04 mW under their limit; the
+metal-only ECO's route gave 14 unchanged nets new wires (five clock roots
+among them, by under 0.2 um), which `frozen` does not judge; in `func` the
+scan inputs of 45 unused spare flops are unclocked, listed apart by the
+hand-off timing and in the integration notes. The `tool:` row was tried
+again on rel-6 and eco-6 with signoff 1.6d: still no SRAM pin in their
+`shift` slack tables, against 4,808 in `func`.
+
 ## Use
 
 The sign-off judge is the machine's `signoff` command (`/usr/local/bin/signoff`),
@@ -230,8 +270,8 @@ KLayout and Python 3 with numpy.
 | `python3 model/gen_cases.py`, `python3 tb/directed_cases.py` | write the test vectors under `tests/cases` |
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
-redone when the content of its inputs changes. A whole `make signoff` takes
-about four and a half hours at 8 threads (the frozen design, then the ECO with a second
-detailed route) and needs 33 GB for each detailed route, which is why the two
-designs run one after the other. The
-thread count is part of every stage's stamp, so one count serves a whole run.
+redone when the content of its inputs changes. A whole `make signoff` of the
+three designs took 5 h 5 min at 8 threads in run rel-6, and each detailed
+route needs up to 33.5 GB, which is why no sign-off run goes beside one on a
+47 GB machine. The thread count is part of every stage's stamp, so one count
+serves a whole run.

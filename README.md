@@ -256,7 +256,7 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, and for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks; a clean clone of `0dae561` with the spare placement of `e0ae93d` passed it in 35 min 27 s at 4 threads with an empty HOME, beside two sign-off runs |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, and for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt`. Stages overlap where memory allows: the patched copy, its benches, the kit update and the patched synthesis run beside the base flow, the three detailed routes run one after another with no sign-off run beside them (a route takes up to 36 GB), then the base's and the kit-update ECO's sign-off runs go side by side, and the metal-only ECO's beside the other own checks |

@@ -116,6 +116,38 @@ foreach name $unconstrained {
 }
 set unconstrained $others
 
+# Registers without a clock
+# check_setup lists an endpoint as unconstrained only where no arrival reaches
+# it, so a register whose clock is held off by case analysis, with data
+# arriving at its inputs, would not be listed there; only the scan inputs of
+# the next flops on its chain would. Every clock pin of a flop, latch or SRAM
+# must carry a clock in the mode. An unused spare flop without one, whose D
+# is still driven by its group's tie cell, is listed apart; any other, a
+# spare flop that a metal-only change uses among them, fails the run below.
+proc tied_data_input {clock_pin} {
+    set inst [get_cells -of_objects $clock_pin]
+    set data [get_pins -quiet -of_objects $inst -filter "lib_pin_name == D"]
+    if {[llength $data] != 1} { return 0 }
+    set net [get_nets -quiet -of_objects $data]
+    if {$net eq ""} { return 0 }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return 0 }
+    return [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]
+}
+set unclocked_registers {}
+set unclocked_spare_flops {}
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] == 0} {
+        set name [get_full_name $pin]
+        if {[regexp {^spare_g\d+_flop\d+/CLK$} $name] && [tied_data_input $pin]} {
+            lappend unclocked_spare_flops $name
+        } else {
+            lappend unclocked_registers $name
+        }
+    }
+}
+set register_count [llength [all_registers -clock_pins]]
+
 # Reports
 set report [open $base.txt w]
 puts $report "Views: [file normalize $view_dir], constraints [file tail $sdc], sequential Liberty from $sequential_dir"
@@ -123,6 +155,9 @@ puts $report "Drivers without parasitics: $unannotated with loads, $unloaded wit
 puts $report "Unconstrained endpoints: [llength $unconstrained] [join $unconstrained {, }]"
 puts $report "Inputs of spare flops that get no clock in this mode: [llength $unclocked_spares] [join $unclocked_spares {, }]"
 puts $report "Endpoints bounded by set_max_delay alone: [llength $bounded] [join $bounded {, }]"
+puts $report "Clock pins of registers and SRAMs: $register_count"
+puts $report "Registers without a clock: [llength $unclocked_registers] [join $unclocked_registers {, }]"
+puts $report "Unused spare flops without a clock in this mode: [llength $unclocked_spare_flops] [join $unclocked_spare_flops {, }]"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $base.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $base.txt
@@ -140,13 +175,24 @@ close $table
 set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set summary "nce $mode $corner from the views: setup $setup ps, hold $hold ps, $unannotated loaded drivers\
- without parasitics, [llength $unconstrained] unconstrained endpoints, [llength $unclocked_spares] inputs of unclocked spare flops"
+ without parasitics, [llength $unconstrained] unconstrained endpoints, [llength $unclocked_spares] inputs of unclocked spare flops,\
+ [llength $unclocked_registers] of $register_count registers without a clock, [llength $unclocked_spare_flops] unused spare flops without a clock"
 set report [open $base.txt a]
 puts $report $summary
 close $report
 puts $summary
 
-# Every endpoint constrained
+# Every endpoint constrained and every register clocked
+set faults {}
 if {[llength $unconstrained]} {
-    error "[llength $unconstrained] unconstrained endpoints in $mode at $corner, first [lindex $unconstrained 0] ([file tail $base.txt])"
+    lappend faults "unconstrained endpoints: [llength $unconstrained], first [lindex $unconstrained 0]"
+}
+if {$register_count == 0} {
+    lappend faults "no clock pin of a register found"
+}
+if {[llength $unclocked_registers]} {
+    lappend faults "registers without a clock: [llength $unclocked_registers], first [lindex $unclocked_registers 0]"
+}
+if {[llength $faults]} {
+    error "[join $faults {; }] in $mode at $corner ([file tail $base.txt])"
 }

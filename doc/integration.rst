@@ -297,12 +297,19 @@ the other 842 spares stay free.
 
 Timing a block with spares from its views: in ``func`` the unused groups'
 gates stay closed (enable tied low, test enable on ``scan_en``, held at 0),
-so their flops get no clock, and OpenSTA lists the scan inputs of 45 of the
-48 flops as unconstrained endpoints (``spare_g0_flop2``, ``spare_g1_flop15``
-and ``spare_g2_flop1`` are not listed; why was not traced). A chip top sees these 45 endpoints as unconstrained in func
-and may list them as expected; in ``shift`` they are timed like every other
-flop. In ``nce_metal_eco`` group 0 is clocked through the register's enable,
-so only groups 1 and 2 remain unclocked.
+so their 48 flops get no clock. OpenSTA lists the scan inputs of 45 of them
+as unconstrained endpoints: those whose scan input comes from another
+spare flop, which launches nothing. ``spare_g0_flop2``, ``spare_g1_flop15``
+and ``spare_g2_flop1`` take theirs from a functional flop, and OpenSTA lists
+no endpoint that an arrival reaches, even one whose register has no clock.
+A chip top sees these 45 endpoints as unconstrained in func and may list
+them as expected; in ``shift`` they are timed like every other flop. The
+block's own hand-off timing also fails on any register or SRAM whose clock
+pin carries no clock in the mode, and lists apart only unused spare flops,
+whose D is still on their group's tie. In ``nce_metal_eco`` group 0 is
+clocked through the register's enable, so only groups 1 and 2 (32 flops, 30
+scan inputs listed) remain unclocked.
+
 
 Hand-off views
 ==============

@@ -118,8 +118,48 @@ the run)::
     metal-6 shift FF from the views: setup 768.1 ps, hold 6.9 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops
 
 A copy of the base's func constraints with one clock gate of ``u_wstream``
-held closed fails with 16 unconstrained endpoints, so the check still
-catches a register left without a clock.
+held closed fails with 16 unconstrained endpoints. These are not the 16
+flops behind that gate but the scan inputs of the flops after them on their
+chains; the next section shows why, and the check added for it.
+
+Hand-off timing: registers without a clock
+-------------------------------------------
+
+Of the 48 spare flops, OpenSTA listed 45 scan inputs as unconstrained in
+func and not those of ``spare_g0_flop2``, ``spare_g1_flop15`` and
+``spare_g2_flop1``. rel-6's view netlist shows the cause: those three take
+their scan input from a functional flop (``spare_g0_flop2`` from a bit of
+``u_regs``' descriptor 4), whose clocked data arrives, while the other 45
+take it from another spare flop, which has no clock and so launches
+nothing. OpenSTA's ``check_setup -unconstrained_endpoints`` lists an
+endpoint only where no arrival reaches it; an endpoint with an arrival and
+no clock at its register is left out (``report_checks -unconstrained``
+gives ``spare_g0_flop2/SI`` an infinite required time). With one clock gate
+of ``u_wstream`` held closed, the 16 flops behind it were not listed, only
+the scan inputs of the 16 flops after them.
+
+So a register whose clock is held off with data arriving at its inputs
+passed the hand-off timing of ``b4d0528``. ``853a28b`` also fails on any
+clock pin of a flop, latch or SRAM that carries no clock in the mode (the
+11,031 pins of ``all_registers -clock_pins``: 11,021 flops and latches and
+the 10 SRAMs). An unused spare flop, whose D is still on its group's tie
+cell, is listed apart; a used one fails. On copies of the views' func
+constraints at SS (scratch runs, not stages of a run):
+
+======================================================= =================== =========================
+Copy                                                    Unconstrained       Registers without a clock
+======================================================= =================== =========================
+rel-6, ``u_wstream/u_high_gate/u_icg_2/ENA`` held at 0  16 (scan inputs)    16, the flops behind it
+rel-6, ``u_mem/u_act0/u_clock_gate/u_icg/ENA`` held 0   128                 1, ``u_mem/u_act0/u_sram/clk``
+metal-6, ``spare_g0_gate/ENA`` held at 0                0                   1, ``spare_g0_flop3/CLK``
+======================================================= =================== =========================
+
+The last copy, a used spare flop left without its clock, passes the check
+of ``b4d0528`` and fails that of ``853a28b``. On the views of rel-6, eco-6
+and metal-6 as built, both modes and all three corners, ``853a28b`` passes:
+no register without a clock, and 48 unused spare flops listed apart in
+func for rel-6 and eco-6 and 32 (groups 1 and 2) for metal-6, whose group 0
+is clocked through the register's enable.
 
 Base (rel-6)
 ------------

@@ -263,7 +263,7 @@ KLayout and Python 3 with numpy.
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
 | `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a detailed route of the changed nets with the frozen wires kept, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |
-| `make handoff_sdc`, `make handoff_timing` (and `eco_` and `metal_eco_` of each) | hand-off constraints for each mode and corner beside the views, and OpenSTA timing of each mode from the views alone, which fails on an unconstrained endpoint |
+| `make handoff_sdc`, `make handoff_timing` (and `eco_` and `metal_eco_` of each) | hand-off constraints for each mode and corner beside the views, and OpenSTA timing of each mode from the views alone, which fails on an unconstrained endpoint or on a register or SRAM whose clock pin carries no clock, unused spare flops listed apart |
 | `make patched`, `scripts/eco_benches.sh` | the copy of the RTL, model and tests with `eco/error_ctrl.patch` applied under `build/patched`, and the unit bench of its register file (`--selftest` breaks nine copies) |
 | `make metal_eco`, `make check_metal_eco`, `make metal_eco_gatesim` | the metal-only ECO on the kit-update ECO's final database under `build/metal_eco` (patched synthesis, the map onto spares, the route of the changed nets, fill and GDS), its own report, and the port bench on its netlist |
 | `make spare_report` (and `eco_`, `metal_eco_`) | the spares of a final database: types, places, ties, chains and power share |

@@ -292,7 +292,7 @@ farthest is an SRAM's clock gate north of the logic). The flop groups stand
 around (148.0, 29.6) um beside ``u_regs``, (158.8, 62.0) um beside
 ``u_seq`` and (148.0, 18.8) um beside ``u_apb_bridge``, and end scan chains
 0, 1 and 2 (16 spare flops each). The ``ERROR_CTRL`` change of metal-6 used
-ten gate spares within about 30 um of ``u_regs`` and ``spare_g0_flop3``;
+nine gate spares within about 30 um of ``u_regs`` and ``spare_g0_flop3``;
 the other 842 spares stay free.
 
 Timing a block with spares from its views: in ``func`` the unused groups'

@@ -207,7 +207,8 @@ Metal-only ECO (metal-6)
 
 SIGNOFF PASS with 29 checks, ``frozen`` with ``base_layers`` among them:
 0 cells added, removed, resized or moved. The map put the change on ten
-spares and one spare flop beside ``u_regs`` (``check_metal_eco``)::
+spares beside ``u_regs``, nine gates and one spare flop
+(``check_metal_eco``)::
 
     PASS spares: 10 of 852 spares used; and 67 (2 used), ao 67 (1 used), buf 134 (0 used), flop 48 (1 used), inv 134 (2 used), mux 67 (0 used), nand 67 (1 used), nor 67 (1 used), oa 67 (1 used), or 67 (1 used), xor 67 (0 used)
     PASS cells: 916521 cells in both, 0 added, 0 removed, 0 with another master, 0 moved or turned

@@ -127,7 +127,7 @@ The metal-only ECO ran on the kit-update ECO's final database. Its patch
 stage first stopped on its unconstrained-endpoint check, which found the
 unused groups' scan inputs without a clock in func, and now runs it with
 ``scan_en`` free as the kit-update ECO does. Then the map put the change on
-ten spares and one spare flop, all beside ``u_regs``::
+ten spares, nine gates and one spare flop, all beside ``u_regs``::
 
     stop_enable ao spare_c40_ao0 (136.782, 18.630) -> eco_stop_enable
     stop_on_tag_error_n flop spare_g0_flop3 (145.260, 29.430) -> scan_chain_0_819

@@ -140,7 +140,7 @@ the IR figure are estimates, since the SRAM models have a typical view only.
 | SLVT share | <= 35% | 21.4% | 21.4% | 21.4% |
 | Static IR drop | <= 3% per rail | 1.07% | 1.06% | 1.06% |
 | Routing, DRC, LVS, equivalence, gate simulation | clean | 0 markers, 0 deck violations | the same | the same |
-| Layout changes against the start | ECO: as frozen; metal: base layers kept | none (the base) | 85 cells added, 12 resized, 4 moved, 0 banned | 0 cells added, moved or resized; 10 spares and 1 spare flop used; 25 nets changed |
+| Layout changes against the start | ECO: as frozen; metal: base layers kept | none (the base) | 85 cells added, 12 resized, 4 moved, 0 banned | 0 cells added, moved or resized; 10 spares used (9 gates and 1 flop); 25 nets changed |
 | Utilization at floorplan, scan chains | 56%; 8 balanced chains | 55.96%; 8 chains of 1,376 to 1,377 flops | 8 chains | 8 chains |
 | Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same | on the patched RTL: pass; 86.7%, 80.0%; 99.4%, 99.2% |
 | `ERROR_CTRL` port bench in gate simulation | pass | not in the base | not in this design | 16 of 16 runs |

@@ -352,5 +352,8 @@ The other checks named in the table are these:
 * ``scripts/eco_benches.sh`` runs the unit bench of the patched register file
   in CI, and with ``--selftest`` shows both ERROR_CTRL benches failing on
   broken copies.
+* For cases 33 to 37, the release run is run rel-7 of release 1.2 (run
+  record *Release 1.2*, section Run rel-7), in which every check named for
+  them passed on all three designs.
 * The trial-netlist run record reports the cell count of each unit after the
   first synthesis.

@@ -285,7 +285,7 @@ they are. The steps are these:
 Release 1.2 makes one such change, the ``ERROR_CTRL`` register of
 *Amazonite-NCE interface*, which only ``nce_metal_eco`` has.
 
-Where the spares are, in run rel-6: the 67 clusters stand in 67 distinct
+Where the spares are, in runs rel-6 and rel-7 (release 1.2's run, whose layouts are the same): the 67 clusters stand in 67 distinct
 10.8 um bins over the logic, none in a bin along the core's edge, so that
 no standard cell is farther than 86.9 um from the centre of a cluster (the
 farthest is an SRAM's clock gate north of the logic). The flop groups stand
@@ -320,7 +320,9 @@ the last sign-off run. ``make eco_views`` builds the same set for the
 kit-update ECO in ``build/eco/views``, extracted with the updated rules. The
 frozen set of release 1.1, hand-off constraints and IR results included,
 was built in run rel-5, the release run, and the ECO's set by its ECO stage
-(eco-5) after the ECO's sign-off run. Release 1.0's sets came from rel-4 and
+(eco-5) after the ECO's sign-off run. Release 1.2's sets of all three
+designs, the metal-only ECO's in ``build/metal_eco/views``, were built in
+run rel-7, its release run, and timed from the views alone there. Release 1.0's sets came from rel-4 and
 eco-4, with hand-off constraints generated afterwards from their databases
 (run record *Hand-off constraints*).
 

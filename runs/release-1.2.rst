@@ -4,7 +4,235 @@ Release 1.2
 
 Release 1.2's verdicts must come from one ``make signoff THREADS=8`` from
 an empty build folder in a clean clone, with every own script of the three
-designs passing. This record holds each such run.
+designs passing. This record holds each such run: rel-7, release 1.2's run,
+and rel-6 before it, whose hand-off timing failed.
+
+Run rel-7 at ``853a28b``: release 1.2's run
+===========================================
+
+Run rel-7 was ``make signoff THREADS=8`` from an empty build folder in a
+clean clone of ``853a28b``, with an empty HOME, started at 07:47 UTC on
+2026-12-26 and ended at 12:59 UTC (5 h 12 min). Its base is rel-7, the
+kit-update ECO on rel-7's final database eco-7, and the metal-only ECO on
+eco-7's final database metal-7. ``853a28b`` differs from rel-6's ``913ee39``
+in the hand-off timing (``b4d0528`` and ``853a28b``, above) and in documents
+only, and the stages overlapped as in rel-6.
+
+All three sign-off runs gave SIGNOFF PASS, and every own script of the
+three designs passed, the hand-off timing of all three among them. This is
+release 1.2's run.
+
+Stage times
+-----------
+
+From ``build/signoff/stages.txt`` (stage, start in UTC, length, result)::
+
+    kit            07:47:49     40 s  passed
+    patched        07:48:29      1 s  passed
+    eco_benches    07:48:30    930 s  passed
+    check_kit      08:04:00     10 s  passed
+    metal_synth    08:04:10    139 s  passed
+    four_state     08:06:29      2 s  passed
+    flow           07:48:29   8110 s  passed
+    scan_shift     10:03:39    167 s  passed
+    eco            10:03:39   3607 s  passed
+    metal_eco      11:03:46   1772 s  passed
+    signoff        11:33:18   2094 s  passed
+    eco_signoff    11:33:18   2415 s  passed
+    handoff        12:13:33    193 s  passed
+    targets        12:16:46    115 s  passed
+    spares         12:18:41     10 s  passed
+    eco_handoff    12:18:51    649 s  passed
+    check_eco      12:29:40    128 s  passed
+    eco_shift      12:31:48    145 s  passed
+    eco_spares     12:34:13     11 s  passed
+    check_metal    12:34:24     37 s  passed
+    metal_gatesim  12:35:01    531 s  passed
+    metal_shift    12:43:52    112 s  passed
+    metal_signoff  12:13:33   2064 s  passed
+    metal_handoff  12:47:57    609 s  passed
+    metal_targets  12:58:06     96 s  passed
+    metal_spares   12:59:42     11 s  passed
+
+    flow databases, each with the time since the one before
+    flow/floorplan.odb               2026-12-26 07:51:04     20 s
+    flow/grid.odb                    2026-12-26 07:52:38     94 s
+    flow/scan.odb                    2026-12-26 07:54:24    106 s
+    flow/global_place.odb            2026-12-26 08:00:46    382 s
+    flow/spares.odb                  2026-12-26 08:01:14     28 s
+    flow/stitch.odb                  2026-12-26 08:01:46     32 s
+    flow/resize.odb                  2026-12-26 08:02:42     56 s
+    flow/detail_place.odb            2026-12-26 08:04:49    127 s
+    flow/cts.odb                     2026-12-26 08:42:35   2266 s
+    flow/global_route.odb            2026-12-26 08:57:21    886 s
+    flow/detail_route.odb            2026-12-26 09:45:26   2885 s
+    flow/post_route.odb              2026-12-26 09:50:54    328 s
+    flow/final.odb                   2026-12-26 09:54:35    221 s
+    eco/repair.odb                   2026-12-26 10:09:46    911 s
+    eco/detail_route.odb             2026-12-26 10:54:25   2679 s
+    eco/post_route.odb               2026-12-26 10:59:08    283 s
+    eco/final.odb                    2026-12-26 11:02:07    179 s
+    metal_eco/repair.odb             2026-12-26 11:05:37    210 s
+    metal_eco/detail_route.odb       2026-12-26 11:28:06   1349 s
+    metal_eco/post_route.odb         2026-12-26 11:28:12      6 s
+    metal_eco/final.odb              2026-12-26 11:31:03    171 s
+
+The base flow took 8,110 s, against 7,445 s in rel-6 for the same steps on
+the same inputs: the clock tree, global and detailed routing and the stages
+after them took 9 to 25% longer (the clock tree 2,266 s against 1,962,
+detailed route 2,885 s against 2,568, at the same peak of 32.9 GB), while
+the stages before the tree took within 12% of rel-6's either way, for a
+cause outside the flow that was not traced. eco-7's route stopped once on
+DRT-1231 at the same D pin in ``u_mem`` as eco-6's and routed clean on the
+second attempt with that net unwired (peak 33.2 GB); metal-7's route ended
+with 0 markers on its first attempt (18.6 min, peak 33.5 GB).
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS nce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nce_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nce_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run with ``--record``, which writes the
+three designs' rows of ``runs/signoff.csv``; rel-7's rows came out the same
+as rel-6's, byte for byte, so the committed file holds both runs' rows.
+
+The same databases as rel-6
+---------------------------
+
+rel-7's base has the same final database, DEF, netlist and timing views
+(SS, TT and FF) as rel-6's, by SHA-256. eco-7's and metal-7's final DEF
+and netlist equal eco-6's and metal-6's; their database files differ in
+bytes, which was not traced, and the patched synthesis only in the source
+paths of its attributes. The GDS files differ only in the dates of the
+library and cell headers (their records compared one by one), and the SPEF
+files only in their date lines. Of sign-off's figures, 108 for the base and 113 for each ECO, only the
+RTL simulation's run time differs from rel-6's. The layout picture that
+rel-7's final DEF gives is the committed one, byte for byte. So rel-6's
+figures and weaknesses stand for rel-7; the sections below give rel-7's own
+outputs.
+
+Hand-off timing
+---------------
+
+The last line of each hand-off timing report, base, kit-update ECO and
+metal-only ECO in that order::
+
+    nce func SS from the views: setup 75.1 ps, hold 14.7 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func TT from the views: setup 327.7 ps, hold 8.4 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func FF from the views: setup 381.5 ps, hold 2.1 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce shift SS from the views: setup 650.3 ps, hold 14.7 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift TT from the views: setup 729.2 ps, hold 8.4 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift FF from the views: setup 774.7 ps, hold 2.1 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce func SS from the views: setup 56.4 ps, hold 17.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func TT from the views: setup 310.5 ps, hold 13.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func FF from the views: setup 376.8 ps, hold 7.9 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce shift SS from the views: setup 639.3 ps, hold 17.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift TT from the views: setup 721.0 ps, hold 13.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift FF from the views: setup 768.1 ps, hold 6.9 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce func SS from the views: setup 56.4 ps, hold 17.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 30 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 32 unused spare flops without a clock
+    nce func TT from the views: setup 310.4 ps, hold 13.4 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 30 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 32 unused spare flops without a clock
+    nce func FF from the views: setup 376.8 ps, hold 7.9 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 30 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 32 unused spare flops without a clock
+    nce shift SS from the views: setup 639.3 ps, hold 17.3 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift TT from the views: setup 720.9 ps, hold 13.4 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+    nce shift FF from the views: setup 768.1 ps, hold 6.9 ps, 0 loaded drivers without parasitics, 0 unconstrained endpoints, 0 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 0 unused spare flops without a clock
+
+Base (rel-7)
+------------
+
+SIGNOFF PASS with 28 checks. Setup +75.1 ps at SS in
+func; hold at FF +2.4 ps in func and +0.9 ps in
+shift, on the port path from ``wgt_data[27]`` into ``u_wstream`` as in
+rel-6. ``check_targets`` passed all nine targets::
+
+    PASS utilization_floorplan: 55.96% cells and macros over the core after scan replacement (56.21% with taps)
+    PASS utilization_final: 57.44% cells and macros over the core (57.69% with taps), local density at most 68.3% in 10.8 um bins (at 142.6, 2.2 um, 301 bins)
+    PASS aspect_ratio: core 243.108 x 252.720 um, 1.040; die 247.428 x 257.040 um, 1.039
+    PASS slvt_share: SLVT 21.4% of 72494 logic cells (LVT 22078, RVT 34875, SLVT 15541); 844186 taps, fill and decap not counted
+    PASS power_layers: VDD 12 straps on M8, 12 on M9, pins on M8/M9; VSS 12 straps on M8, 12 on M9, pins on M8/M9; 74033 routed signal and clock nets clear of M8 and M9
+    PASS power: power_mw 47.65 mW from build/signoff/nce/report.json (limit 60.0 mW)
+    PASS cell_power: standard cells 13.08 mW, total_w of 916680 instances in build/signoff/nce/power/instances.tsv without the SRAM models (8 fakeram7_256x256, 2 fakeram_256x128, 2.57 mW) (limit 13.3 mW)
+    PASS setup_slack: setup_slack_func_SS_ns +75.1 ps from build/signoff/nce/report.json (floor 40.0 ps)
+    PASS clock_trees: core_clk SS 10764+10 sinks skew 49.5 insertion 338.1 to 387.6; core_clk FF 10764+10 sinks skew 41.8 insertion 203.5 to 245.3; apb_pclk SS 93+0 sinks skew 4.2 insertion 371.1 to 375.2; apb_pclk FF 93+0 sinks skew 3.4 insertion 221.0 to 224.3; pcm_clk SS 174+0 sinks skew 9.6 insertion 372.3 to 381.8; pcm_clk FF 174+0 sinks skew 6.1 insertion 222.3 to 228.5 (ps; parasitics from build/signoff/nce/parasitics/SS.spef, build/signoff/nce/parasitics/FF.spef)
+
+The spare report::
+
+    67 gate clusters and 3 flop groups, 93.7 um2 of 10138.2 um2 of standard cells (0.92%)
+    clusters in 67 distinct 10.8 um bins; a standard cell is at most 86.9 um from the centre of its nearest cluster (u_mem/u_cb0/u_clock_gate/u_icg)
+    chains of 1377 1377 1377 1377 1377 1376 1376 1376 flops, of which spares 16 16 16 0 0 0 0 0
+    spares draw 0.005 mW of 13.08 mW of standard-cell power (0.04%), from build/signoff/nce/power/instances.tsv
+
+The scan shift passed (8 chains, 11,013 flops) and the four-state run
+passed.
+
+Kit-update ECO (eco-7)
+----------------------
+
+SIGNOFF PASS with 29 checks, ``frozen`` among them:
+85 cells added, 12 resized,
+4 moved. Setup +56.4 ps at SS; hold at FF
++7.9 ps in func and +6.9 ps in shift; standard
+cells 13.26 mW. ``check_eco``::
+
+    PASS banned_cells: no banned instance among 72589 cells of build/eco/final.v (183 banned cells)
+    PASS macros: 10 macros in their frozen places and orientations
+    PASS update_cost: frozen setup_slack_func_SS_ns +75.1 ps from build/signoff/nce/report.json, +56.1 ps with the updated extraction from build/eco/reports/eco_frozen_slack.txt, so the update costs 19.0 ps (limit 29.0 ps, the cost plus 10 ps)
+    PASS targets: check_targets.py on build/eco/final.odb: 8 passed, 0 failed
+
+The scan shift and the spare report passed.
+
+Metal-only ECO (metal-7)
+------------------------
+
+SIGNOFF PASS with 29 checks, ``frozen`` with ``base_layers``
+among them. ``check_metal_eco``::
+
+    PASS spares: 10 of 852 spares used; and 67 (2 used), ao 67 (1 used), buf 134 (0 used), flop 48 (1 used), inv 134 (2 used), mux 67 (0 used), nand 67 (1 used), nor 67 (1 used), oa 67 (1 used), or 67 (1 used), xor 67 (0 used)
+    PASS cells: 916521 cells in both, 0 added, 0 removed, 0 with another master, 0 moved or turned
+    PASS nets: 25 nets with changed connections, 14 more rerouted
+
+The changed nets, the spares used and the 14 nets rerouted with the same
+connections are those of metal-6, since metal-7's layout equals metal-6's
+(above): the rerouted nets stay a listed weakness, as ``frozen`` judges
+cells, pins and the clock tree's cells, not wires. No hold buffer was
+needed. The port bench passed 16 of 16 runs in gate simulation of
+metal-7's netlist, and its self-test failed 16 of 16 on eco-7's netlist and
+12 of 16 with one ECO load tied off. ``check_metal_targets``, the scan shift
+and the spare report passed.
+
+Figures against release 1.1
+---------------------------
+
+The layout of rel-7's base, with the spares in red, is
+``runs/release-1.2-routed.png``.
+
+============================ ======= ======= ======== ======= =======
+Figure                       rel-5   rel-7   eco-5    eco-7   metal-7
+============================ ======= ======= ======== ======= =======
+Sign-off checks passed       28      28      29       29      29
+Setup at SS, func, ps        +83.2   +75.1   +64.9    +56.4   +56.4
+Hold at FF, func, ps         +7.5    +2.4    +7.7     +7.9    +7.9
+Hold at FF, shift, ps        +5.0    +0.9    +6.3     +6.9    +6.9
+Power, mW                    47.61   47.65   47.79    47.84   47.84
+Standard cells, mW           13.04   13.08   13.21    13.26   13.26
+Clock slew at TT, ps         56.5    55.4    58.7     58.6    58.6
+core_clk skew at SS, ps      49.1    49.5    51.2     51.4    51.4
+core_clk insertion at SS, ps 387.5   387.6   393.5    393.5   393.4
+Local density, peak          68.7%   68.3%   not read 68.3%   68.3%
+IR drop                      1.06%   1.07%   1.06%    1.06%   1.06%
+Wire length, um              771,074 772,658 not read 772,429 772,646
+============================ ======= ======= ======== ======= =======
+
+The ``tool:`` row, tried again
+------------------------------
+
+Sign-off still leaves the SRAMs untimed in shift with this version of the
+command (1.6d): in the FF slack tables of rel-7, eco-7 and metal-7 no row in
+shift ends on an SRAM pin, against 4,808 in func. The row stays, with the
+views' timing in shift standing in.
 
 Run rel-6 at ``913ee39``
 ========================

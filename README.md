@@ -7,7 +7,7 @@ multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros.
 
-<img src="runs/release-1.1-routed.png" width="300" alt="Routed frozen design of run rel-5: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
 review table). The outline is frozen at a core of 243.108 x 252.720 um, and
@@ -15,27 +15,29 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
-**Release 1.2** (spare cells and a metal-only change) is in progress and
-not signed off; release 1.1 below stays the signed-off release. Its first
-release run, rel-6 (one `make signoff THREADS=8` from an empty build folder
-in a clean clone of `913ee39`, 01:31 to 06:36 UTC on 2026-12-26, record
-*Release 1.2*), gave **SIGNOFF PASS** for all three designs: the base `nce`
-(28 checks), its kit-update ECO `nce_eco` (eco-6, 29
-checks, `frozen` among them) and the metal-only ECO `nce_metal_eco`
-(metal-6, 29 checks, `frozen` with `base_layers` among them).
-Every own script passed except the hand-off timing of the three designs'
-views, which failed in func on the 45 scan inputs of the unused spare
-flops, whose group gates get no clock in func. `b4d0528` lists those inputs
-apart and still fails on any other unconstrained endpoint; on rel-6's views
-it then reads 0 unconstrained endpoints for every design, mode and corner.
-Since a fault that the release run finds needs the whole run again, release
-1.2 waits for that run; the flow is unchanged by the fix, so it should
-repeat rel-6's databases. What has landed for release 1.2:
+**Release 1.2** (spare cells and a metal-only change, tag `release-1.2`) is
+signed off. Its figures come from run rel-7: one `make signoff THREADS=8`
+from an empty build folder in a clean clone of `853a28b`, with an empty
+HOME, 07:47 to 12:59 UTC on 2026-12-26 (5 h 12 min; record *Release 1.2*,
+section Run rel-7). In that run itself all three designs gave **SIGNOFF
+PASS**, and every own script of each passed:
+
+- the base `nce` (rel-7): 28 checks passing;
+- its kit-update ECO `nce_eco` (eco-7, the tape-out database on the updated
+  kit): 29 checks passing, `frozen` among them;
+- the metal-only ECO `nce_metal_eco` (metal-7, the `ERROR_CTRL` change of
+  the interface on eco-7's database, in spares and metal only):
+  29 checks passing, `frozen` with `base_layers` among them.
+
+The tag is on the commit that adds these records; it changes no file that
+a stage reads, so its flow, constraints and configuration are `853a28b`'s.
+
+What changed since release 1.1:
 
 - Spare cells in the base, a layout addition with `rtl/` unchanged: 67 gate
   clusters and three groups of 16 scan flops behind clock gates that only
-  `scan_en` opens, 1.00% of the standard-cell area at placement (plan,
-  section Spare cells; `scripts/spare_report.py`).
+  `scan_en` opens, 1.00% of the standard-cell area at placement and 0.92%
+  of the final (plan, section Spare cells; `scripts/spare_report.py`).
 - `ERROR_CTRL` as a patch in `eco/` that `make patched` applies to a copy
   under `build/patched`, with a port bench and a unit bench of the register
   file written from the interface; the locked bench, the new benches and
@@ -47,13 +49,17 @@ repeat rel-6's databases. What has landed for release 1.2:
   own report and a gate simulation of the port bench.
 - After routing, a driver whose pin is over the slew limit goes to the next
   faster Vt; the ECOs' routes run again with a pin's net unwired when the
-  router finds no access point (DRT-1231), which eco-6 needed once.
+  router finds no access point (DRT-1231).
 - Release 1.1's open items: the views leave no unconstrained endpoint in
-  `shift` (record *Hand-off views in shift*), and sign-off's
-  `clock_skew_ns` is traced to `pcm_clk`'s lockup latch (plan, section Clock
-  trees).
+  `shift` (record *Hand-off views in shift*); sign-off's `clock_skew_ns` is
+  traced to `pcm_clk`'s lockup latch (plan, section Clock trees); and the
+  verdicts come from one clean run.
+- The hand-off timing from the views lists the unused spare flops apart and
+  fails on any other unconstrained endpoint and on any register or SRAM
+  whose clock pin carries no clock (record *Release 1.2*, section Hand-off
+  timing: registers without a clock).
 - `make signoff` runs all three designs and overlaps stages where memory
-  allows; rel-6 took 5 h 5 min.
+  allows.
 
 **Release 1.1** (power recovery, tag `release-1.1`) has its figures from
 run rel-5, the release run, and its ECO eco-5. Both designs are signed off
@@ -118,33 +124,35 @@ failed only on a stale pending row). A second whole `make signoff` of
 `a0f04df` from an empty build folder repeated rel-4's frozen flow exactly but
 failed `rtl` as said above; that cause is fixed in release 1.1.
 
-## Targets and results: release 1.2's run rel-6
+## Targets and results: release 1.2
 
-Sign-off's figures of rel-6 (`runs/signoff.csv`), with extracted parasitics;
-skew, insertion, density and SLVT are `check_targets`' figures. These are
-not yet release figures (above). Paths through the SRAMs, the SRAM power and
-the IR figure are estimates, since the SRAM models have a typical view only.
+Sign-off's figures of run rel-7 (`runs/signoff.csv`, record *Release 1.2*)
+beside release 1.1's rel-5 and eco-5, with extracted parasitics; the ECOs
+are timed with the updated extraction rules. Skew, insertion, density,
+utilization and SLVT are `check_targets`' figures. Paths through the SRAMs,
+the SRAM power and the IR figure are estimates, since the SRAM models have a
+typical view only. Every target is met.
 
-| Target | Limit | Base `nce` (rel-6) | Kit-update ECO (eco-6) | Metal-only ECO (metal-6) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| Sign-off power on the workload, TT | <= 60.0 mW | 47.65 mW | 47.84 mW | 47.84 mW |
-| Standard-cell power | <= 13.3 mW | 13.08 mW (spares 0.005) | 13.26 mW | 13.26 mW |
-| Setup, `func`, SS | base >= 40 ps and >= the update's cost + 10 ps; ECOs >= 0 | +75.1 ps | +56.4 ps (update cost 19.0 ps) | +56.4 ps |
-| Hold, `func`, SS, TT, FF | >= 0 | +13.5, +7.6, +2.4 ps | +17.7, +14.2, +7.9 ps | +14.5, +11.8, +7.9 ps |
-| Hold, `shift`, SS, TT, FF | >= 0 | +16.6, +9.7, +0.9 ps | +18.4, +14.2, +6.9 ps | +14.5, +13.1, +6.9 ps |
-| Clock slew at TT; slew, capacitance, fanout | <= 60 ps; kit limits | 55.4 ps; no pin over | 58.6 ps; no pin over | 58.6 ps; no pin over |
-| core_clk skew at SS and FF, spares included | <= 60 ps | 49.5, 41.8 ps | 51.4, 42.9 ps | 51.4, 42.8 ps |
-| core_clk insertion at SS | <= 400 ps | 387.6 ps | 393.5 ps | 393.4 ps |
-| Local density, 10.8 um bins | <= 70% | 68.3% | 68.3% | 68.3% |
-| SLVT share | <= 35% | 21.4% | 21.4% | 21.4% |
-| Static IR drop | <= 3% per rail | 1.07% | 1.06% | 1.06% |
-| Routing, DRC, LVS, equivalence, gate simulation | clean | 0 markers, 0 deck violations | the same | the same |
-| Layout changes against the start | ECO: as frozen; metal: base layers kept | none (the base) | 85 cells added, 12 resized, 4 moved, 0 banned | 0 cells added, moved or resized; 10 spares used (9 gates and 1 flop); 25 nets changed |
-| Utilization at floorplan, scan chains | 56%; 8 balanced chains | 55.96%; 8 chains of 1,376 to 1,377 flops | 8 chains | 8 chains |
-| Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same | on the patched RTL: pass; 86.7%, 80.0%; 99.4%, 99.2% |
-| `ERROR_CTRL` port bench in gate simulation | pass | not in the base | not in this design | 16 of 16 runs |
-| Hand-off timing from the views alone | no unconstrained endpoint | failed in rel-6; 0 with `b4d0528` | the same | the same |
+| Target | Limit | Base 1.1 (rel-5) | Base 1.2 (rel-7) | ECO 1.1 (eco-5) | ECO 1.2 (eco-7) | Metal-only ECO (metal-7) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Sign-off power on the workload, TT | <= 60.0 mW | 47.61 mW | 47.65 mW | 47.79 mW | 47.84 mW | 47.84 mW |
+| Standard-cell power | <= 13.3 mW | 13.04 mW | 13.08 mW (spares 0.005) | 13.21 mW | 13.26 mW | 13.26 mW |
+| Setup, `func`, SS | base >= 40 ps and >= the update's cost + 10 ps; ECOs >= 0 | +83.2 ps | +75.1 ps | +64.9 ps (cost 18.6 ps) | +56.4 ps (cost 19.0 ps) | +56.4 ps |
+| Hold, `func`, SS, TT, FF | >= 0 | +20.0, +14.1, +7.5 ps | +13.5, +7.6, +2.4 ps | +12.9, +9.8, +7.7 ps | +17.7, +14.2, +7.9 ps | +14.5, +11.8, +7.9 ps |
+| Hold, `shift`, SS, TT, FF | >= 0 | +20.0, +12.6, +5.0 ps | +16.6, +9.7, +0.9 ps | +12.9, +9.8, +6.3 ps | +18.4, +14.2, +6.9 ps | +14.5, +13.1, +6.9 ps |
+| Clock slew at TT; slew, capacitance, fanout | <= 60 ps; kit limits | 56.5 ps; no pin over | 55.4 ps; no pin over | 58.7 ps; no pin over | 58.6 ps; no pin over | 58.6 ps; no pin over |
+| core_clk skew at SS and FF, spares included | <= 60 ps | 49.1, 40.8 ps | 49.5, 41.8 ps | 51.2, 42.3 ps | 51.4, 42.9 ps | 51.4, 42.8 ps |
+| core_clk insertion at SS | <= 400 ps | 387.5 ps | 387.6 ps | 393.5 ps | 393.5 ps | 393.4 ps |
+| Local density, 10.8 um bins | <= 70% | 68.7% | 68.3% | not read | 68.3% | 68.3% |
+| SLVT share | <= 35% | 21.8% | 21.4% | 21.8% | 21.4% | 21.4% |
+| Static IR drop | <= 3% per rail | 1.06% | 1.07% | 1.06% | 1.06% | 1.06% |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass | pass; 0 markers, 0 deck violations | pass | pass; 0 markers, 0 deck violations | pass; 0 markers, 0 deck violations |
+| Layout changes against the start | ECO: as frozen, no banned cell; metal: base layers kept, spares only | the base | the base, with spares | 77 added, 13 resized, 4 moved | 85 added, 12 resized, 4 moved, 0 banned | 0 added, 0 removed, 0 resized, 0 moved; 10 of 852 spares used, 25 nets changed |
+| Utilization at floorplan; scan | 56%; 8 balanced chains | 55.96%; 8 chains, 10,965 flops | 55.96%; 8 chains of 1,376 to 1,377 flops, spares included | 8 chains | 8 chains | 8 chains |
+| Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same as the base | the same as the base | patched RTL: pass; 86.7%, 80.0%; 99.4%, 99.2% |
+| `ERROR_CTRL` port bench in gate simulation | pass | not in 1.1 | not in the base | not in 1.1 | not in this design | 16 of 16 runs |
+| Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | 256 endpoints unconstrained in `shift` | pass: 0 unconstrained endpoints and 0 of 11,031 registers without a clock in both modes at every corner; 48 unused spare flops listed apart in `func` | the same as rel-5 | pass: the same as the base | pass: 0 and 0 in both modes at every corner; 32 unused spare flops (groups 1 and 2) listed apart in `func` |
 
 ## Targets and results: release 1.1, frozen design
 
@@ -234,18 +242,22 @@ with the views' timing standing in. Signal layers and the IR drop are judged
 by the signoff command itself, the other physical targets by
 `scripts/check_targets.py`.
 
-Release 1.2, open: the one clean run of all three designs with every own
-script passing (rel-6 failed only the hand-off timing, fixed since). Listed
-weaknesses of rel-6: the base's least hold is +0.9 ps at FF in `shift` and
-+2.4 ps in `func`, both on the port path from `wgt_data[27]` into
-`u_wstream`, which the repair by Vt after routing could not raise further;
-the kit-update ECO's standard cells are 0.04 mW under their limit; the
-metal-only ECO's route gave 14 unchanged nets new wires (five clock roots
-among them, by under 0.2 um), which `frozen` does not judge; in `func` the
-scan inputs of 45 unused spare flops are unclocked, listed apart by the
-hand-off timing and in the integration notes. The `tool:` row was tried
-again on rel-6 and eco-6 with signoff 1.6d: still no SRAM pin in their
-`shift` slack tables, against 4,808 in `func`.
+Release 1.2, closed: spare cells in the base, the `ERROR_CTRL` patch with
+its benches, the metal-only ECO with its own checks, and release 1.1's open
+items (the views in `shift`, sign-off's skew figure, one clean run). Open,
+as in release 1.1: the eight surviving mutants and the `tool:` row in
+`signoff/pending`. The `tool:` row was tried again on rel-7, eco-7 and metal-7 with
+signoff 1.6d: still no row of their `shift` slack tables at FF ends on an SRAM pin,
+against 4,808 in `func`, so the row stays. Listed weaknesses of rel-7: the base's least hold is
++0.9 ps at FF in `shift` and +2.4 ps in `func`,
+both on the port path from `wgt_data[27]` into `u_wstream`, which the repair
+by Vt after routing could not raise further; the kit-update ECO's standard
+cells are 0.04 mW under their limit; the metal-only ECO's route gave
+14 unchanged nets new wires (five clock roots among them, by
+under 0.2 um), where the change asks for every other wire to be kept, and
+`frozen` does not judge wires; in `func` the 48 unused spare flops get no
+clock, and OpenSTA lists 45 of their scan inputs as unconstrained endpoints,
+which the hand-off timing lists apart and the integration notes explain.
 
 ## Use
 
@@ -271,7 +283,7 @@ KLayout and Python 3 with numpy.
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` of the
-three designs took 5 h 5 min at 8 threads in run rel-6, and each detailed
+three designs took 5 h 12 min at 8 threads in run rel-7, and each detailed
 route needs up to 33.5 GB, which is why no sign-off run goes beside one on a
 47 GB machine. The thread count is part of every stage's stamp, so one count
 serves a whole run.

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Every landing: model tests, sign-off of the function, the flow through
 # global placement and scan stitching, sign-off's early checks and the
-# floorplan check on that database.
+# floorplan check on that database, and the same for the 950 MHz grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,6 +55,14 @@ function_pid=$!
 step place make THREADS="$THREADS" stitch
 step early signoff run signoff/nce.toml --early build/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early
 step floorplan make THREADS="$THREADS" check_floorplan_global
+
+# The 950 MHz grade on the updated kit: its generated files, its flow through
+# global placement and scan stitching, sign-off's early checks and the
+# floorplan and chain check on that database
+step g950_generated python3 grade950/generate.py --check
+step g950_place make THREADS="$THREADS" g950_stitch
+step g950_early signoff run signoff/nce_950.toml --early build/g950/out/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early-950
+step g950_floorplan make THREADS="$THREADS" g950_check_floorplan_global
 
 wait "$function_pid"
 for name in function patched; do

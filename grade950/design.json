@@ -106,7 +106,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "grade950/synth.mk",
+    "config": "grade950/flow/synth.mk",
     "sdc": [
       "grade950/func.sdc"
     ]

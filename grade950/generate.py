@@ -48,7 +48,7 @@ def grade_design(text):
     core[0]["period_ns"] = core[0]["target_ns"] = GRADE_PS / 1000
     if design["flow"]["sdc"] != ["constraints/func.sdc"]:
         sys.exit("design.json: unexpected flow constraints")
-    design["flow"] = {"config": "grade950/synth.mk", "sdc": ["grade950/func.sdc"]}
+    design["flow"] = {"config": "grade950/flow/synth.mk", "sdc": ["grade950/func.sdc"]}
     return json.dumps(design, indent=2) + "\n"
 
 

@@ -10,6 +10,8 @@
 #   NCE_PATHS    number of worst paths to split (default 30)
 #   NCE_SPEF     SPEF for the ss corner, in place of the estimate (optional)
 #   NCE_PROPAGATED  1 for a database with its clock tree (propagated clocks)
+#   NCE_GLOBAL_ROUTE 1 to route the database globally with the flow's layers
+#                and adjustments and time it on that route's parasitics
 
 source [file join $::env(NCE_ROOT) flow common.tcl]
 read_db $::env(NCE_DB)
@@ -23,6 +25,14 @@ if {[info exists ::env(NCE_PROPAGATED)] && $::env(NCE_PROPAGATED)} {
 }
 if {[info exists ::env(NCE_SPEF)] && $::env(NCE_SPEF) ne ""} {
     read_spef -corner ss $::env(NCE_SPEF)
+} elseif {[info exists ::env(NCE_GLOBAL_ROUTE)] && $::env(NCE_GLOBAL_ROUTE)} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -30,7 +40,7 @@ set margin [expr {[info exists ::env(NCE_MARGIN)] ? $::env(NCE_MARGIN) : 0}]
 set count [expr {[info exists ::env(NCE_PATHS)] ? $::env(NCE_PATHS) : 30}]
 set out [open $::env(NCE_OUT) w]
 puts $out "database $::env(NCE_DB)"
-puts $out "setup at SS, endpoints under $margin ps"
+puts $out "setup at SS, endpoints under $margin ps, parasitics from [expr {[info exists ::env(NCE_SPEF)] && $::env(NCE_SPEF) ne "" ? "the SPEF" : ([info exists ::env(NCE_GLOBAL_ROUTE)] && $::env(NCE_GLOBAL_ROUTE) ? "global route" : "placement")}]"
 
 # The unit of a pin: the first level of the hierarchy, with the lane for the array
 proc unit_of {name} {

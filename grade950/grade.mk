@@ -52,7 +52,7 @@ g950_src: g950_generated
 	  $(call g950_join,$$path grade950/$$path,$(G950_SRC)/$$path); \
 	done
 	for path in $(G950_PATCHED); do \
-	  patch -s -o $(G950_SRC)/$$path.patched $$path grade950/$$path.patch || { echo "grade950/$$path.patch no longer applies"; exit 1; }; \
+	  patch -s -o - $$path grade950/$$path.patch > $(G950_SRC)/$$path.patched || { echo "grade950/$$path.patch no longer applies"; exit 1; }; \
 	  if cmp -s $(G950_SRC)/$$path.patched $(G950_SRC)/$$path && test ! -L $(G950_SRC)/$$path; then rm $(G950_SRC)/$$path.patched; \
 	  else mv -f $(G950_SRC)/$$path.patched $(G950_SRC)/$$path; fi; \
 	done

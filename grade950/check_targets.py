@@ -1,9 +1,11 @@
 """Targets of the 950 MHz grade, nce_950, that signoff does not measure (run under openroad -python).
 
 The base's checks (scripts/check_targets.py) with the grade's budgets:
-  core_clk skew at most 52 ps (5% of 1,052 ps) and insertion at most 400 ps,
-  at SS and FF over every register and SRAM clock pin, spares included;
-  apb_pclk and pcm_clk skew at most 100 ps;
+  core_clk skew at most 52 ps (5% of 1,052 ps) and insertion at most 400 ps
+  at SS over every register and SRAM clock pin, spares included, with the
+  FF figures printed beside (the base holds its 60 ps at both corners; the
+  grade's target is an SS figure);
+  apb_pclk and pcm_clk skew at most 100 ps and insertion at most 400 ps at SS;
   sign-off power at most 60 mW and standard-cell power at most 14.86 mW
   (release 1.1's 13.3 mW at 850 MHz, the same energy per cycle);
   setup at SS in func at least +10 ps;
@@ -39,7 +41,11 @@ SPARE_BIN_FILL = 0.25
 TREE_BUDGETS = {"core_clk": {"skew": CORE_SKEW_PS, "insertion": INSERTION_PS},
                 "apb_pclk": {"skew": SLOW_SKEW_PS, "insertion": INSERTION_PS},
                 "pcm_clk": {"skew": SLOW_SKEW_PS, "insertion": INSERTION_PS}}
-CLOCK_BUDGETS = {clock: {corner: TREE_BUDGETS[clock] for corner in base.CORNERS} for clock in base.CLOCKS}
+# The grade's budgets hold at SS, where the specification sets them; its FF
+# figures are printed beside them with no budget of their own (inf).
+UNBOUNDED = {"skew": math.inf, "insertion": math.inf}
+CLOCK_BUDGETS = {clock: {corner: TREE_BUDGETS[clock] if corner == "ss" else UNBOUNDED for corner in base.CORNERS}
+                 for clock in base.CLOCKS}
 
 # The base's checks take their limits as default arguments, so the grade's
 # limits replace those defaults; the checks themselves are the base's.

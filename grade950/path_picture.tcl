@@ -73,7 +73,12 @@ foreach end $ends {
         set w($key) [expr {min($w($key), $slack)}]
     }
 }
-puts $out "\n[llength $ends] endpoints under $margin ps"
+set under {}
+foreach bound {0 10 50} {
+    if {$bound > $margin} continue
+    lappend under "[llength [lmap end $ends { if {[get_property $end slack] >= $bound} continue; set end }]] under $bound ps"
+}
+puts $out "\n[llength $ends] endpoints under $margin ps[expr {[llength $under] ? " ([join $under {, }])" : ""}]"
 puts $out [format "%-28s %9s %10s" "capture clock" endpoints "worst ps"]
 foreach key [lsort [array names group_count]] {
     puts $out [format "%-28s %9d %10.1f" $key $group_count($key) $group_worst($key)]

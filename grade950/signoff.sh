@@ -35,8 +35,9 @@ signoff_run() {
     tail -n 1 build/signoff/nce_950.log | grep -q '^SIGNOFF PASS'
 }
 
+# The clock figures are read in the grade's tree (its constraints) and kit.
 targets() {
-    openroad -no_init -no_splash -exit -threads "$THREADS" -python grade950/check_targets.py \
+    NCE_ROOT="$PWD/build/g950/src" PLATFORM_DIR="$PWD/$OUT/kit/asap7" openroad -no_init -no_splash -exit -threads "$THREADS" -python grade950/check_targets.py \
         --floorplan $OUT/flow/scan.odb --final $OUT/flow/final.odb --signoff $SIGNOFF_OUT \
         --banned $OUT/kit/banned_cells.txt --require-spef \
         --spef "$SIGNOFF_OUT/parasitics/{CORNER}.spef" --spef "$OUT/flow/final.{corner}.spef" "$@"

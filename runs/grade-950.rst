@@ -1,0 +1,140 @@
+=====================================
+950 MHz grade: where it starts, steps
+=====================================
+
+The 950 MHz grade, ``nce_950``, is the block at a core period of 1,052 ps on
+the updated kit from synthesis on (the specification's *Release 1.3: a
+950 MHz speed grade*). Its flow is the base's, run by ``make g950_STAGE`` in
+``build/g950`` with the grade's own settings, constraints and design file
+(``grade950/``); no file that the base's stages read is changed. This record
+holds the steps of its closure, each judged against the one before on its
+paths and its power, in the order the specification gives: the base's flow
+as it stands, then Vt and sizing and the clock tree, then placement, and
+only then the RTL.
+
+How the figures were read
+=========================
+
+- Setup at SS: ``grade950/path_picture.tcl`` on a stage's database, with
+  propagated clocks once the tree is built, timed on the parasitics of a
+  global route made with the flow's layers and adjustments (the updated
+  kit's wire RC). It counts endpoints under a margin by capture clock and by
+  unit, and splits the worst paths into launch (arrival at the start point),
+  logic (cell delays), wire (net delays) and required time, marking a path
+  with a port or an SRAM at either end, or whose wire is over 35% of its
+  delay.
+- Flow slacks: each stage's own report (``build/g950/out/flow/reports``).
+- Power before sign-off: ``grade950/power_estimate.tcl``, OpenSTA's power at
+  TT with sign-off's activity on the ports and on every register, clock gate
+  and SRAM output (eco-7's sign-off activity, by name), propagated through
+  the logic, with core-domain activities scaled by 950/850. It reads high
+  against sign-off, so only its ratio to the same estimate of rel-7 counts:
+  rel-7's global route reads 21.80 mW of standard cells in it (sign-off:
+  13.08 mW for rel-7, 13.26 mW for eco-7 on the updated kit).
+- Sign-off: ``signoff run signoff/nce_950.toml`` on the step's final
+  database, in a folder of its own.
+
+Step 1, run g950-1: the release 1.2 flow as it stands at 1,052 ps
+=================================================================
+
+Run g950-1 was ``make g950_global_route THREADS=8`` at ``8c63ad7`` (the grade's
+files with no setting of its own: the base's flow, the base's settings, the
+core period and the crossing bounds at 1,052 ps, synthesis for 1,052 ps, the
+updated kit from synthesis on), then ``make g950_finish`` in the same build
+folder, whose stamps were unchanged by the commits between, so the stages
+after global route ran with the base's settings too. 13:49 to 15:44 UTC on
+2026-12-26, in ``/work/main``'s build folder.
+
+Flow slacks by stage
+--------------------
+
+Worst setup slack at SS in ps from each stage's report (ideal clocks up to
+detailed placement, placement parasitics to the tree, global route's after
+it, extracted after routing), beside rel-7's base at 1,176 ps on the
+installed kit:
+
+================================== ========= ==========
+Stage                              g950-1    rel-7
+================================== ========= ==========
+global placement                   +47.5     +154.4
+design repair (resize)             +36.7     +153.8
+detailed placement                 +36.2     +147.1
+after the tree, before its repair  -59.4     +101.9
+global route, before its repair    -56.0     +27.7
+global route, end                  +19.7     +57.9
+after routing, extracted           +41.6     (not read)
+after the repair by Vt             +56.1     +75.1
+================================== ========= ==========
+
+The misses after the tree and at global route are all one class, the scan
+enable to the PCM FIFO's scan flops (``scan_en -> u_framer/u_fifo/...SE``,
+-56.0 ps at global route, a port and wire path: 419 ps of logic and 234 of
+wire). The flow leaves ``scan_en`` free in ``func`` so that shift paths are
+repaired; sign-off holds it at 0 in ``func``, so the path does not exist
+there, and the repair at global route took it to +45.8. The core clock's
+worst path after the tree read +19.6 ps on the global route's parasitics.
+
+Setup picture at global route
+-----------------------------
+
+``global_route.odb`` after its repair, timed on a global route of its own::
+
+    1151 endpoints under 134 ps (0 under 0 ps, 0 under 10 ps)
+    capture clock                endpoints   worst ps
+    apb_pclk                            49       72.4
+    core_clk                           923       20.1
+    pcm_clk                            179       45.8
+
+    unit of the endpoint         endpoints   worst ps
+    u_apb_bridge                        47       78.1
+    u_array                            734       20.1
+    u_array/lane                       112       63.7
+    u_code_out                           1       84.1
+    u_framer                           177       45.8
+    u_mem                                3      125.1
+    u_regs                               6      113.4
+    u_resets                             4       72.4
+    u_rvq                                7       72.6
+    u_softmax                           19       50.0
+    u_wstream                           41       84.0
+
+The worst twenty core paths all start at ``u_array/half_6`` and end at the
+accumulator and requantizer registers of lanes 1, 5 and 6 (the select of the
+accumulator's two halves, then the 32-bit add), 19 to 21 cells deep::
+
+    slack  launch  logic  wire  required cells kind   start -> end
+     20.1   427.3  782.3 103.2    1332.9    20 logic  u_array/half_6 -> u_requant/group[2].output_lane[5].register[23]
+     23.5   427.3  782.3 100.3    1333.3    20 logic  u_array/half_6 -> u_accumulator/group[0].output_lane[5].register[23]
+     33.8   427.3  795.0  77.1    1333.2    20 logic  u_array/half_6 -> u_requant/group[1].output_lane[6].register[31]
+     36.4   427.3  793.8  75.1    1332.4    21 logic  u_array/half_6 -> u_accumulator/group[3].output_lane[1].register[31]
+
+They are logic-bound (wire 9 to 12% of the path). The first port paths are
+the flow-only scan enable class above (+45.8 ps); the first SRAM endpoints
+(``u_mem``, 3) stand at +125.1 ps, so no path is macro-bound.
+
+The plan expected the worst paths about 68 ps short before any work, from
+eco-7's layout timed at 1,052 ps. The grade's own synthesis for 1,052 ps and
+the flow's repair after the tree and at global route (to a 50 ps margin)
+closed that before routing: +19.7 ps at the end of global route.
+
+Hold repair at FF
+-----------------
+
+Hold buffers: 4,609 and 35 after the tree (func, shift), 446, 251 and 186 at
+global route, 5,527 in all, against rel-7's 4,472, 34, 25, 413, 185 and 4
+(5,133): 394 more, the cost of the faster logic on the short paths. After
+routing, the repair by Vt left func hold at +5.0 ps and shift at -4.3 ps at
+FF on the flow's extraction, with 5 shift endpoints unrepaired (rel-7:
++2.2 ps in shift; 1,027 cells were barred from shift swaps to keep func
+setup, against 45 in rel-7).
+
+Standard-cell power
+-------------------
+
+The estimate reads 24.52 mW of standard cells at global route, 1.125 times
+rel-7's 21.80 mW at the same stage (the clock ratio is 1.118), which scales
+to 14.71 mW from rel-7's 13.08 mW, or 14.92 mW from eco-7's 13.26 mW,
+against the grade's 14.86 mW: the power, not the paths, is the binding
+target, as the plan's review (row 23) said. The clock tree's early-group
+delay buffers number 299 (232, 47, 15 and 5 in the four rounds); in eco-7's
+sign-off power table, 356 of them drew 0.647 mW of 13.26 mW.

@@ -37,6 +37,9 @@ MAX_CELL_POWER_MW = 14.86
 MIN_SETUP_SLACK_PS = 10.0
 SPARE_REACH_UM = 60.0
 SPARE_BIN_FILL = 0.25
+# Release 1.2's spares (rel-7's spare report); their kinds are the spare report's own check
+MIN_SPARE_CLUSTERS = 67
+MIN_SPARE_FLOPS = 48
 
 TREE_BUDGETS = {"core_clk": {"skew": CORE_SKEW_PS, "insertion": INSERTION_PS},
                 "apb_pclk": {"skew": SLOW_SKEW_PS, "insertion": INSERTION_PS},
@@ -128,7 +131,11 @@ def bin_fill(block):
 
 
 def check_spare_reach(block, limit=SPARE_REACH_UM):
-    clusters, _ = spare_report.find_spares(block)
+    clusters, groups = spare_report.find_spares(block)
+    flops = sum(1 for members in groups.values() for kind, _ in members if kind == "flop")
+    if len(clusters) < MIN_SPARE_CLUSTERS or flops < MIN_SPARE_FLOPS:
+        raise Failure(f"{len(clusters)} spare clusters and {flops} spare flops, fewer than release 1.2's "
+                      f"{MIN_SPARE_CLUSTERS} and {MIN_SPARE_FLOPS}")
     centres = list(spare_report.cluster_centres(block, clusters).values())
     fill, size, core = bin_fill(block)
     worst, where, counted = 0.0, None, 0
@@ -146,7 +153,7 @@ def check_spare_reach(block, limit=SPARE_REACH_UM):
             worst, where = nearest, inst.getName()
     if not counted:
         raise Failure("no logic cell in a bin at least a quarter full")
-    line = (f"{counted} logic cells outside the clock tree in bins at least {100 * SPARE_BIN_FILL:.0f}% full are at most "
+    line = (f"{len(clusters)} clusters and {flops} spare flops; {counted} logic cells outside the clock tree in bins at least {100 * SPARE_BIN_FILL:.0f}% full are at most "
             f"{worst:.1f} um from the centre of one of {len(centres)} spare clusters ({where})")
     if worst > limit:
         raise Failure(f"{line}, over {limit:.0f} um")
@@ -170,7 +177,7 @@ def use_banned_cell(block, banned):
 
 
 def drop_clusters(block):
-    """Keeps a quarter of the clusters, those nearest the core's south-west corner."""
+    """Keeps a quarter of the clusters, those nearest the core's south-west corner, so that too few are left."""
     clusters, _ = spare_report.find_spares(block)
     centres = spare_report.cluster_centres(block, clusters)
     keep = sorted(centres, key=lambda number: sum(centres[number]))[:max(1, len(centres) // 4)]
@@ -178,6 +185,16 @@ def drop_clusters(block):
         if number not in keep:
             for _, inst in members:
                 odb.dbInst_destroy(inst)
+
+
+def spread_out(block):
+    """Moves every spare cluster onto one spot in the core's south-west corner, so that the counts stay and the
+    reach fails."""
+    clusters, _ = spare_report.find_spares(block)
+    core = block.getCoreArea()
+    for members in clusters.values():
+        for _, inst in members:
+            inst.setLocation(core.xMin(), core.yMin())
 
 
 def main():
@@ -204,7 +221,8 @@ def main():
         banned = read_banned(arguments.banned)
         for name, check, words in (
                 ("banned_cells", lambda: check_banned(damaged(use_banned_cell, banned), banned), "banned cells"),
-                ("spare_reach", lambda: check_spare_reach(damaged(drop_clusters)), "over 60 um"),
+                ("spare_reach", lambda: check_spare_reach(damaged(drop_clusters)), "fewer than release 1.2's"),
+                ("spare_reach", lambda: check_spare_reach(damaged(spread_out)), "over 60 um"),
                 ("banned_cells", lambda: check_banned(base.read_block(arguments.final), read_banned(arguments.banned + ".missing")),
                  "cannot read")):
             try:

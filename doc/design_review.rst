@@ -14,7 +14,9 @@ the check of the release 1.1 plan for power recovery, and cases 27 to 32 from
 the check of its changed clocking (the SRAM clock gates and the new tree),
 which was worked from the requirements and the changed plan alone while the
 first trials of the new tree ran. Cases 33 to 37 come from the check of the
-release 1.2 plan for spare cells and a metal-only change.
+release 1.2 plan for spare cells and a metal-only change, and cases 38 to 44
+from *Amazonite-NCE plan review*, rows 23 to 29, on the release 1.3 plan for
+a 950 MHz speed grade, ``nce_950``.
 
 Plain names in the last column, such as reset_core, are testbench runs,
 selected with ``+test=NAME``. The other checks are described under the table.
@@ -330,6 +332,74 @@ Results are kept with the run records and the sign-off reports, not here.
      - AO22 with an inverter is the spare multiplexer, BUFx2 spares serve
        hold, and the metal-only ECO neither resizes nor swaps Vt.
      - Spare report, ``frozen`` (``base_layers``) of ``nce_metal_eco``
+   * - 38
+     - Standard-cell power is spent before closure starts: the grade starts
+       near 14.79 mW against 14.86 mW (release 1.1's 13.3 mW at 850 MHz, the
+       same energy per cycle), and SLVT to the cap or one 256-bit register
+       alone would take it over.
+     - High
+     - Power is judged beside the paths at every step (the grade's record
+       and its power estimate). An early clock group takes its top cell's
+       RVT twin before a delay buffer, which switches at the clock's rate.
+       No register was added, so none needs a clock gate.
+     - ``cell_power`` of ``grade950/check_targets.py`` on every trial's and
+       the release run's sign-off; the grade's run record
+   * - 39
+     - Limits that name no extraction rules would time and power the grade
+       on the installed kit, 19.0 to 35.4 ps of setup and up to 0.18 mW
+       kinder than the kit that it is taped out on.
+     - High
+     - The grade's locked limits name the updated rules at every corner, and
+       its configuration, generated from the base's, may name no corner of
+       its own (the generator stops if it would). No banned cell, by the
+       grade's own check.
+     - Sign-off of ``nce_950`` (its corners read the updated rules);
+       ``banned_cells`` of the grade's target script and its self-test
+   * - 40
+     - The setup gap was taken from the installed kit's timing; on the
+       updated extraction the worst paths start 68 ps short.
+     - Medium
+     - The grade is built and timed on the updated kit from synthesis on,
+       and step 1 counts its endpoints on the updated extraction.
+     - Step 1 of the grade's record (run g950-1): setup picture at global
+       route and sign-off of that run
+   * - 41
+     - The core period stands in files that the base's stages read, so a
+       grade that changed them would rebuild release 1.2's designs and break
+       the metal-only ECO's map of synthesized names.
+     - Medium
+     - The grade's constraints, design file, settings, synthesis settings,
+       stage patches and targets are in ``grade950/``, which only the grade
+       reads; its make runs in a tree of its own under ``build/g950``.
+     - Content stamps of release 1.2's run compared with the release 1.3
+       commit (README); ``grade950/generate.py --check`` in CI
+   * - 42
+     - The quantizer's three spare turnaround cycles are shared by every
+       register between the codebook address and the compare, so one spine
+       register and three quantizer registers read 15 cycles against 14.
+     - Medium
+     - The grade keeps the base's RTL: no register is added, and the
+       pipeline table is the base's.
+     - ``goals`` of the grade's sign-off: turnaround 11 and stage 521 cycles
+       at 16 lanes (260.5 at 32)
+   * - 43
+     - A 60 um spare reach over every standard cell cannot be met under the
+       68% bin rule, since the farthest cell is an SRAM clock gate north of
+       the logic.
+     - Low
+     - The reach is measured over logic cells outside the clock tree, in
+       bins at least a quarter full, and release 1.2's kinds and counts are
+       kept.
+     - ``spare_reach`` of the grade's target script and its self-test; the
+       spare report
+   * - 44
+     - Figures of the plan: 3.91 mW for a 256x256 macro where the limits
+       give 3.92, 14.9 mW where the target is 14.86, and hold buffers taken
+       as period-dependent.
+     - Low
+     - 3.92 and 2.24 mW in the limits, 14.86 mW in the target script; hold
+       repair counted at step 1 as same-edge hold.
+     - The grade's limits and target script; step 1 of the grade's record
 
 The other checks named in the table are these:
 

@@ -492,3 +492,63 @@ sees the SRAM gates closed. Their least hold there is +12.1 ps at FF
 (+11.1 ps in the ECO). The timing check fails on any unconstrained endpoint,
 and the generator stops when a clock gate that ``scan_en`` holds open
 passes no clock.
+
+950 MHz speed grade
+===================
+
+Release 1.3 adds ``nce_950``, the block with ``core_clk`` at 950 MHz
+(1.052 ns) for the faster part of the chip, taped out on the updated kit
+(*Amazonite-NCE design plan*, section 950 MHz speed grade). It has the 850
+MHz part's outline, pins, pin order, ports, supply pins, modes and RTL, so
+it drops into the same place and everything above this section holds for it,
+with these differences.
+
+Build and views. ``make g950_all`` builds it under ``build/g950/out`` and
+``make g950_handoff`` its views in ``build/g950/out/flow/views``, with the
+same files as the base's (section Hand-off views); ``make signoff_950`` is
+its whole sign-off. Its views are extracted with the updated kit's rules at
+every corner. The views' SDC files name ``constraints/func.sdc``: in the
+grade's build that is the grade's own copy, ``grade950/func.sdc``, with the
+core clock and the crossing and reset bounds at 1,052 ps.
+
+Port timing. The outside delays stay (590 ps on the weight stream, 470 ps on
+the code port, the south ports as before), so the block's share of a
+``core_clk`` port path is 124 ps shorter than in the 850 MHz part: 402 ps
+for a weight input and 332 ps for ``wgt_ready``, 522 ps for ``code_ready``
+and 452 ps for the code outputs, each counted from the mean clock arrival at
+the port registers. The crossings and the three reset inputs are bounded by
+one core period, 1,052 ps. The chip's DMA, packetizer and clock must meet
+the same outside delays at 950 MHz as at 850 MHz.
+
+Clock latency. The chip top balances the block's ``core_clk`` pin against
+the latencies in the grade's hand-off constraints, which differ from the
+base's. From the views of the grade's settings (run g950-2, whose
+databases the release run repeats), in ps, mean, early / late over the
+flip-flops:
+
+========= ===================== ===================== =====================
+Clock     SS                    TT                    FF
+========= ===================== ===================== =====================
+core_clk  327.1, 302.0 / 352.2  245.9, 227.5 / 264.3  200.4, 185.7 / 215.1
+apb_pclk  330.5, 309.5 / 351.4  245.3, 230.1 / 260.6  197.2, 185.1 / 209.2
+pcm_clk   329.4, 308.3 / 350.6  244.9, 229.4 / 260.3  197.1, 184.8 / 209.3
+========= ===================== ===================== =====================
+
+``core_clk``'s insertion is at most 375.0 ps at SS over every register and
+SRAM clock pin, against the 400 ps that the chip top balances, and its skew
+47.2 ps at SS and 48.8 ps at FF.
+
+Power. Sign-off measures 53.1 mW at TT on the workload, with the macros'
+power scaled to 950 MHz, and the standard cells 14.5 mW; the static drop
+within the block stays under 2% per rail.
+
+Spares. The grade has release 1.2's 67 gate clusters and three groups of 16
+spare flops, with the same names, kinds and ties, placed by the same
+script on the grade's own placement: the flop groups stand around
+(148.0, 29.6), (158.8, 62.1) and (148.0, 18.8) um and end scan chains 0, 2
+and 5, and every logic cell outside the clock tree, in a bin at least a
+quarter full, is within 19.5 um of a cluster's centre. A metal-only change
+of the grade is made as section Spare cells and metal-only changes
+describes, on the grade's own database; none is made in release 1.3, and
+the base's map (``flow/metal_eco.map``) names base nets and does not apply
+to the grade.

@@ -1040,3 +1040,85 @@ grid. Both are for the kit update, which raises wire capacitance by 10% on
 M1 to M3 and 6% on M4 to M7, and bans every logic cell below x1 drive and every
 AOI333 and OAI333 cell. SLVT cells are at most 35% of all cells. LVT carries
 the flops and the clock tree, and RVT may be used where slack allows.
+
+950 MHz speed grade
+===================
+
+Release 1.3 adds ``nce_950``, the block at a core clock of 950 MHz
+(1.052 ns; 1/950 MHz is 1.0526 ns), as a tape-out of its own on the updated
+kit from synthesis on: no cell that the kit update bans, and the updated
+extraction rules at every stage and corner. Outline, pins, pin order,
+ports, modes, the slow clocks, scan, uncertainty, corners and the port
+delays in nanoseconds are the 850 MHz part's, so the grade drops into the
+same place on the chip.
+
+Function and pipeline
+---------------------
+
+The grade's RTL is the base's, ``rtl/`` unchanged: every pipeline table,
+latency and cycle figure of this plan holds for it as written, and its
+pipeline table is the one in section Units and pipeline. No register was
+added, so the quantizer's turnaround stays at 11 cycles and its stage at 521
+cycles at 16 lanes (9 and 260.5 at 32 lanes); the one budget of three
+cycles between the codebook address and the compare is unused.
+
+Budgets at 1.052 ns
+-------------------
+
+================================================================ ======
+Item                                                             ps
+================================================================ ======
+Period                                                           1,052
+Setup uncertainty, SDFHx1 setup, clock to output, clock derate   -175
+Left for logic and wire, with their 5% derate                    877
+Logic and wire before the derate (877 / 1.05)                    835
+================================================================ ======
+
+A macro read stage keeps 1,052 - 35 - 25 - 20 - 240 = 732 ps, about 697 ps
+before the derate. The paths outside the block do not get faster with the
+core clock, so the ports keep their outside delays:
+
+=================================================== ======== ========= ================
+Interface                                           Outside  Period    Inside the block
+=================================================== ======== ========= ================
+Weight stream (``wgt_*``)                           590 ps   1,052 ps  462 ps
+Code output (``code_*``)                            470 ps   1,052 ps  582 ps
+=================================================== ======== ========= ================
+
+On the weight port an input keeps 462 - 35 - 25 = 402 ps and an output
+462 - 35 - 95 = 332 ps; the code port keeps 522 and 452 ps. The crossings
+and the reset inputs are bounded by one core period, 1,052 ps. The south
+ports and ``shift`` keep the base's budgets. Setup at SS keeps at least
++10 ps in ``func``, the room for a later metal-only fix; the grade needs no
+kit-update margin.
+
+Clocks, power and spares
+------------------------
+
+``core_clk`` skew stays within 52 ps (5% of the period) and insertion within
+400 ps at SS over every register and SRAM clock pin, spares included. The
+clock trees are built as in section Clock trees, with one change: a gate
+copy or stand-in buffer whose registers are still early after sizing first
+takes the RVT twin of its cell, which is slower and adds no switching cell,
+and only a group still early after that takes a delay buffer. After
+routing the repair by Vt aims at +25 ps of setup, and the clock balance by
+Vt at 48 ps of skew.
+
+Standard-cell power is held to 14.86 mW, the energy per cycle of release
+1.1's 13.3 mW at 850 MHz; sign-off power on the workload stays at most
+60 mW, and the static drop within 3% per rail with the macros' full-rate
+power at 950 MHz (3.92 mW per 256x256 macro, 2.24 mW per 256x128 macro).
+
+The spares keep release 1.2's kinds, counts and rules, and every logic cell
+outside the clock tree, in a 10.8 um bin at least a quarter full, stands
+within 60 um of a cluster's centre.
+
+Files of the grade
+------------------
+
+The grade's constraints, design file, sign-off configuration, settings,
+synthesis settings, stage patches and target script are in ``grade950/``
+(the first three generated from the base's by ``grade950/generate.py``),
+read by no stage of the base. ``make g950_STAGE`` runs a stage of the
+base's flow for the grade in ``build/g950``, and ``make signoff_950`` the
+grade's whole sign-off.

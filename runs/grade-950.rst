@@ -1,6 +1,6 @@
-=====================================
-950 MHz grade: where it starts, steps
-=====================================
+=====================
+950 MHz speed grade
+=====================
 
 The 950 MHz grade, ``nce_950``, is the block at a core period of 1,052 ps on
 the updated kit from synthesis on (the specification's *Release 1.3: a
@@ -138,3 +138,109 @@ against the grade's 14.86 mW: the power, not the paths, is the binding
 target, as the plan's review (row 23) said. The clock tree's early-group
 delay buffers number 299 (232, 47, 15 and 5 in the four rounds); in eco-7's
 sign-off power table, 356 of them drew 0.647 mW of 13.26 mW.
+
+Step 1 carried to sign-off
+--------------------------
+
+The same build folder was taken on through detailed routing (0 violations,
+34.7 min, peak 33.4 GB), the repair by Vt after routing and the finish
+stage, and ``signoff run signoff/nce_950.toml`` judged its final database
+(15:44 to 16:17 UTC), with ``grade950/check_targets.py`` after it:
+
+- SIGNOFF FAIL with 28 checks passing and one failing, ``record``, because
+  ``runs/signoff.csv`` held no row for ``nce_950`` yet (a run with
+  ``--record`` writes it; the release run is one).
+- Setup at SS +56.1 ps in ``func`` and +656.3 ps in ``shift``; hold +16.1,
+  +11.4 and +5.0 ps at SS, TT and FF in ``func`` (the same in ``shift``).
+- Sign-off power 53.28 mW; standard cells 14.74 mW (limit 14.86 mW).
+- ``core_clk`` skew 49.7 ps at SS (insertion 327.2 to 377.0 ps) and
+  56.8 ps at FF (196.6 to 253.3 ps), where the latest sinks are the clock
+  pins of ``u_value`` (253.3 ps) and ``u_wgt1`` (244.6 ps), whose clock
+  gates the tree stage fed from 145 and 100 um away; the registers alone
+  spread 45 ps at FF. Clock slew at TT 44.1 ps.
+- Local density 66.3%, SLVT 21.2%, static drop 1.69% (VDD) and 1.80%
+  (VSS) with the macros' power at 950 MHz; 0 banned cells; 67 spare
+  clusters and 48 spare flops, every logic cell in a bin at least a quarter
+  full within 19.5 um of a cluster.
+- The bench figures: 16 lanes, conv busy 100%, quantizer stage 521 cycles
+  (260.5 at 32 lanes) and turnaround 11 cycles, the base's.
+
+The hand-off views, their constraints and their timing, the scan shift and
+its self-test, the four-state run and the spare report with its self-test
+were then run on this build with the grade's sign-off script's commands and
+passed; the views read +56.1 ps of setup and +5.0 ps of hold in both modes,
+0 unconstrained endpoints and 0 of 11,031 registers without a clock.
+
+So the flow as it stood met every target of the grade but the record on its
+first run, with 0.12 mW of standard-cell power to spare. The FF skew of
+56.8 ps is reported beside the SS figure, where the grade's 52 ps limit
+stands; a clock balance after routing that also read FF was tried on this
+database and ended at 56.1 ps at SS and 56.6 ps at FF, so it was dropped
+(``3be06c9``).
+
+Step 2, run g950-2: the clock tree's early groups by Vt, and the targets after routing
+=====================================================================================
+
+Step 1 left 0.12 mW of standard-cell power and 2.3 ps of SS skew, with the
+paths +56.1 ps over a +10 ps floor, so the step went to power first, as the
+specification orders it: the clock tree's early-group delay buffers, and
+the targets of the repairs after routing, which were the base's (+55 ps of
+setup for the kit-update margin, which the grade does not need; 50 ps of
+skew against the base's 60).
+
+Changes (``60a12f3``, with ``f57cb01`` for how the grade's tree writes a
+patched stage):
+
+- ``grade950/flow/cts.tcl.patch``: an early group's gate copy or stand-in
+  buffer first takes its RVT twin; a group still early after that takes a
+  delay buffer. One more early-group round (``delay_rounds`` 5).
+- ``post_route_setup_ps`` 25 (the +10 ps floor and 15 ps for the difference
+  between the flow's extraction and sign-off's) and ``clock_skew_goal_ps`` 48.
+
+Run g950-2 was ``make g950_global_route`` then ``make g950_finish`` at
+``f57cb01`` at 8 threads in a build folder of its own (14:59 to 17:10 UTC),
+then ``signoff run --only timing,power,ir`` on its final database and the
+grade's target script.
+
+Before and after, step by step:
+
+============================================== ============ ============
+Figure                                         g950-1       g950-2
+============================================== ============ ============
+early groups: RVT twins / delay buffers        0 / 299      238 / 180
+global route, end: worst setup (flow)          +19.7 ps     +48.1 ps
+picture at global route: endpoints under 134   1,151        725
+picture at global route: worst core path       +20.1 ps     +46.4 ps
+hold buffers, tree and global route            5,527        5,281
+power estimate at global route, cells          24.52 mW     24.33 mW
+  of it the clock group                        3.88 mW      3.69 mW
+after routing, before the repair by Vt         +41.6 ps     +35.3 ps
+repair by Vt: cells to SLVT                    4            0
+clock balance by Vt: swaps, SS skew            19, 49.7 ps  17, 47.2 ps
+hold after the repairs, func / shift (flow)    +5.0 / -4.3  +5.5 / +5.0
+sign-off: setup, func, SS                      +56.1 ps     +35.3 ps
+sign-off: least hold (FF)                      +5.0 ps      +5.0 ps
+sign-off power                                 53.28 mW     53.08 mW
+standard cells                                 14.74 mW     14.54 mW
+  clock delay buffers (cells; mW)              323; 0.636   204; 0.399
+  clock gates (mW)                             0.736        0.716
+  clock tree buffers (mW)                      3.335        3.395
+core_clk skew SS / FF                          49.7 / 56.8  47.2 / 48.8
+local density                                  66.3%        64.5%
+SLVT                                           21.2%        21.3%
+============================================== ============ ============
+
+The delay-buffer counts in the power rows include the slow clocks' root
+delays and SRAM-gate chains, whose names the tree stage also gives
+``_delay_``. The RVT twins took 0.237 mW of delay buffers out for 0.04 mW
+more in the tree's other buffers. The FF skew also fell under 52 ps
+(48.8 ps). Its latest sink is still ``u_value``'s SRAM clock pin, at
+246.0 ps against 253.3 ps in g950-1, while the earliest FF sink moved by
+under 1 ps. Both runs' balances took that SRAM's clock gate to SLVT, and the
+tree stage fed it from the same net 145 um away, reaching it 6 ps earlier at
+SS in g950-2 (404.9 ps against 410.8 ps); why it moved was not traced
+further. Every target of the grade that these
+checks read is met, with 0.32 mW of standard-cell power, 25.3 ps of setup
+above the floor and 4.8 ps of SS skew to spare. The same settings went into
+the release run unchanged (below), so no further step was taken: placement
+and RTL changes had nothing left to close.

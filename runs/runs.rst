@@ -63,6 +63,9 @@ metal-6   patched  913ee39 8       sign-off      +56.4  0     +6.9   0         0
 rel-7     c3b58c7  853a28b 8       sign-off      +75.1  0     +0.9   0         0+0    10,138    *Release 1.2*
 eco-7     c3b58c7  853a28b 8       sign-off      +56.4  0     +6.9   0         0+0    10,146    *Release 1.2*
 metal-7   patched  853a28b 8       sign-off      +56.4  0     +6.9   0         0+0    10,146    *Release 1.2*
+g950-1    c3b58c7  8c63ad7 8       sign-off      +56.1  0     +5.0   0         0+0    10,222    *950 MHz speed grade*
+g950-2    c3b58c7  f57cb01 8       sign-off      +35.3  0     +5.0   0         0 (not not read  *950 MHz speed grade*
+                                   (part)                                      deck)
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
@@ -101,7 +104,11 @@ both modes) and cell areas; all three gave SIGNOFF PASS, and the hand-off
 timing of their views failed on the unused spare flops' scan inputs in
 func (record *Release 1.2*). rel-7, eco-7 and metal-7 are release 1.2's run, one ``make signoff`` from an
 empty build folder at ``853a28b``, with the same columns; all three gave SIGNOFF PASS with every own
-script passing, and their final databases equal rel-6's. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+script passing, and their final databases equal rel-6's. g950-1 and g950-2 are
+the 950 MHz grade's steps 1 and 2 (1,052 ps, updated kit, ``make g950_...``
+in build folders of their own): g950-1's sign-off was whole and failed only
+``record``; g950-2's sign-off ran the ``timing``, ``power`` and ``ir``
+groups only, so its DRC column gives only the router's markers. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

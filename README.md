@@ -5,7 +5,8 @@ takes four 24 kHz microphone channels on one PCM stream and turns each 13.3 ms
 frame of each channel into four 8-bit codebook indices, using a 16-lane INT8
 multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
-ASAP7 at 850 MHz with ten SRAM macros.
+ASAP7 at 850 MHz with ten SRAM macros, and from release 1.3 also as a 950 MHz
+speed grade, `nce_950`, in the same outline on the updated kit.
 
 <img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
 
@@ -14,6 +15,44 @@ review table). The outline is frozen at a core of 243.108 x 252.720 um, and
 the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
+
+**Release 1.3** (the 950 MHz speed grade `nce_950`) is not signed off yet.
+Its release run, rel-8, is one `make signoff_950 THREADS=8` from an empty
+build folder in a clean clone of `001ff53` with an empty HOME, started at
+16:52 UTC on 2026-12-26 and still running when this was written. Its trial
+g950-2, the same settings from an empty build folder at `f57cb01` (whose
+stage inputs equal `001ff53`'s; the release run's databases up to the clock
+tree are the same files), met every target of the grade that its checks
+read: setup +35.3 ps at SS, hold +5.0 ps at FF, standard cells 14.54 mW
+against 14.86 mW, `core_clk` skew 47.2 ps at SS (48.8 ps at FF) against
+52 ps, in `signoff run --only timing,power,ir` and the grade's target script;
+its step 1 run g950-1 passed every sign-off check but `record` (record
+*950 MHz speed grade*). The table *Targets and results:
+release 1.3* gives g950-2's figures until rel-8 ends.
+
+Release 1.2's three designs keep their verdicts: no file that their stages
+read has changed since `853a28b`. rel-7's build holds 28 content stamps,
+which name 206 committed files by SHA-256, and every one of those files
+hashes the same at `001ff53`; the Makefile only includes the grade's
+`grade950/grade.mk`, which defines no target of theirs, and `scripts/ci.sh`
+adds the grade's steps.
+
+What changes with release 1.3:
+
+- `grade950/`: the grade's functional constraints, design file and
+  sign-off configuration (`signoff/nce_950.toml`), generated from the base's
+  by `grade950/generate.py` with the core period and the crossing bounds at
+  1,052 ps; its settings and synthesis settings, each read after the base's;
+  a patch of the clock tree stage (an early clock group takes its top cell's
+  RVT twin before a delay buffer, which saved 0.24 mW); its target script;
+  `make g950_STAGE` and `make signoff_950`. The grade's make runs the base's
+  flow scripts in a tree of its own under `build/g950`, on the updated kit
+  from synthesis on.
+- `signoff/nce_950.limits.toml`, the grade's locked limits.
+- CI runs the grade through global placement and scan stitching, with
+  `signoff run --early` and the floorplan and chain check on it.
+- The specification's section *950 MHz speed grade*, the integration notes'
+  section of the same name, and review cases 38 to 44.
 
 **Release 1.2** (spare cells and a metal-only change, tag `release-1.2`) is
 signed off. Its figures come from run rel-7: one `make signoff THREADS=8`
@@ -123,6 +162,42 @@ run at `31c2452` of rel-4's final database, since rel-4's own frozen run
 failed only on a stale pending row). A second whole `make signoff` of
 `a0f04df` from an empty build folder repeated rel-4's frozen flow exactly but
 failed `rtl` as said above; that cause is fixed in release 1.1.
+
+## Targets and results: release 1.3
+
+The grade `nce_950` beside release 1.2's base (rel-7) and kit-update ECO
+(eco-7). The grade's figures are trial g950-2's until the release run ends:
+sign-off's `timing`, `power` and `ir` groups on its final database, the
+views' timing, and `grade950/check_targets.py` (skew, insertion, density,
+SLVT, spares, banned cells); the checks that g950-2 did not run are given
+from g950-1, the same flow before step 2 (record *950 MHz speed grade*). The grade's limits are its own where they differ, in
+brackets for release 1.2. SRAM paths, SRAM power and the IR figure are
+estimates, since the SRAM models have a typical view only.
+
+| Target | Limit, grade (release 1.2) | Grade (g950-2) | Base 1.2 (rel-7) | ECO 1.2 (eco-7) |
+|---|---|---|---|---|
+| `core_clk` | 950 MHz, 1.052 ns (850 MHz, 1.176 ns) | 1.052 ns | 1.176 ns | 1.176 ns |
+| Sign-off | SIGNOFF PASS | not yet (g950-2: 10 of 10 checks of `timing`, `power`, `ir`; g950-1: 28 of 29, `record` failing for want of a row) | PASS, 28 checks | PASS, 29 checks |
+| Sign-off power on the workload, TT | <= 60.0 mW | 53.08 mW | 47.65 mW | 47.84 mW |
+| Standard-cell power | <= 14.86 mW (<= 13.3 mW) | 14.54 mW | 13.08 mW | 13.26 mW |
+| Setup, `func`, SS | >= +10 ps (base >= 40 ps; ECO >= 0) | +35.3 ps | +75.1 ps | +56.4 ps |
+| Setup, `shift`, SS | >= 0 | +654.8 ps | +650.3 ps | +639.3 ps |
+| Hold, `func`, SS, TT, FF | >= 0 | +18.9, +17.1, +7.1 ps | +13.5, +7.6, +2.4 ps | +17.7, +14.2, +7.9 ps |
+| Hold, `shift`, SS, TT, FF | >= 0 | +18.9, +12.9, +5.0 ps | +16.6, +9.7, +0.9 ps | +18.4, +14.2, +6.9 ps |
+| Clock slew at TT; slew, capacitance, fanout | <= 60 ps; kit limits | 45.8 ps; no pin over | 55.4 ps; no pin over | 58.6 ps; no pin over |
+| `core_clk` skew at SS, spares included (FF beside) | <= 52 ps at SS (<= 60 ps at SS and FF) | 47.2 ps (FF 48.8 ps) | 49.5 ps (41.8 ps) | 51.4 ps (42.9 ps) |
+| `core_clk` insertion at SS | <= 400 ps | 375.0 ps | 387.6 ps | 393.5 ps |
+| `apb_pclk`, `pcm_clk` skew at SS | <= 100 ps | 5.6, 13.0 ps | 4.2, 9.6 ps | not read here |
+| Local density, 10.8 um bins | <= 70% | 64.5% | 68.3% | 68.3% |
+| SLVT share | <= 35% | 21.3% | 21.4% | 21.4% |
+| Static IR drop | <= 3% per rail | 1.70% VDD, 1.81% VSS (macros at 950 MHz) | 1.07% | 1.06% |
+| Cells that the kit update bans | none (grade and ECO) | 0 | the installed kit | 0 |
+| Outline, pins, utilization at floorplan, layers | the 850 MHz part's; 56%; M1 to M7, supply M8 and M9 | the same; 55.96%; pass | 55.96% | as frozen |
+| Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops; pass (g950-1) | pass | pass |
+| Spares | release 1.2's kinds and counts or more; logic cells within 60 um of a cluster | 67 clusters, 48 flops; 19.5 um | 67 clusters, 48 flops; 86.9 um over every cell | the base's |
+| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 (g950-1) | the same | the same |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass (g950-1) | pass | pass |
+| Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | pass: 0 and 0 of 11,031 in both modes at every corner; 48 unused spare flops listed apart in `func` | pass | pass |
 
 ## Targets and results: release 1.2
 
@@ -259,6 +334,22 @@ under 0.2 um), where the change asks for every other wire to be kept, and
 clock, and OpenSTA lists 45 of their scan inputs as unconstrained endpoints,
 which the hand-off timing lists apart and the integration notes explain.
 
+Release 1.3, closed so far: the grade's files, flow, constraints,
+configuration and own checks; its closure in two steps (record *950 MHz speed grade*): the base's flow as it stands met every
+target at 1,052 ps with the grade's synthesis and the flow's own repairs
+(g950-1, 0.12 mW of standard-cell power to spare), and the early clock
+groups by Vt took 0.20 mW more off (g950-2), so no placement or RTL step was
+needed and the RTL is the base's. Open: the release run rel-8 and the tag;
+as in release 1.2, the eight surviving mutants and the `tool:` row, which
+hold for the grade's unchanged RTL and its `shift` timing alike. Listed
+weaknesses of the grade: its least hold is +5.0 ps at FF in `shift`; the
+`core_clk` skew at FF, which the grade's limit does not bound, was 56.8 ps
+in g950-1 and 48.8 ps in g950-2 with its latest sink an SRAM clock pin whose
+move between the two was not traced; the power estimate used to judge steps
+before sign-off reads about 1.7 times sign-off's figure and is used only as
+a ratio to rel-7's; and the grade has no metal-only change of its own, so
+its spares are placed and reported but not used.
+
 ## Use
 
 The sign-off judge is the machine's `signoff` command (`/usr/local/bin/signoff`),
@@ -268,10 +359,12 @@ KLayout and Python 3 with numpy.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, and for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks, and for the 950 MHz grade the currency of its generated files, its flow through scan stitching, `signoff run --early` and the floorplan and chain check; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME, and the grade's four steps passed in a clean clone of `3be06c9` at 4 threads |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt`. Stages overlap where memory allows: the patched copy, its benches, the kit update and the patched synthesis run beside the base flow, the three detailed routes run one after another with no sign-off run beside them (a route takes up to 36 GB), then the base's and the kit-update ECO's sign-off runs go side by side, and the metal-only ECO's beside the other own checks |
+| `make signoff_950` | the 950 MHz grade `nce_950` under `build/g950/out`: the updated kit, the grade's flow to GDS and its views, `signoff run signoff/nce_950.toml --record`, the views' timing and IR results, `grade950/check_targets.py` and its self-test, scan shift and its self-test, the four-state run and the spare report with its self-test; stage times in `build/signoff/stages_950.txt` |
+| `make g950_STAGE` | any target of this Makefile for the grade, such as `g950_place`, `g950_global_route` or `g950_all`, run in the grade's own tree under `build/g950` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
 | `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a detailed route of the changed nets with the frozen wires kept, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |

@@ -244,3 +244,30 @@ checks read is met, with 0.32 mW of standard-cell power, 25.3 ps of setup
 above the floor and 4.8 ps of SS skew to spare. The same settings went into
 the release run unchanged (below), so no further step was taken: placement
 and RTL changes had nothing left to close.
+
+Paths that remain at SS
+-----------------------
+
+g950-2's final database timed on its sign-off SPEF at SS
+(``grade950/path_picture.tcl``): 7 endpoints under +50 ps, none under
++10 ps, all in ``u_array``. The worst are the requantizer's output bits
+224 to 231 from its step counter, 15 cells deep, logic-bound (wire 18%)::
+
+    slack  launch  logic  wire  required cells kind   start -> end
+     35.3   456.8  656.2 145.6    1293.9    15 logic  u_array/u_requant/step[0] -> u_array/u_requant/rq_data[230]
+     39.3   456.8  656.6 145.1    1297.8    15 logic  u_array/u_requant/step[0] -> u_array/u_requant/rq_data[231]
+     41.3   456.8  665.5 141.8    1305.4    15 logic  u_array/u_requant/step[0] -> u_array/u_requant/rq_data[224]
+     55.5   455.1  769.1  25.1    1304.7    17 logic  u_softmax/store[7] -> u_softmax/held_far
+     66.4   433.2  786.3  30.9    1316.9    22 logic  u_softmax/held_distance[3] -> u_softmax/store[496]
+
+The paths from ``u_array/half_6`` into the accumulators, step 1's worst at
+global route, are all above +50 ps here.
+
+The tool: row tried again
+-------------------------
+
+Sign-off 1.6d's ``shift`` slack tables of g950-1 and g950-2 at FF hold 0
+rows that end on an SRAM pin, of 44,640, against 4,808 of 49,853 in
+``func``: sign-off still leaves the SRAMs untimed in ``shift``, as for
+release 1.2's designs, so the ``tool:`` row stands for the grade too, and
+the views' own timing in ``shift`` stands in.

@@ -425,5 +425,9 @@ The other checks named in the table are these:
 * For cases 33 to 37, the release run is run rel-7 of release 1.2 (run
   record *Release 1.2*, section Run rel-7), in which every check named for
   them passed on all three designs.
+* For cases 38 to 44, the release run is run rel-8 of release 1.3 (run
+  record *950 MHz speed grade*, section Run rel-8), in which every check
+  named for them passed on ``nce_950``; steps 1 and 2 are sections of the
+  same record.
 * The trial-netlist run record reports the cell count of each unit after the
   first synthesis.

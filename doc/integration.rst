@@ -522,9 +522,8 @@ the same outside delays at 950 MHz as at 850 MHz.
 
 Clock latency. The chip top balances the block's ``core_clk`` pin against
 the latencies in the grade's hand-off constraints, which differ from the
-base's. From the views of the grade's settings (run g950-2, whose
-databases the release run repeats), in ps, mean, early / late over the
-flip-flops:
+base's. From the views of release 1.3's run rel-8, in ps, mean, early /
+late over the flip-flops:
 
 ========= ===================== ===================== =====================
 Clock     SS                    TT                    FF

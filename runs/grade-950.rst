@@ -179,7 +179,7 @@ database and ended at 56.1 ps at SS and 56.6 ps at FF, so it was dropped
 (``3be06c9``).
 
 Step 2, run g950-2: the clock tree's early groups by Vt, and the targets after routing
-=====================================================================================
+======================================================================================
 
 Step 1 left 0.12 mW of standard-cell power and 2.3 ps of SS skew, with the
 paths +56.1 ps over a +10 ps floor, so the step went to power first, as the
@@ -271,3 +271,116 @@ rows that end on an SRAM pin, of 44,640, against 4,808 of 49,853 in
 ``func``: sign-off still leaves the SRAMs untimed in ``shift``, as for
 release 1.2's designs, so the ``tool:`` row stands for the grade too, and
 the views' own timing in ``shift`` stands in.
+
+Run rel-8 at ``001ff53``: release 1.3's run
+===========================================
+
+Run rel-8 was ``make signoff_950 THREADS=8`` from an empty build folder in a
+clean clone of ``001ff53``, with an empty HOME, started at 16:48 UTC on
+2026-12-26 and ended at 19:20 UTC (2 h 32 min). ``001ff53``'s stage inputs
+equal g950-2's ``f57cb01``; only the grade's target script, its sign-off
+script and records changed between them.
+
+``signoff run signoff/nce_950.toml --record`` gave SIGNOFF PASS, and every
+own script of the grade passed in the run itself. This is release 1.3's run.
+
+Stage times
+-----------
+
+From ``build/signoff/stages_950.txt`` (stage, start in UTC, length, result)::
+
+    generated      16:48:34      1 s  passed
+    kit            16:48:35     43 s  passed
+    flow           16:49:18   6807 s  passed
+    signoff        18:42:45   1574 s  passed
+    handoff        19:08:59    172 s  passed
+    targets        19:11:51     99 s  passed
+    targets_self   19:13:30    124 s  passed
+    scan_shift     19:15:34    244 s  passed
+    four_state     19:19:38      2 s  passed
+    spares         19:19:40     45 s  passed
+
+    flow databases, each with the time since the one before
+    flow/floorplan.odb               2026-12-26 16:52:41     19 s
+    flow/grid.odb                    2026-12-26 16:54:10     89 s
+    flow/scan.odb                    2026-12-26 16:55:39     89 s
+    flow/global_place.odb            2026-12-26 17:03:06    447 s
+    flow/spares.odb                  2026-12-26 17:03:32     26 s
+    flow/stitch.odb                  2026-12-26 17:04:00     28 s
+    flow/resize.odb                  2026-12-26 17:04:49     49 s
+    flow/detail_place.odb            2026-12-26 17:06:31    102 s
+    flow/cts.odb                     2026-12-26 17:37:31   1860 s
+    flow/global_route.odb            2026-12-26 17:50:42    791 s
+    flow/detail_route.odb            2026-12-26 18:27:53   2231 s
+    flow/post_route.odb              2026-12-26 18:32:03    250 s
+    flow/final.odb                   2026-12-26 18:34:31    148 s
+
+The synthesis (about 3 min) is not among the databases. Detailed routing
+ended with 0 violations.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF PASS nce_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run with ``--record``, which wrote
+``nce_950``'s 18 rows of ``runs/signoff.csv``; they are committed.
+
+The same layout as g950-2
+-------------------------
+
+rel-8's final DEF and netlist equal g950-2's by SHA-256, its SPEF files
+differ only in their date lines, and its tree stage's database equals
+g950-2's byte for byte; its global route database differs in bytes with an
+equal DEF, which was not traced. Its sign-off figures equal g950-2's in
+every group that g950-2 ran, and its views' latencies equal those of views
+built from g950-2's database. The layout, with the spares in red, is
+``runs/release-1.3-routed.png``.
+
+Own scripts
+-----------
+
+``grade950/check_targets.py``::
+
+    PASS utilization_floorplan: 55.96% cells and macros over the core after scan replacement (56.21% with taps)
+    PASS utilization_final: 57.53% cells and macros over the core (57.78% with taps), local density at most 64.5% in 10.8 um bins (at 56.2, 131.8 um, 301 bins)
+    PASS aspect_ratio: core 243.108 x 252.720 um, 1.040; die 247.428 x 257.040 um, 1.039
+    PASS slvt_share: SLVT 21.3% of 72912 logic cells (LVT 22109, RVT 35264, SLVT 15539); 842534 taps, fill and decap not counted
+    PASS power_layers: VDD 12 straps on M8, 12 on M9, pins on M8/M9; VSS 12 straps on M8, 12 on M9, pins on M8/M9; 74471 routed signal and clock nets clear of M8 and M9
+    PASS power: power_mw 53.08 mW (limit 60.0 mW)
+    PASS cell_power: standard cells 14.54 mW without the SRAM models (2.70 mW) (limit 14.9 mW)
+    PASS setup_slack: setup_slack_func_SS_ns +35.3 ps (floor 10.0 ps)
+    PASS banned_cells: 0 of 915456 instances of the 183 banned cells
+    PASS spare_reach: 67 clusters and 48 spare flops; 65032 logic cells outside the clock tree in bins at least 25% full are at most 19.5 um from the centre of one of 67 spare clusters
+    PASS clock_trees: core_clk SS skew 47.2 insertion 327.8 to 375.0; core_clk FF skew 48.8 insertion 197.2 to 246.0; apb_pclk SS skew 5.6; pcm_clk SS skew 13.0 (ps; sign-off's SPEF)
+
+The cell power's limit prints as 14.9 mW because the base's script formats
+it to one decimal; the check holds 14.86 mW. Its self-test gave the base's
+36 of 36 cases as expected with the grade's budgets (damaged copies and
+figures caught, undamaged runs passing), and caught the grade's four (a banned cell swapped in, too few clusters, all clusters in
+one corner, no banned-cell list).
+
+The hand-off timing from the views alone, each mode and corner::
+
+    nce func SS from the views: setup 35.3 ps, hold 18.9 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func TT from the views: setup 206.0 ps, hold 17.1 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func FF from the views: setup 251.1 ps, hold 7.1 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce shift SS from the views: setup 654.8 ps, hold 18.9 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+    nce shift TT from the views: setup 734.8 ps, hold 12.9 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+    nce shift FF from the views: setup 781.1 ps, hold 5.0 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+
+Scan shift: 8 chains, 11,013 flops, 1,633 cycles, and its self-test's
+broken chain fails. Four-state run: no X or Z on a control output after
+the three resets. Spare report: 67 clusters in 67 distinct bins, flop
+groups around (148.0, 29.6), (158.8, 62.1) and (148.0, 18.8) um ending
+chains 0, 2 and 5, 0 spares in use; its self-test 6 of 6. The floorplan
+and chain check: 8 chains of 1,376 to 1,377 flops, 2 lockup latches, no
+chain ending on a synchronizer's first stage.
+
+Sign-off's other figures: mutants 86.7% and 80.0% (26 of 30 and 16 of
+20), coverage 99.4% and 99.2%, equivalence of 70 outputs and 10,983
+registers, gate simulation from three seeds and all ones, 0 routing
+violations, DRC and LVS passing; bench figures 16 lanes, conv busy 100%,
+quantizer stage 521 cycles (260.5 at 32 lanes), turnaround 11 cycles.

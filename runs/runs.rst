@@ -66,6 +66,7 @@ metal-7   patched  853a28b 8       sign-off      +56.4  0     +6.9   0         0
 g950-1    c3b58c7  8c63ad7 8       sign-off      +56.1  0     +5.0   0         0+0    10,222    *950 MHz speed grade*
 g950-2    c3b58c7  f57cb01 8       sign-off      +35.3  0     +5.0   0         0 (not not read  *950 MHz speed grade*
                                    (part)                                      deck)
+rel-8     c3b58c7  001ff53 8       sign-off      +35.3  0     +5.0   0         0+0    10,192    *950 MHz speed grade*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
@@ -108,7 +109,10 @@ script passing, and their final databases equal rel-6's. g950-1 and g950-2 are
 the 950 MHz grade's steps 1 and 2 (1,052 ps, updated kit, ``make g950_...``
 in build folders of their own): g950-1's sign-off was whole and failed only
 ``record``; g950-2's sign-off ran the ``timing``, ``power`` and ``ir``
-groups only, so its DRC column gives only the router's markers. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+groups only, so its DRC column gives only the router's markers. rel-8 is
+release 1.3's run, one ``make signoff_950`` from an empty build folder at
+``001ff53``: SIGNOFF PASS with every own script of the grade passing, its
+final DEF and netlist equal to g950-2's. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

@@ -17,6 +17,24 @@ nce,setup_slack_ns,0.075116
 nce,synth_cells,62271
 nce,timed_endpoints,47267
 nce,wire_length_um,772658
+nce_950,bench_conv_busy_pct,100
+nce_950,bench_lanes,16
+nce_950,bench_rvq_stage_cycles,521
+nce_950,bench_rvq_turnaround_cycles,11
+nce_950,cell_area_um2,10191.9
+nce_950,core_area_um2,61438.3
+nce_950,die_area_um2,63598.9
+nce_950,excepted_endpoints,250
+nce_950,exceptions,15
+nce_950,hold_slack_ns,0.005041
+nce_950,max_delays_ns,1.052
+nce_950,period_ns,1.052
+nce_950,power_mw,53.0801
+nce_950,rvq_stage_cycles_at_32_lanes,260.5
+nce_950,setup_slack_ns,0.035332
+nce_950,synth_cells,62271
+nce_950,timed_endpoints,47257
+nce_950,wire_length_um,774123
 nce_eco,bench_conv_busy_pct,100
 nce_eco,bench_lanes,16
 nce_eco,bench_rvq_stage_cycles,521

@@ -8,7 +8,7 @@ quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros, and from release 1.3 also as a 950 MHz
 speed grade, `nce_950`, in the same outline on the updated kit.
 
-<img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band">
+<img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band"> <img src="runs/release-1.3-routed.png" width="300" alt="Routed 950 MHz grade of run rel-8 with its spare cells in red, in the same outline and macro columns">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
 review table). The outline is frozen at a core of 243.108 x 252.720 um, and
@@ -16,24 +16,26 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
-**Release 1.3** (the 950 MHz speed grade `nce_950`) is not signed off yet.
-Its release run, rel-8, is one `make signoff_950 THREADS=8` from an empty
-build folder in a clean clone of `001ff53` with an empty HOME, started at
-16:52 UTC on 2026-12-26 and still running when this was written. Its trial
-g950-2, the same settings from an empty build folder at `f57cb01` (whose
-stage inputs equal `001ff53`'s; the release run's databases up to the clock
-tree are the same files), met every target of the grade that its checks
-read: setup +35.3 ps at SS, hold +5.0 ps at FF, standard cells 14.54 mW
-against 14.86 mW, `core_clk` skew 47.2 ps at SS (48.8 ps at FF) against
-52 ps, in `signoff run --only timing,power,ir` and the grade's target script;
-its step 1 run g950-1 passed every sign-off check but `record` (record
-*950 MHz speed grade*). The table *Targets and results:
-release 1.3* gives g950-2's figures until rel-8 ends.
+**Release 1.3** (the 950 MHz speed grade `nce_950`, tag `release-1.3`) is
+signed off. Its figures come from run rel-8: one `make signoff_950
+THREADS=8` from an empty build folder in a clean clone of `001ff53`, with an
+empty HOME, 16:48 to 19:20 UTC on 2026-12-26 (2 h 32 min; record *950 MHz
+speed grade*, section Run rel-8). In that run itself `nce_950` gave
+**SIGNOFF PASS** with 28 checks passing, and every own script of the grade
+passed: its target script and self-test, the hand-off views' timing in both
+modes at every corner, the scan shift and its self-test, the four-state run,
+the spare report and its self-test, and the floorplan and chain check. The
+tag is on the commit that adds the records; it changes no file that a stage
+reads, so the grade's flow, constraints and configuration are `001ff53`'s.
+The grade closed in two steps: the base's flow as it stands at 1,052 ps
+(g950-1) met every target but left 0.12 mW of standard-cell power, and the
+early clock groups by Vt (g950-2, whose layout rel-8 repeats) took 0.20 mW
+more off, so no placement or RTL step was needed.
 
 Release 1.2's three designs keep their verdicts: no file that their stages
 read has changed since `853a28b`. rel-7's build holds 28 content stamps,
 which name 206 committed files by SHA-256, and every one of those files
-hashes the same at `001ff53`; the Makefile only includes the grade's
+hashes the same at `001ff53` and at the tag; the Makefile only includes the grade's
 `grade950/grade.mk`, which defines no target of theirs, and `scripts/ci.sh`
 adds the grade's steps.
 
@@ -165,19 +167,19 @@ failed `rtl` as said above; that cause is fixed in release 1.1.
 
 ## Targets and results: release 1.3
 
-The grade `nce_950` beside release 1.2's base (rel-7) and kit-update ECO
-(eco-7). The grade's figures are trial g950-2's until the release run ends:
-sign-off's `timing`, `power` and `ir` groups on its final database, the
-views' timing, and `grade950/check_targets.py` (skew, insertion, density,
-SLVT, spares, banned cells); the checks that g950-2 did not run are given
-from g950-1, the same flow before step 2 (record *950 MHz speed grade*). The grade's limits are its own where they differ, in
-brackets for release 1.2. SRAM paths, SRAM power and the IR figure are
-estimates, since the SRAM models have a typical view only.
+The grade `nce_950` in release 1.3's run rel-8 (`runs/signoff.csv`, record
+*950 MHz speed grade*) beside release 1.2's base (rel-7) and kit-update ECO
+(eco-7), with extracted parasitics on the updated rules for the grade and
+the ECO. Skew, insertion, density, SLVT, spares and banned cells are
+`grade950/check_targets.py`'s figures. The grade's limits are its own where
+they differ, in brackets for release 1.2. SRAM paths, SRAM power and the IR
+figure are estimates, since the SRAM models have a typical view only. Every
+target of the grade is met.
 
-| Target | Limit, grade (release 1.2) | Grade (g950-2) | Base 1.2 (rel-7) | ECO 1.2 (eco-7) |
+| Target | Limit, grade (release 1.2) | Grade 1.3 (rel-8) | Base 1.2 (rel-7) | ECO 1.2 (eco-7) |
 |---|---|---|---|---|
 | `core_clk` | 950 MHz, 1.052 ns (850 MHz, 1.176 ns) | 1.052 ns | 1.176 ns | 1.176 ns |
-| Sign-off | SIGNOFF PASS | not yet (g950-2: 10 of 10 checks of `timing`, `power`, `ir`; g950-1: 28 of 29, `record` failing for want of a row) | PASS, 28 checks | PASS, 29 checks |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
 | Sign-off power on the workload, TT | <= 60.0 mW | 53.08 mW | 47.65 mW | 47.84 mW |
 | Standard-cell power | <= 14.86 mW (<= 13.3 mW) | 14.54 mW | 13.08 mW | 13.26 mW |
 | Setup, `func`, SS | >= +10 ps (base >= 40 ps; ECO >= 0) | +35.3 ps | +75.1 ps | +56.4 ps |
@@ -193,10 +195,11 @@ estimates, since the SRAM models have a typical view only.
 | Static IR drop | <= 3% per rail | 1.70% VDD, 1.81% VSS (macros at 950 MHz) | 1.07% | 1.06% |
 | Cells that the kit update bans | none (grade and ECO) | 0 | the installed kit | 0 |
 | Outline, pins, utilization at floorplan, layers | the 850 MHz part's; 56%; M1 to M7, supply M8 and M9 | the same; 55.96%; pass | 55.96% | as frozen |
-| Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops; pass (g950-1) | pass | pass |
+| Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops, spares included; pass | pass | pass |
 | Spares | release 1.2's kinds and counts or more; logic cells within 60 um of a cluster | 67 clusters, 48 flops; 19.5 um | 67 clusters, 48 flops; 86.9 um over every cell | the base's |
-| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 (g950-1) | the same | the same |
-| Routing, DRC, LVS, equivalence, gate simulation | clean | pass (g950-1) | pass | pass |
+| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 | the same | the same |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 router violations | pass | pass |
+| Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same | the same |
 | Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | pass: 0 and 0 of 11,031 in both modes at every corner; 48 unused spare flops listed apart in `func` | pass | pass |
 
 ## Targets and results: release 1.2
@@ -334,21 +337,20 @@ under 0.2 um), where the change asks for every other wire to be kept, and
 clock, and OpenSTA lists 45 of their scan inputs as unconstrained endpoints,
 which the hand-off timing lists apart and the integration notes explain.
 
-Release 1.3, closed so far: the grade's files, flow, constraints,
-configuration and own checks; its closure in two steps (record *950 MHz speed grade*): the base's flow as it stands met every
-target at 1,052 ps with the grade's synthesis and the flow's own repairs
-(g950-1, 0.12 mW of standard-cell power to spare), and the early clock
-groups by Vt took 0.20 mW more off (g950-2), so no placement or RTL step was
-needed and the RTL is the base's. Open: the release run rel-8 and the tag;
-as in release 1.2, the eight surviving mutants and the `tool:` row, which
-hold for the grade's unchanged RTL and its `shift` timing alike. Listed
-weaknesses of the grade: its least hold is +5.0 ps at FF in `shift`; the
-`core_clk` skew at FF, which the grade's limit does not bound, was 56.8 ps
-in g950-1 and 48.8 ps in g950-2 with its latest sink an SRAM clock pin whose
-move between the two was not traced; the power estimate used to judge steps
-before sign-off reads about 1.7 times sign-off's figure and is used only as
-a ratio to rel-7's; and the grade has no metal-only change of its own, so
-its spares are placed and reported but not used.
+Release 1.3, closed: the 950 MHz grade `nce_950`, signed off in one clean
+run with every own script passing: its files, flow, constraints,
+configuration and own checks, and its closure in two steps (record *950 MHz
+speed grade*), with the RTL the base's. Open, as in release 1.2: the eight
+surviving mutants and the `tool:` row in `signoff/pending`, which hold for
+the grade's unchanged RTL and its `shift` timing alike (tried again on
+g950-1 and g950-2: 0 of 44,640 `shift` slack rows at FF end on an SRAM pin).
+Listed weaknesses of the grade: its least hold is +5.0 ps at FF in `shift`;
+the `core_clk` skew at FF, which the grade's limit does not bound, is
+48.8 ps, with its latest sink an SRAM clock pin (56.8 ps in g950-1, the move
+not traced); the power estimate used to judge steps before sign-off reads
+about 1.7 times sign-off's figure and is used only as a ratio to rel-7's;
+and the grade has no metal-only change of its own, so its spares are placed
+and reported but not used.
 
 ## Use
 
@@ -376,7 +378,8 @@ KLayout and Python 3 with numpy.
 
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` of the
-three designs took 5 h 12 min at 8 threads in run rel-7, and each detailed
+three designs took 5 h 12 min at 8 threads in run rel-7, and `make
+signoff_950` of the grade 2 h 32 min in run rel-8, and each detailed
 route needs up to 33.5 GB, which is why no sign-off run goes beside one on a
 47 GB machine. The thread count is part of every stage's stamp, so one count
 serves a whole run.

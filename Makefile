@@ -337,4 +337,4 @@ spare_report: $(FLOW)/final.odb
 
 spare_report_selftest: $(FLOW)/final.odb
 	$(SPARE_REPORT) --final $(FLOW)/final.odb --signoff $(CHECK_SIGNOFF) --selftest
-include eco.mk patch.mk metal_eco.mk grade950/grade.mk
+include eco.mk patch.mk metal_eco.mk grade950/grade.mk $(wildcard wide/wide.mk)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Every landing: model tests, sign-off of the function, the flow through
 # global placement and scan stitching, sign-off's early checks and the
-# floorplan check on that database, and the same for the 950 MHz grade.
+# floorplan check on that database, and the same for the 950 MHz grade and
+# the wide-outline derivative.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -63,6 +64,14 @@ step g950_generated python3 grade950/generate.py --check
 step g950_place make THREADS="$THREADS" g950_stitch
 step g950_early signoff run signoff/nce_950.toml --early build/g950/out/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early-950
 step g950_floorplan make THREADS="$THREADS" g950_check_floorplan_global
+
+# The wide-outline derivative on the updated kit: its generated configuration,
+# its flow through global placement and scan stitching, sign-off's early
+# checks and the derivative's floorplan and chain check on that database
+step wide_generated python3 wide/generate.py --check
+step wide_place make THREADS="$THREADS" wide_stitch
+step wide_early signoff run signoff/nce_wide.toml --early build/wide/out/flow/stitch.odb -j "$THREADS" --out build/signoff/ci-early-wide
+step wide_floorplan make THREADS="$THREADS" wide_check_floorplan_global
 
 wait "$function_pid"
 for name in function patched; do

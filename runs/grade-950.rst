@@ -339,6 +339,42 @@ every group that g950-2 ran, and its views' latencies equal those of views
 built from g950-2's database. The layout, with the spares in red, is
 ``runs/release-1.3-routed.png``.
 
+Global-route database bytes, traced
+-----------------------------------
+
+g950-2's build folder was deleted before its global-route database was
+compared object by object, so the difference was traced on a repeat of the
+stage instead: the global-route stage of rel-8 run again from rel-8's own
+tree-stage database (a clean clone of ``001ff53``, rel-8's stamps and
+databases up to the tree stage copied, 8 threads; its stamps matched, so
+only the global-route stage ran), on 2026-12-26 at 21:07 UTC.
+
+- The input, ``cts.odb``, is equal to rel-8's byte for byte; the repeat's
+  ``global_route.odb`` is not (81,860,351 bytes against 81,860,311), and the
+  first byte that differs is byte 611,892.
+- The stage's log repeats rel-8's line for line, but for run times.
+- A dump of every object of the design in both databases, sorted (instances
+  with their masters, places and ids; nets with their ids; pins; block pins;
+  every pin's access points and preferred access points; routing guides;
+  properties; rows; tracks; the GCell grid; non-default rules; block vias),
+  is equal in every file.
+- The technology and the cell and macro libraries alone, read from the kit's
+  LEF files and written as a database, take 1,330,598 bytes, and they come
+  first in a database file, so the first difference lies in the library part
+  ahead of the design. That part also holds what the router's pin access
+  stores for each master's pins (its access patterns), which the Python
+  interface cannot list; the access points that each instance's pins use
+  are in the design part and equal.
+
+So the repeat makes the same design, and the bytes differ in the library
+part, most likely in its stored pin-access data (the router computes it on
+8 threads; that their finishing order sets what is stored is a guess, not
+shown). The design part, and so every DEF, is
+unchanged; rel-8's detailed route, which reads that database, gave a final
+DEF and netlist equal to g950-2's. Not checked: the pin-access patterns
+themselves (no interface lists them), and whether a repeat at one thread is
+byte-equal.
+
 Own scripts
 -----------
 

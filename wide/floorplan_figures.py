@@ -6,9 +6,8 @@ global-route database, which is routed globally again with the flow's layers
 and adjustments; every timing figure is at SS (and FF for the clock) on that
 route's parasitics, from the updated kit's layer resistance and capacitance.
 It writes, into the report given:
-  overflow     the router's total overflow, and a congestion map (PNG) of the
-               router's congestion per cell of its grid (the higher of the
-               horizontal and vertical use over capacity)
+  overflow     the router's total overflow, and its congestion heat map
+               (from wide/congestion_map.tcl) drawn as a PNG
   endpoints    the count of setup endpoints under +50 ps and under 0 at SS
                (grade950/path_picture.tcl gives them by capture clock and unit,
                and splits the worst paths, in a run of its own)
@@ -85,7 +84,7 @@ def main():
     parser.add_argument("--db", required=True, help="global-route database")
     parser.add_argument("--cts-log", required=True, help="the tree stage's log, for the trunks")
     parser.add_argument("--out", required=True, help="report file; the maps are written beside it")
-    parser.add_argument("--paths", type=int, default=20, help="worst paths to split")
+    parser.add_argument("--congestion", required=True, help="the router's heat map from wide/congestion_map.tcl (CSV)")
     arguments = parser.parse_args(sys.argv[1:])
     from openroad import Design, Tech
 
@@ -131,21 +130,18 @@ def main():
     say("router's table: " + " | ".join(line.strip() for line in re.findall(r"^(?:M\d|Total)\s.*$", log, re.M)[-10:]))
     tcl("estimate_parasitics -global_routing")
 
-    # Congestion map from the router's heat map
-    csv = stem + ".congestion.csv"
-    tcl(f"gui::dump_heatmap Routing {{{csv}}}")
+    # Congestion map: the router's heat map, written by wide/congestion_map.tcl
+    # from a global route of its own with the same settings
     cells = []
-    with open(csv) as file:
+    with open(arguments.congestion) as file:
         header = file.readline()
         for line in file:
             fields = [field.strip() for field in line.split(",")]
-            if len(fields) < 5:
-                continue
-            x0, y0, x1, y1, value = (float(field) for field in fields[:5])
-            cells.append((x0, y0, x1, y1, value))
+            if len(fields) != 5:
+                raise SystemExit(f"{arguments.congestion}: cannot read '{line.strip()}'")
+            cells.append(tuple(float(field) for field in fields))
     if not cells:
-        raise SystemExit(f"{csv} holds no cell ({header.strip()})")
-    os.remove(csv)
+        raise SystemExit(f"{arguments.congestion} holds no cell ({header.strip()})")
     xs = sorted({cell[0] for cell in cells})
     ys = sorted({cell[1] for cell in cells})
     column = {x: index for index, x in enumerate(xs)}
@@ -155,24 +151,27 @@ def main():
         grid[len(ys) - 1 - row[y0]][column[x0]] = value / 100.0
     png(stem + ".congestion.png", grid, heat)
     values = sorted(cell[4] for cell in cells)
-    say(f"congestion map {os.path.basename(stem)}.congestion.png: {len(cells)} cells, use over capacity at most "
-        f"{values[-1]:.0f}%, 99th percentile {values[int(0.99 * (len(values) - 1))]:.0f}%, "
-        f"{sum(1 for value in values if value > 90)} cells over 90%")
+    say(f"congestion map {os.path.basename(stem)}.congestion.png, the router's heat map ({len(cells)} cells of "
+        f"{xs[1] - xs[0]:.1f} um): use over capacity at most {values[-1]:.0f}%, 99th percentile "
+        f"{values[int(0.99 * (len(values) - 1))]:.0f}%, {sum(1 for value in values if value > 80)} cells over 80%")
 
     # Memory clearing groups
     say("\nmemory clearing groups: worst setup path at SS from each group's registers")
     say(f"{'group':6} {'slack':>8} {'length':>8}  start -> end")
     for group in range(4):
-        pattern = f"u_mem/clearing\\[{group}\\] " + " ".join(f"u_mem/clear_address\\[{8 * group + bit}\\]" for bit in range(8))
         text = tcl(f"""
             set found {{}}
-            foreach name {{{pattern}}} {{ foreach cell [get_cells -quiet $name] {{ lappend found $cell }} }}
-            if {{![llength $found]}} {{ error "no register of clearing group {group}" }}
+            foreach cell [concat [get_cells -quiet u_mem/clearing*] [get_cells -quiet u_mem/clear_address*]] {{
+                set name [string map [list \\\\ {{}}] [get_full_name $cell]]
+                if {{[regexp {{^u_mem/clearing\\[(\\d+)\\]}} $name -> index] && $index == {group}}} {{ lappend found $cell }}
+                if {{[regexp {{^u_mem/clear_address\\[(\\d+)\\]}} $name -> bit] && $bit / 8 == {group}}} {{ lappend found $cell }}
+            }}
+            if {{[llength $found] != 9}} {{ error "[llength $found] registers of clearing group {group}, not 9" }}
             set path [lindex [find_timing_paths -path_delay max -corner ss -from $found -group_path_count 1] 0]
             set start [get_property $path startpoint]
             set end [get_property $path endpoint]
             list [get_property $path slack] [get_full_name $start] [get_full_name $end]""")
-        slack, start, end = text.split(" ", 2)
+        slack, start, end = (field.strip("{}") for field in text.split(" ", 2))
         start_pin, end_pin = block.findITerm(start.replace("\\", "")), block.findITerm(end.replace("\\", ""))
         span = float("nan")
         if start_pin and end_pin:
@@ -258,19 +257,24 @@ def main():
         tcl(f"analyze_power_grid -net {net} -corner ss -source_type STRAPS -voltage_file {{{voltages}}}")
         points = []
         with open(voltages) as file:
-            file.readline()
+            header = [field.strip() for field in file.readline().split(",")]
+            if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+                raise SystemExit(f"{voltages}: unexpected columns {header}")
             for line in file:
-                fields = line.split(",")
-                if len(fields) < 4:
-                    continue
-                layer, x, y, volts = fields[0].strip(), float(fields[1]), float(fields[2]), float(fields[3])
-                if layer != "M1":
-                    continue
-                points.append((x, y, volts))
+                fields = line.rsplit(",", 4)
+                if len(fields) != 5:
+                    raise SystemExit(f"{voltages}: cannot read '{line.strip()}'")
+                points.append((float(fields[2]), float(fields[3]), float(fields[4])))
         os.remove(voltages)
         if not points:
-            raise SystemExit(f"{voltages} holds no M1 node")
-        nominal = 0.7
+            raise SystemExit(f"{voltages} holds no instance pin")
+        # The corner's supply is the highest VDD pin voltage (the pins next to a
+        # source); VSS is at 0
+        nominal = max(volts for _, _, volts in points) if net == "VDD" else None
+        if net == "VSS":
+            nominal = float(tcl("set ::wide_vdd"))
+        else:
+            tcl(f"set ::wide_vdd {nominal}")
         drops = [(x, y, (nominal - volts) if net == "VDD" else volts) for x, y, volts in points]
         band = [drop for x, y, drop in drops if y < band_top]
         rest = [drop for x, y, drop in drops if y >= band_top]

@@ -32,7 +32,11 @@ set wide_arrangements {
         {C MY {u_cb0 u_cb1}} spine {D R0 {u_cb2 u_cb3}}
     }
 }
-set wide_arrangement act_east
+# act_west, chosen on the comparison at global route (run record "Wide-outline
+# derivative"): no setup endpoint under +50 ps against one, 4,341 hold buffers
+# at the tree stage against 5,674, local density 69.3% against 72.4%, and the
+# core clock 34 ps earlier at SS
+set wide_arrangement act_west
 
 # Clock tree
 # An early group takes its top cell's RVT twin before a delay buffer

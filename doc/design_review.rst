@@ -16,7 +16,9 @@ which was worked from the requirements and the changed plan alone while the
 first trials of the new tree ran. Cases 33 to 37 come from the check of the
 release 1.2 plan for spare cells and a metal-only change, and cases 38 to 44
 from *Amazonite-NCE plan review*, rows 23 to 29, on the release 1.3 plan for
-a 950 MHz speed grade, ``nce_950``.
+a 950 MHz speed grade, ``nce_950``. Cases 45 to 49 come from its rows 30 to
+34, on the release 1.4 plan for a derivative in a wide outline,
+``nce_wide``.
 
 Plain names in the last column, such as reset_core, are testbench runs,
 selected with ``+test=NAME``. The other checks are described under the table.
@@ -400,6 +402,58 @@ Results are kept with the run records and the sign-off reports, not here.
      - 3.92 and 2.24 mW in the limits, 14.86 mW in the target script; hold
        repair counted at step 1 as same-edge hold.
      - The grade's limits and target script; step 1 of the grade's record
+   * - 45
+     - The first arrangement split the codebooks over two spines, while the
+       RTL has one 256-bit codebook capture register behind one four-way
+       select, so 512 read bits would cross two macro columns; the memory
+       clearing groups, fixed by the base's columns, would also span two or
+       three spines.
+     - Medium
+     - The codebooks stand as a facing pair on one spine, and every
+       arrangement keeps each capture group on one spine; clearing groups B
+       and C, which still span two spines, are read in the comparison.
+     - The floorplan comparison at global route with the read buses and the
+       clearing groups' paths (record *Wide-outline derivative*); the
+       derivative's floorplan check (columns and facing) in CI and the
+       release run
+   * - 46
+     - The clock figures were wrong (the base's insertion is set by the
+       213 um trunk to the west spine's root, and the derivative's farthest
+       root is about 250 um of trunk), and the released tree stage's
+       west-east split would put macro columns inside both trees and give
+       the no-leaf rule to the wrong side.
+     - Medium
+     - The derivative's tree stage has one region per spine and one for the
+       band, with the no-leaf rule on the longest trunk, in files only the
+       derivative reads; arrangements are compared on the trunk to the
+       farthest root.
+     - Insertion and skew at SS and FF in the comparison, the trial and the
+       release run (the derivative's target script)
+   * - 47
+     - The power ledger overstated the grade's saving, 160 um more on the
+       256-bit weight bus costs about 0.3 mW, more than is left, and the
+       pre-route estimate is too coarse to choose a floorplan by.
+     - Medium
+     - Net figures; the weight bus takes the shortest way to the array; the
+       floorplan is chosen on sign-off's power of a routed trial.
+     - ``signoff run --only power`` on the routed trial; standard-cell power
+       in the release run
+   * - 48
+     - Requiring a rebuilt released design's views to equal its release
+       run's by SHA-256 cannot pass for GDS and SPEF, which carry dates.
+     - Medium
+     - DEF, netlist, Liberty and LEF by SHA-256; GDS record for record
+       without the date records; SPEF without its date line.
+     - The rebuild comparison, where a released design's file changes; at
+       this release none changed (README, release 1.4)
+   * - 49
+     - The derivative bounded skew and insertion at SS only, which would let
+       a tree at 63 ps of FF skew pass.
+     - Low
+     - Skew at most 60 ps and insertion at most 400 ps at SS and FF, the
+       base's.
+     - The derivative's target script (``wide/check_targets.py``), self-test
+       included, in the release run
 
 The other checks named in the table are these:
 
@@ -429,5 +483,8 @@ The other checks named in the table are these:
   record *950 MHz speed grade*, section Run rel-8), in which every check
   named for them passed on ``nce_950``; steps 1 and 2 are sections of the
   same record.
+* For cases 45 to 49, the comparison and the trial are sections of the run
+  record *Wide-outline derivative*, and the release run is run rel-9 of
+  release 1.4 in the same record.
 * The trial-netlist run record reports the cell count of each unit after the
   first synthesis.

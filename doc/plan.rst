@@ -1122,3 +1122,102 @@ synthesis settings, stage patches and target script are in ``grade950/``
 read by no stage of the base. ``make g950_STAGE`` runs a stage of the
 base's flow for the grade in ``build/g950``, and ``make signoff_950`` the
 grade's whole sign-off.
+
+Wide-outline derivative
+=======================
+
+Release 1.4 adds ``nce_wide``, the block in a slot that a second product's
+floorplan gives it, wider than it is tall, as a tape-out of its own on the
+updated kit from synthesis on: no cell that the kit update bans, and the
+updated extraction rules at every stage and corner. Function, RTL, ports,
+macros, clocks, modes, constraints, corners and port delays are the 850 MHz
+part's; only the floorplan is its own.
+
+Outline
+-------
+
+Die 285.930 x 222.480 um, core 281.610 x 218.160 um, with the base's
+2.16 um margin (aspect ratio 1.285 for the die, 1.291 for the core). The
+core's height is 101 steps of 2.16 um, whole rows and M4 tracks; 100 steps
+would need a die ratio of 1.311 for 56%, over the 1.3 limit. The core is
+61,436 um2, and a synthesis on the updated kit lands at 55.96% of it after
+scan replacement (within one point of 56%, the derivative's tolerance). The
+die area is 63,613.7 um2.
+
+Macro columns
+-------------
+
+Two stacked 84 um macros with their one-track gap take 168.05 um of the
+core's height, so no column holds three: the ten macros stand in five
+columns of two from the north edge, over a band about 50 um tall that holds
+the array, softmax, quantizer compare, sequencer, registers, framer and APB
+bridge. Each column's pins face a spine and its back faces an edge or
+another column's back; the columns leave three spines of 43.96 um. Each
+capture group of the RTL faces one spine, so that no 256-bit read bus
+crosses a column. West to east (arrangement ``act_west``, chosen over the
+first arrangement of the plan's review on the comparison at global route):
+
+========================== ============ ==================================
+Column                     Pins face    Macros, north to south
+========================== ============ ==================================
+spine (activations)
+E, back to back with A     west         ``u_act0``, ``u_act1``
+A, back to back with E     east         ``u_wgt0``, ``u_wgt1``
+spine (weights, K and V)
+B, back to back with C     west         ``u_key``, ``u_value``
+C, back to back with B     east         ``u_cb0``, ``u_cb1``
+spine (codebooks)
+D, on the east edge        west         ``u_cb2``, ``u_cb3``
+========================== ============ ==================================
+
+The other arrangement compared, ``act_east``, is the review's first: A
+(weights) on the west edge, B and C (caches, codebooks 0 and 1) back to
+back, D and E (codebooks 2 and 3, activations) back to back, with the
+activations' spine on the east edge. The memory clearing groups follow the
+base's columns, so groups B and C span two spines in both.
+
+Pins
+----
+
+Each interface keeps its edge and its order along it, placed as in the base
+with the edges' new lengths: the weight stream's 130 pins on M6 at 0.512 um
+centred on the west edge, the code port's 34 on the east edge, and the
+south edge's PCM, APB, interrupt, clock, reset and scan pins on M5 at
+0.480 um in the base's order, with ``core_clk`` at the edge's middle.
+
+Clock tree
+----------
+
+The base's tree with one region for each spine and one for the band: each
+region's root stands at the centre of its sinks and is reached from the
+port's root buffer along the south edge and then north through its spine.
+The spine farthest from the port along the edge has the longest trunk and
+keeps a gate copy or stand-in buffer for each of its clusters, with no leaf
+level. An early group first takes its top cell's RVT twin and only then a
+delay buffer, as in the 950 MHz grade. Targets are the base's: ``core_clk``
+skew at most 60 ps and insertion at most 400 ps at both SS and FF over every
+register and SRAM clock pin, spares included.
+
+Budgets, power and spares
+-------------------------
+
+The base's budgets at 1.176 ns hold. Setup at SS keeps at least +10 ps in
+``func`` (the room for a later metal-only fix; no kit-update margin, since
+the derivative is taped out on the updated kit) and at least 0 in
+``shift``, so after routing the repair by Vt aims at +25 ps. Hold at least
+0 in both modes at SS, TT and FF. Sign-off power on the workload at most
+60 mW and standard-cell power at most 13.3 mW; the static drop within 3%
+per rail with 3.5 and 2.0 mW per macro. The spares keep release 1.2's
+kinds, counts and rules, every logic cell outside the clock tree in a
+10.8 um bin at least a quarter full within 60 um of a cluster's centre.
+
+Files of the derivative
+-----------------------
+
+The derivative's settings (outline, arrangements, tree and repair
+settings), its floorplan and tree-stage patches, its sign-off
+configuration (generated from the base's by ``wide/generate.py``), its
+floorplan check, target script and release script are in ``wide/``, read by
+no stage of the base or the grade. ``make wide_STAGE`` runs a stage of the
+base's flow for the derivative in ``build/wide``, and ``make signoff_wide``
+the derivative's whole sign-off.

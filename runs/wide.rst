@@ -1,0 +1,167 @@
+=========================
+Wide-outline derivative
+=========================
+
+The derivative ``nce_wide`` is the block in a slot wider than it is tall
+(the specification's *Release 1.4: a derivative in a wide outline*): die
+285.930 x 222.480 um, core 281.610 x 218.160 um, the base's RTL,
+constraints and bench at 850 MHz, taped out on the updated kit from
+synthesis on. Its flow is the base's, run by ``make wide_STAGE`` in
+``build/wide`` with the derivative's own settings, floorplan and clock tree
+stage (``wide/``); no file that the base's or the grade's stages read is
+changed. This record holds the comparison of two macro arrangements at
+global route, the routed trial of the one chosen, and the release run.
+
+How the figures were read
+=========================
+
+- Flow slacks: each stage's own report and log
+  (``build/wide/out/flow/reports``, ``logs``), on the updated kit's
+  Liberty and layer resistance and capacitance, at SS.
+- The comparison at global route: ``wide/floorplan_figures.py`` on each
+  arrangement's ``global_route.odb``, which it routes globally again with
+  the flow's layers and adjustments, and times on that route's parasitics
+  at SS (and FF for the clocks), with propagated clocks. Its report gives
+  the router's overflow, the routing congestion heat map that
+  ``wide/congestion_map.tcl`` writes (OpenROAD's own map, which it fills
+  only with its GUI running, so that script runs under ``xvfb-run``), the
+  worst setup path from each memory clearing group's registers, the
+  global-route length of the read data nets of each 256-bit macro and of
+  the two capture registers' outputs, local density in 10.8 um bins as the
+  target script counts it, each region's clock trunk from the tree stage's
+  log, and skew and insertion of every clock over every register and SRAM
+  clock pin.
+- Endpoints and worst paths: ``grade950/path_picture.tcl`` on the same
+  database, global-route parasitics, margin +50 ps: endpoints by capture
+  clock and by unit, and the worst paths split into launch (arrival at the
+  start point), logic (cell delays) and wire (net delays), each marked
+  port, macro, or wire-bound where wire is over 35% of the path.
+- Static drop: OpenROAD's grid analysis (``analyze_power_grid``, fed over
+  the M9 straps, at SS, with the cells at OpenSTA's default activity and
+  each macro at the plan's 3.5 or 2.0 mW). It reads 13 to 18% of the
+  supply where sign-off's drop of the base's grid is under 2%, so its
+  absolute figures are not used; its maps only show where the drop lies.
+  The derivative's drop is judged by sign-off's ``ir`` check.
+- Power: sign-off's own power check (``signoff run --only power``) of the
+  routed trial, not the pre-route estimate.
+
+The arrangements
+================
+
+Both stand the ten macros in five columns of two from the north edge, each
+macro's pins facing a spine, and keep each capture group of the RTL on one
+spine (settings ``wide_arrangements`` in ``wide/flow/settings.tcl``; the
+floorplan stage places them by ``wide/flow/floorplan.tcl.patch``). Both
+give three spines of 43.96 um and a band of 50.1 um under the columns, at
+55.96% utilization after scan replacement, aspect ratio 1.291.
+
+==================== ============================================ =============================================
+Arrangement          act_east (the plan's first)                  act_west
+==================== ============================================ =============================================
+West to east         A ``u_wgt0``/``u_wgt1`` (pins east) on the   spine; E ``u_act0``/``u_act1`` (pins west) back
+                     west edge; spine; B ``u_key``/``u_value``    to back with A ``u_wgt0``/``u_wgt1`` (pins east);
+                     (west) back to back with C ``u_cb0``/        spine; B ``u_key``/``u_value`` (west) back to
+                     ``u_cb1`` (east); spine; D ``u_cb2``/        back with C ``u_cb0``/``u_cb1`` (east); spine;
+                     ``u_cb3`` (west) back to back with E         D ``u_cb2``/``u_cb3`` (west) on the east edge
+                     ``u_act0``/``u_act1`` (east); spine
+West spine           weights, K and V (x 35.4 to 79.4 um)         activations (x 2.2 to 46.1 um)
+Centre spine         codebooks (x 145.9 to 189.8 um)              weights, K and V (x 96.1 to 140.1 um)
+East spine           activations, code port (x 239.8 to 283.8 um) codebooks (x 206.6 to 250.5 um)
+==================== ============================================ =============================================
+
+The clock tree stage of the derivative (``wide/flow/cts.tcl.patch``) finds
+the spines between the column blocks and gives the core clock one tree for
+each spine and one for the band, the spine farthest from the clock port
+along the edge taking the rule of no leaf level; it also carries the
+grade's early groups by Vt (an RVT twin before a delay buffer).
+
+Runs wide-e1 and wide-w1: each arrangement to global route
+==========================================================
+
+``make wide_global_route THREADS=8`` (act_east, then the settings' default)
+and ``make wide_global_route THREADS=8 WIDE_DIR=build/wide_west
+WIDE_ARRANGEMENT=act_west``, both at ``8803bb5``, side by side, 20:10 to
+21:06 UTC on 2026-12-26; act_west's build began from a copy of act_east's
+synthesis, whose stamp it shares. Synthesis on the updated kit gave
+9,229.1 um2 of cells (flops counted as scan flops), 55.96% of the slot's
+core with the macros.
+
+=========================================== ====================== ======================
+Figure (SS unless named)                    act_east (wide-e1)     act_west (wide-w1)
+=========================================== ====================== ======================
+Global placement, worst setup (ideal)       +177.1 ps              +133.8 ps
+Detailed placement, worst setup (ideal)     +90.0 ps               +132.0 ps
+Tree stage: core clock target (0.8 quantile) 396.0 ps              355.8 ps
+Tree stage: hold buffers                    5,869                  4,452
+Global route, before its repair             -4.0 ps                +39.6 ps
+Global route, end of stage                  +29.8 ps               +66.8 ps
+Global-route hold buffers                   375                    328
+Overflow; wire length                       0; 849,366 um          0; 834,714 um
+Congestion (router's map, 0.6 um cells)     99th percentile 94%,   99th percentile 91%,
+                                            48,627 cells over 80%  44,721 cells over 80%
+Endpoints under +50 / 0 ps (path picture)   1 / 0                  0 / 0
+Worst path                                  +49.4 ``scan_en`` to   +67.2 ``u_array/half_6``
+                                            the PCM FIFO's SE      to an accumulator lane
+                                            (port; held at 0 by    (logic: 804 ps logic,
+                                            sign-off in func)      123 ps wire)
+Clearing groups A, B, C, D: worst slack     +429.8, +300.7,        +363.4, +362.4,
+                                            +420.9, +453.0         +501.5, +389.9
+Read nets, u_wgt0 / u_wgt1 (total um)       25,225 / 1,944         24,659 / 2,310
+Read nets, u_key / u_value                  25,519 / 3,067         25,589 / 3,451
+Read nets, u_cb0 / u_cb1 / u_cb2 / u_cb3    24,801 / 1,996 /       24,414 / 2,226 /
+                                            24,353 / 2,751         23,920 / 3,184
+Capture outputs, west / east (total um)     2,139 / 1,768          1,506 / 2,018
+Local density, 10.8 um bins                 72.4% (over 70%)       69.3%
+Trunks: west / centre / east / band         198 / 146 / 243 / 61   234 / 148 / 209 / 37
+Farthest root                               east, 243 um           west, 234 um
+core_clk SS: skew; insertion                61.6; 377.8 to 439.5   61.2; 344.0 to 405.2
+core_clk FF: skew; insertion                43.0; 231.3 to 274.3   43.5; 204.2 to 247.7
+apb_pclk / pcm_clk skew SS                  16.9 / 10.4            14.2 / 18.0
+Static drop map (OpenROAD, relative only)   highest in the west    highest at the top and
+                                            and centre spines at   the foot of the centre
+                                            mid-height             (weight) spine
+=========================================== ====================== ======================
+
+The figures' reports are ``runs/wide-act_east-figures.txt`` and
+``runs/wide-act_west-figures.txt``, the path pictures
+``runs/wide-act_east-paths.txt`` and ``runs/wide-act_west-paths.txt``, the
+placed layouts ``runs/wide-act_east-placed.png`` and
+``runs/wide-act_west-placed.png``, the congestion maps
+``runs/wide-act_east-congestion.png`` and
+``runs/wide-act_west-congestion.png`` (blue free, red full; the macros read
+full on their lower layers, which they block), and OpenROAD's drop maps
+``runs/wide-*-drop-vdd.png`` and ``-vss.png`` (red is each map's worst).
+
+What the comparison shows
+-------------------------
+
+- Neither arrangement overflows, and the congestion maps differ little:
+  the band and the spines are green, the hot cells lie along the macros'
+  pin edges and over the macros' blocked lower layers.
+- Setup: in act_west no endpoint is under +50 ps at global route; its worst
+  paths are the array's own logic (the half-select to the accumulator and
+  requantizer lanes, 16 to 19 cells, wire 13% of the path), not wire-bound,
+  macro-bound or port paths. In act_east the only endpoint under +50 ps is
+  the scan enable to the PCM FIFO, which sign-off does not time in func.
+- The read buses are alike in both (each column's far macro's read nets
+  run about 96 um down its column to the capture mux; the near one's about
+  9 um), since both keep each capture group's macros facing one spine.
+- Clearing groups B and C span two spines in both; their worst paths keep
+  over +300 ps, so the fan-out that cost the base its first trial's margin
+  does not bind here.
+- The tree: act_west puts the codebooks, with the most registers behind
+  their capture, in the east spine, 209 um from the port, and the
+  activations, with few, on the 234 um trunk of the west spine; act_east
+  puts the east spine's 202 clock sinks (activations and code port) on the longest trunk
+  (243 um). Its core clock target came out 40 ps later (396 against
+  356 ps), which took 1,417 more hold buffers at the tree stage, and both
+  its insertion (439.5 ps) and its local density (72.4%) are over their
+  targets at global route.
+- act_west's insertion at SS (405.2 ps) and skew (61.2 ps) on global-route
+  parasitics are also just over the targets of 400 and 60 ps; the flow's
+  clock balance after routing, on extracted parasitics, aims at 390 and
+  50 ps. The routed trial shows whether it reaches them.
+
+act_west is chosen: fewer hold buffers (power), the better setup, density
+under 70% and the earlier clock, at equal routability and read buses. The
+settings name it since ``d574e14``.

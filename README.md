@@ -16,6 +16,20 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
+**Release 1.4** (the wide-outline derivative `nce_wide`, die 285.930 x
+222.480 um, 850 MHz on the updated kit) is in progress and not signed off.
+Its flow, floorplan with two macro arrangements, tree regions per spine,
+floorplan check, target script and release script are in `wide/`
+(`make wide_STAGE`, `make signoff_wide`), and CI runs it through scan
+stitching. The two arrangements were compared at global route (runs wide-e1
+and wide-w1 at `8803bb5`, record *Wide-outline derivative*), and `act_west`
+was chosen (`d574e14`): no setup endpoint under +50 ps, 4,452 hold buffers
+at the tree stage against 5,869, local density 69.3% against 72.4%. Open:
+the routed trial, sign-off's power on it, and the release run; at global
+route its `core_clk` insertion (405.2 ps) and skew (61.2 ps) at SS were just
+over the 400 and 60 ps targets, which the clock balance after routing is to
+bring under them.
+
 **Release 1.3** (the 950 MHz speed grade `nce_950`, tag `release-1.3`) is
 signed off. Its figures come from run rel-8: one `make signoff_950
 THREADS=8` from an empty build folder in a clean clone of `001ff53`, with an

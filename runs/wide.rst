@@ -165,3 +165,54 @@ What the comparison shows
 act_west is chosen: fewer hold buffers (power), the better setup, density
 under 70% and the earlier clock, at equal routability and read buses. The
 settings name it since ``d574e14``.
+
+Run wide-t1: the routed trial of act_west
+=========================================
+
+wide-w1's build folder was taken on through detailed routing, the repair by
+Vt after routing and the finish stage (``make -C build/wide_west/src
+NCE_VARIANT=wide KIT=eco BUILD=../out THREADS=8 finish`` in effect, the
+flow files of ``8803bb5``, whose stamps were unchanged), 21:43 to 22:26 UTC:
+detailed routing 36 min, 0 violations after its last pass, peak 30.8 GB.
+Then ``signoff run signoff/nce_wide.toml --only timing,power,ir -D
+flow=build/wide_west/out/flow`` judged its final database (22:32 to
+22:49 UTC), and ``wide/check_targets.py`` and ``wide/check_floorplan.py``
+ran on it:
+
+- Sign-off's timing, power and IR groups: 10 checks passed (PARTIAL, since
+  the other groups were left out).
+- Setup at SS +48.3 ps in ``func`` (floor +10) and +600.3 ps in
+  ``shift``; hold in ``func`` +8.1, +6.5 and +1.7 ps at SS, TT and FF, in
+  ``shift`` +8.1, +6.5 and +5.1 ps. The repair after routing found setup
+  already over its +25 ps aim and swapped none for it; the hold repair by
+  Vt took 185 swaps in ``func``.
+- Sign-off power on the workload 47.39 mW (limit 60); standard cells
+  **12.87 mW** (limit 13.3; rel-7's base 13.08, eco-7 13.26), macros
+  34.52 mW by the limits' figures.
+- ``core_clk`` skew 49.7 ps at SS and 41.6 ps at FF, insertion 310.6 to
+  360.2 ps at SS and 186.5 to 228.1 ps at FF, over 10,764 register and 10
+  SRAM clock pins; the clock balance after routing took 17 swaps. On
+  global-route parasitics the same tree had read 61.2 ps and 405.2 ps at
+  SS, so both estimates were pessimistic by more than the margin that the
+  balance needed. ``apb_pclk`` and ``pcm_clk`` skew 13.7 and 15.8 ps at SS;
+  clock slew at TT 50.1 ps.
+- Local density 69.3% (limit 70%), at the same bin as at global route,
+  (99.4, 99.4) um in the weight spine; SLVT 21.4% of 72,075 logic cells;
+  0 banned cells; 67 spare clusters and 48 spare flops, every logic cell in
+  a bin at least a quarter full within 22.9 um of a cluster.
+- Static drop (sign-off's ``ir``, the macros at 3.5 and 2.0 mW): 1.59% of
+  VDD and 1.22% of VSS at worst; under the band 1.06% and 1.10%. The maps
+  (``wide/drop_map.py`` on sign-off's results) are
+  ``runs/wide-trial-drop-vdd.png`` and ``-vss.png``: the drop is highest in
+  the west spine next to the activation column's foot, and the band is
+  under 1.1% along its whole width.
+- The floorplan and chain check passed on its detailed placement (11 of 11).
+
+So the trial meets every target that it was judged on, the power target
+with 0.43 mW to spare, and no closure step was needed before the release
+run: the plan's cheapest-first steps (floorplan and pins, the tree's
+regions and targets, Vt and sizing, placement) were not taken, since no
+figure failed. The standard-cell power came out under rel-7's, against the
+plan's ledger of about 13.08 mW plus what the new floorplan adds: the tree
+stage's 4,452 hold buffers against rel-7's 5,133 and the early groups by
+Vt account for some of it; the split was not measured.

@@ -371,7 +371,8 @@ and reported but not used.
 The sign-off judge is the machine's `signoff` command (`/usr/local/bin/signoff`),
 which the project needs and does not contain. The flow needs OpenROAD, Yosys
 (with read_slang), OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator, Icarus,
-KLayout and Python 3 with numpy.
+KLayout and Python 3 with numpy; the arrangement comparison's congestion map
+needs `xvfb-run` (Debian's `xvfb`), which no release or CI step uses.
 
 | Command | Does |
 |---|---|
@@ -381,6 +382,9 @@ KLayout and Python 3 with numpy.
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt`. Stages overlap where memory allows: the patched copy, its benches, the kit update and the patched synthesis run beside the base flow, the three detailed routes run one after another with no sign-off run beside them (a route takes up to 36 GB), then the base's and the kit-update ECO's sign-off runs go side by side, and the metal-only ECO's beside the other own checks |
 | `make signoff_950` | the 950 MHz grade `nce_950` under `build/g950/out`: the updated kit, the grade's flow to GDS and its views, `signoff run signoff/nce_950.toml --record`, the views' timing and IR results, `grade950/check_targets.py` and its self-test, scan shift and its self-test, the four-state run and the spare report with its self-test; stage times in `build/signoff/stages_950.txt` |
 | `make g950_STAGE` | any target of this Makefile for the grade, such as `g950_place`, `g950_global_route` or `g950_all`, run in the grade's own tree under `build/g950` |
+| `make signoff_wide` | the wide-outline derivative `nce_wide` under `build/wide/out`: the updated kit, the derivative's flow to GDS and its views, its floorplan and chain check and self-test, `signoff run signoff/nce_wide.toml --record`, the views' timing and IR results, `wide/check_targets.py` and its self-test, scan shift and its self-test, the four-state run and the spare report with its self-test; stage times in `build/signoff/stages_wide.txt` |
+| `make wide_STAGE` | any target of this Makefile for the derivative, such as `wide_stitch`, `wide_global_route` or `wide_all`, run in the derivative's own tree under `build/wide`; with `WIDE_DIR=FOLDER WIDE_ARRANGEMENT=NAME` a trial of another macro arrangement in a folder of its own; `make wide_check_floorplan` (and `_global`, `_selftest`) its floorplan and chain check |
+| `wide/floorplan_figures.py`, `wide/congestion_map.tcl`, `wide/drop_map.py` | the arrangement comparison's figures on a global-route database (run inside an arrangement's tree; the congestion map under `xvfb-run`, since OpenROAD fills its heat maps only with its GUI), and a sign-off run's static drop as maps |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make kit_eco`, `make check_kit` | the kit update on a run-time copy of the kit, and its check |
 | `make eco`, `make eco_views`, `make check_eco` | the kit-update ECO on the frozen final database under `build/eco` (repair, incremental global route, a detailed route of the changed nets with the frozen wires kept, repair by Vt after routing, fill and GDS), its hand-off views, and its own targets |

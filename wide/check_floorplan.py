@@ -1,7 +1,8 @@
 """Floorplan and scan targets of the wide-outline derivative, nce_wide (run under openroad -python).
 
 The base's checks (scripts/check_floorplan.py) with the derivative's floorplan:
-  columns     the macros of the arrangement that the settings name, in five
+  columns     every macro in the core and on the M4 track grid, and the
+              macros of the arrangement that the settings name, in five
               columns of two from the north edge, west to east in the order of
               the table below, each macro one stack gap below the one above it
               and its pins facing the spine beside it; a column with no spine
@@ -75,6 +76,15 @@ def check_columns(block, settings):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(macros) != MACROS:
         raise Failure(f"{len(macros)} macros, not {MACROS}")
+    # Every macro in the core and on the M4 track grid of its pins (0.048 um
+    # from the die's origin), as the floorplan stage places them
+    track = round(0.048 * block.getDbUnitsPerMicron())
+    for inst in macros:
+        box = inst.getBBox()
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+            raise Failure(f"{inst.getName()} lies outside the core")
+        if box.yMin() % track:
+            raise Failure(f"{inst.getName()} is off the M4 track grid ({base.um(block, box.yMin()):.3f} um)")
     spans = []
     for item in sequence:
         if item == "spine":
@@ -122,7 +132,8 @@ def check_columns(block, settings):
     limit = float(settings["min_spine_width"])
     if min(widths) < limit:
         raise Failure(f"spines {', '.join(f'{width:.3f}' for width in widths)} um, under {limit}")
-    return (f"arrangement {arrangement}: {len(spans) - len(widths)} columns in place with pins facing the spines, "
+    return (f"{len(macros)} macros in the core on the M4 track grid; "
+            f"arrangement {arrangement}: {len(spans) - len(widths)} columns in place with pins facing the spines, "
             f"spines {', '.join(f'{width:.3f}' for width in widths)} um")
 
 
@@ -192,6 +203,14 @@ def move_column(block):
         inst.setLocation(x - 2 * block.getDbUnitsPerMicron(), y)
 
 
+def off_track(block):
+    """Moves u_cb3, the lowest macro of column D, half an M4 track north: still in the core and clear of u_cb2."""
+    inst = base.find_macro(block, "u_cb3")
+    inst.setPlacementStatus("PLACED")
+    x, y = inst.getLocation()
+    inst.setLocation(x, y + round(0.024 * block.getDbUnitsPerMicron()))
+
+
 def narrow_spines(settings):
     settings["min_spine_width"] = "60.0"
 
@@ -200,7 +219,7 @@ def other_arrangement(settings):
     settings["wide_arrangement"] = next(name for name in ARRANGEMENTS if name != settings["wide_arrangement"])
 
 
-EXTRA_CASES = [("pins", "placed", swap_pins), ("columns", "placed", move_column),
+EXTRA_CASES = [("pins", "placed", swap_pins), ("columns", "placed", move_column), ("columns", "placed", off_track),
                ("columns", "settings", narrow_spines), ("columns", "settings", other_arrangement)]
 
 

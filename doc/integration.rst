@@ -551,3 +551,70 @@ of the grade is made as section Spare cells and metal-only changes
 describes, on the grade's own database; none is made in release 1.3, and
 the base's map (``flow/metal_eco.map``) names base nets and does not apply
 to the grade.
+
+Wide-outline derivative
+=======================
+
+Release 1.4 adds ``nce_wide``, the block for a slot wider than it is tall
+along the south of the audio subsystem, taped out on the updated kit
+(*Amazonite-NCE design plan*, section Wide-outline derivative). It has the
+850 MHz part's RTL, ports, supply pins, modes, clocks and constraints, so
+everything above this section holds for it but the outline, the pin
+places, the latencies and the spares' places, given here.
+
+Outline and pins. Die 285.930 x 222.480 um (63,613.7 um2), core 281.610 x
+218.160 um inset 2.16 um on every side. The supply pins are the M8 and M9
+mesh, as in the base. Each interface keeps its edge and its order along it:
+the weight stream's 130 pins on M6 at 0.512 um on the west edge from
+``wgt_valid`` at y = 77.968 um to ``wgt_data[127]`` at 144.016 um; the
+code port's 34 on M6 on the east edge from ``code_valid`` at 102.544 um to
+``code_data[31]`` at 119.440 um; the other 147 on M5 at 0.480 um on the
+south edge from ``scan_in[0]`` at x = 121.404 um to ``scan_out[7]`` at
+191.484 um, with ``core_clk`` at 143.004 um, on the first M5 track east of the edge's middle (142.965 um). Every
+pin's place is in *Amazonite-NCE wide-outline pin places*, written from
+the final database by ``wide/pin_places.py``.
+
+Build and views. ``make wide_all`` builds it under ``build/wide/out`` and
+``make wide_handoff`` its views in ``build/wide/out/flow/views``, with the
+same files as the base's (section Hand-off views); ``make signoff_wide`` is
+its whole sign-off. Its views are extracted with the updated kit's rules at
+every corner, and its constraints are the base's, ``constraints/func.sdc``
+and ``constraints/shift.sdc``.
+
+Port timing. The base's: 590 ps outside on the weight stream and 470 ps on
+the code port, so the block keeps 526 ps for a weight input and 456 ps for
+``wgt_ready``, 646 ps for ``code_ready`` and 576 ps for the code outputs,
+each counted from the mean clock arrival at the port registers; the
+crossings and the three reset inputs are bounded by one core period,
+1,176 ps.
+
+Clock latency. The chip top balances the block's ``core_clk`` pin against
+the latencies in the derivative's hand-off constraints. From the views of
+release 1.4's run rel-9, in ps, mean, early / late over the flip-flops:
+
+========= ===================== ===================== =====================
+Clock     SS                    TT                    FF
+========= ===================== ===================== =====================
+core_clk  309.9, 285.6 / 334.2  231.4, 213.6 / 249.2  187.5, 173.3 / 201.6
+apb_pclk  312.1, 292.2 / 332.0  231.6, 217.1 / 246.1  186.1, 174.6 / 197.5
+pcm_clk   330.0, 308.9 / 351.1  245.1, 229.7 / 260.5  197.1, 184.9 / 209.3
+========= ===================== ===================== =====================
+
+``core_clk``'s insertion is at most 360.2 ps at SS and 228.1 ps at FF over
+every register and SRAM clock pin, and its skew 49.7 ps at SS and 41.6 ps
+at FF.
+
+Power. Sign-off measures 47.4 mW at TT on the workload, the standard cells
+12.9 mW; the static drop within the block stays under 1.6% per rail with
+the macros at 3.5 and 2.0 mW.
+
+Spares. The derivative has release 1.2's 67 gate clusters and three groups
+of 16 spare flops, with the same names, kinds and ties, placed by the same
+script on the derivative's own placement: the flop groups stand around
+(191.2, 18.8), (180.3, 40.3) and (169.6, 18.7) um, in the band, and end
+scan chains 0, 3 and 4, and every logic cell outside the clock tree, in a
+bin at least a quarter full, is within 22.9 um of a cluster's centre (every
+standard cell within 33.6 um). A metal-only change of the derivative is
+made as section Spare cells and metal-only changes describes, on the
+derivative's own database; none is made in release 1.4, and the base's map
+(``flow/metal_eco.map``) names base nets and does not apply to it.

@@ -67,6 +67,14 @@ g950-1    c3b58c7  8c63ad7 8       sign-off      +56.1  0     +5.0   0         0
 g950-2    c3b58c7  f57cb01 8       sign-off      +35.3  0     +5.0   0         0 (not not read  *950 MHz speed grade*
                                    (part)                                      deck)
 rel-8     c3b58c7  001ff53 8       sign-off      +35.3  0     +5.0   0         0+0    10,192    *950 MHz speed grade*
+wide-e1   c3b58c7  8803bb5 8       global route  +29.8  0     not    0         not    9,677     *Wide-outline
+                                                              read             run              derivative*
+wide-w1   c3b58c7  8803bb5 8       global route  +66.8  0     not    0         not    9,651     *Wide-outline
+                                                              read             run              derivative*
+wide-t1   c3b58c7  8803bb5 8       sign-off      +48.3  0     +1.7   0         0 (not not read  *Wide-outline
+                                   (part)                                      deck)            derivative*
+rel-9     c3b58c7  d574e14 8       sign-off      +48.3  0     +1.7   0         0+0    10,114    *Wide-outline
+                                                                                                derivative*
 ecr-1     1dc68f6  (work)  4       detail route  not    not   not    0         157    not read  *ECO route with the
                                    (2 passes)    read   read  read                              frozen wires kept*
 ecr-2     1dc68f6  c926d4a 4       sign-off      +76.6  0     +5.3   0         0+0    not read  *ECO route with the
@@ -112,7 +120,15 @@ in build folders of their own): g950-1's sign-off was whole and failed only
 groups only, so its DRC column gives only the router's markers. rel-8 is
 release 1.3's run, one ``make signoff_950`` from an empty build folder at
 ``001ff53``: SIGNOFF PASS with every own script of the grade passing, its
-final DEF and netlist equal to g950-2's. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
+final DEF and netlist equal to g950-2's. wide-e1 and wide-w1 are the
+wide-outline derivative's two macro arrangements (``act_east`` and
+``act_west``) to global route, side by side, their slacks the flow's at the
+end of global route (with ``scan_en`` free in ``func``, as the flow times
+it); wide-t1 is wide-w1's build taken on to GDS, judged by sign-off's
+timing, power and IR groups only; rel-9 is release 1.4's run, one ``make
+signoff_wide`` from an empty build folder at ``d574e14``: SIGNOFF PASS with
+every own script of the derivative passing, its final DEF and netlist equal
+to wide-t1's. Run integ-1 put the RTL of ``8a920d8``, the clock tree of ``d131a92`` and
 the grid of ``5ce4512`` together for the first time, up to global route. Run route-1 was a trial of the
 back-end scripts while they were written, on the unstitched trial-16
 database and the earlier floorplan. For rel-1 the slacks are sign-off's, in

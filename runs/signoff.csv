@@ -71,3 +71,21 @@ nce_metal_eco,setup_slack_ns,0.05642
 nce_metal_eco,synth_cells,62166
 nce_metal_eco,timed_endpoints,47287
 nce_metal_eco,wire_length_um,772646
+nce_wide,bench_conv_busy_pct,100
+nce_wide,bench_lanes,16
+nce_wide,bench_rvq_stage_cycles,521
+nce_wide,bench_rvq_turnaround_cycles,11
+nce_wide,cell_area_um2,10114
+nce_wide,core_area_um2,61436
+nce_wide,die_area_um2,63613.7
+nce_wide,excepted_endpoints,250
+nce_wide,exceptions,15
+nce_wide,hold_slack_ns,0.00174
+nce_wide,max_delays_ns,1.176
+nce_wide,period_ns,1.176
+nce_wide,power_mw,47.3857
+nce_wide,rvq_stage_cycles_at_32_lanes,260.5
+nce_wide,setup_slack_ns,0.048275
+nce_wide,synth_cells,62271
+nce_wide,timed_endpoints,47067
+nce_wide,wire_length_um,710185

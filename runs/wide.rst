@@ -91,7 +91,7 @@ Figure (SS unless named)                    act_east (wide-e1)     act_west (wid
 =========================================== ====================== ======================
 Global placement, worst setup (ideal)       +177.1 ps              +133.8 ps
 Detailed placement, worst setup (ideal)     +90.0 ps               +132.0 ps
-Tree stage: core clock target (0.8 quantile) 396.0 ps              355.8 ps
+Tree stage: core clock target (0.8 qu.)      396.0 ps              355.8 ps
 Tree stage: hold buffers                    5,869                  4,452
 Global route, before its repair             -4.0 ps                +39.6 ps
 Global route, end of stage                  +29.8 ps               +66.8 ps
@@ -170,8 +170,8 @@ Run wide-t1: the routed trial of act_west
 =========================================
 
 wide-w1's build folder was taken on through detailed routing, the repair by
-Vt after routing and the finish stage (``make -C build/wide_west/src
-NCE_VARIANT=wide KIT=eco BUILD=../out THREADS=8 finish`` in effect, the
+Vt after routing and the finish stage (``make THREADS=8
+WIDE_DIR=build/wide_west WIDE_ARRANGEMENT=act_west wide_finish`` with the
 flow files of ``8803bb5``, whose stamps were unchanged), 21:43 to 22:26 UTC:
 detailed routing 36 min, 0 violations after its last pass, peak 30.8 GB.
 Then ``signoff run signoff/nce_wide.toml --only timing,power,ir -D
@@ -216,3 +216,145 @@ figure failed. The standard-cell power came out under rel-7's, against the
 plan's ledger of about 13.08 mW plus what the new floorplan adds: the tree
 stage's 4,452 hold buffers against rel-7's 5,133 and the early groups by
 Vt account for some of it; the split was not measured.
+
+Run rel-9: release 1.4
+======================
+
+One ``make signoff_wide THREADS=8`` from an empty build folder in a clean
+clone of ``d574e14``, with an empty HOME, 22:01:11 UTC on 2026-12-26 to
+00:42:13 UTC on 2026-12-27 (2 h 41 min). It began while the trial's detailed
+route ran; the two detailed routes did not overlap, and no sign-off run went
+beside either.
+
+Stages
+------
+
+From ``build/signoff/stages_wide.txt`` (stage, start in UTC, length,
+result)::
+
+    generated        22:01:11      0 s  passed
+    kit              22:01:11     40 s  passed
+    flow             22:01:51   6846 s  passed
+    floorplan_self   23:55:57    116 s  passed
+    signoff          23:57:53   1879 s  passed
+    handoff          00:29:12    222 s  passed
+    targets          00:32:54    114 s  passed
+    targets_self     00:34:48    137 s  passed
+    scan_shift       00:37:05    262 s  passed
+    four_state       00:41:27      2 s  passed
+    spares           00:41:29     44 s  passed
+
+The flow's stages: synthesis 3 min, floorplan to detailed placement 12 min,
+the tree stage 29 min, global route 10 min, detailed route 43 min, the
+repair after routing 6 min, finish 3 min, then the views.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF PASS nce_wide: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run with ``--record``, which wrote
+``nce_wide``'s 18 rows of ``runs/signoff.csv``; they are committed.
+
+The same layout as the trial
+----------------------------
+
+rel-9's detailed-route database equals wide-t1's byte for byte, and its
+final DEF and netlist equal wide-t1's by SHA-256, so every figure of the
+trial above holds for rel-9, and sign-off's timing, power and IR figures of
+the two runs are equal. The layout, with the spares in red, is
+``runs/release-1.4-routed.png``.
+
+Own scripts
+-----------
+
+``wide/check_targets.py``::
+
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+    PASS aspect_ratio: aspect ratio 1.291, core 281.610 x 218.160 um
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+    PASS aspect_ratio: aspect ratio 1.291, core 281.610 x 218.160 um
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+    PASS aspect_ratio: aspect ratio 1.291, core 281.610 x 218.160 um
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+    PASS aspect_ratio: aspect ratio 1.291, core 281.610 x 218.160 um
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+    PASS aspect_ratio: aspect ratio 1.291, core 281.610 x 218.160 um
+    PASS utilization: utilization 0.5596 (cells and macros over the core, after scan replacement)
+
+Its self-test gave the base's 36 of 36 cases as expected with the
+derivative's budgets, and caught the grade's four (a banned cell swapped in,
+too few clusters, all clusters in one spot, no banned-cell list).
+
+The hand-off timing from the views alone, each mode and corner::
+
+    nce func SS from the views: setup 48.3 ps, hold 8.1 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func TT from the views: setup 260.8 ps, hold 6.5 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce func FF from the views: setup 319.7 ps, hold 1.7 ps, 0 unconstrained endpoints, 45 inputs of unclocked spare flops, 0 of 11031 registers without a clock, 48 unused spare flops without a clock
+    nce shift SS from the views: setup 600.3 ps, hold 8.1 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+    nce shift TT from the views: setup 684.2 ps, hold 6.5 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+    nce shift FF from the views: setup 733.1 ps, hold 1.7 ps, 0 unconstrained endpoints, 0 of 11031 registers without a clock
+
+The views read 1.7 ps of hold in ``shift`` at FF where sign-off reads
+5.1 ps; the views' constraints count from the port with the mean latency,
+which sign-off does not, and both are over 0.
+
+Scan shift: 8 chains, 11,013 flops, 1,633 cycles, and its self-test's
+broken chain fails. Four-state run: no X or Z on a control output after the
+three resets. Spare report: 67 clusters in 67 distinct bins, flop groups
+around (191.2, 18.8), (180.3, 40.3) and (169.6, 18.7) um ending chains 0, 3
+and 4, 0 spares in use, 0.001 mW of the standard cells' 12.87 mW; its
+self-test 6 of 6. The derivative's floorplan and chain check passed on the
+detailed placement (11 of 11: columns and spines of 43.96 um, pins in the
+base's order, 8 chains of 1,376 to 1,377 flops, 2 lockup latches, no chain
+ending on a synchronizer's first stage), and its self-test (the base's 15
+cases and the derivative's 4) caught every damage.
+
+After the run, ``38130ab`` added to that check that every macro lies in the
+core and on the M4 track grid (in rel-9 the floorplan stage's own legality
+check held it, which stops the stage otherwise). The check of ``38130ab``
+was run on rel-9's scan and detailed-placement databases: 11 of 11 passed
+(``10 macros in the core on the M4 track grid``), and its self-test caught
+the base's 15 damages and the derivative's 5, the new one a macro moved half
+a track.
+
+Worst paths that remain at SS
+-----------------------------
+
+``grade950/path_picture.tcl`` on rel-9's final database with sign-off's SS
+parasitics (``runs/wide-rel-9-paths.txt``): 11 endpoints under +60 ps, 2
+under +50, none under +10, all in ``u_array``: the half-select register
+``u_array/half_6`` to the accumulator's and requantizer's lane 6 registers,
+17 to 19 cells, 793 to 804 ps of logic and 144 ps of wire (15%), so
+logic-bound, not wire-, macro- or port-bound; worst +48.3 ps. The same class
+led at global route (+67.2 ps).
+
+The tool: row tried again
+-------------------------
+
+Sign-off 1.6d's ``shift`` slack table of rel-9 at FF holds 0 rows that end
+on an SRAM pin, of 44,450, against 4,808 of 49,663 in ``func``: sign-off
+still leaves the SRAMs untimed in ``shift``, so the ``tool:`` row stands for
+the derivative too, and the views' own timing in ``shift`` stands in (least
+hold +1.7 ps at FF above, SRAM paths included).
+
+Open and weaknesses
+-------------------
+
+- The eight surviving mutants and the ``tool:`` row, as in release 1.2 and
+  1.3; the derivative's RTL is the base's.
+- The least hold is +1.7 ps at FF in ``func`` (sign-off) and in ``shift``
+  (the views' timing), the smallest margin of the released designs; the
+  repair by Vt after routing left 2 endpoints of its ``func`` list.
+- Local density is 69.3% against the 70% limit, at one bin of the weight
+  spine; an ECO that adds cells there has 0.7 points.
+- The power ledger's split of the derivative's 0.21 mW saving against eco-7
+  (hold buffers, early groups by Vt, the floorplan) was not measured.
+- OpenROAD's own drop analysis, used for the comparison's maps, reads about
+  ten times sign-off's drop; only its maps' shapes were used.
+- No metal-only change exists for the derivative, so its spares are placed
+  and reported but unused.
+- The macro-grid item of the floorplan check was added after the release
+  commit and run on rel-9's databases afterwards (above).

@@ -6,9 +6,11 @@ frame of each channel into four 8-bit codebook indices, using a 16-lane INT8
 multiply-accumulate array, a BF16 softmax and a four-stage residual vector
 quantizer, with weights streamed from the chip's DMA. It is implemented flat in
 ASAP7 at 850 MHz with ten SRAM macros, and from release 1.3 also as a 950 MHz
-speed grade, `nce_950`, in the same outline on the updated kit.
+speed grade, `nce_950`, in the same outline on the updated kit, and from
+release 1.4 as a derivative in a wide outline, `nce_wide`, at 850 MHz on the
+updated kit.
 
-<img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band"> <img src="runs/release-1.3-routed.png" width="300" alt="Routed 950 MHz grade of run rel-8 with its spare cells in red, in the same outline and macro columns">
+<img src="runs/release-1.4-routed.png" width="300" alt="Routed wide-outline derivative of run rel-9 with its spare cells in red: five macro columns of two from the north edge, three spines and the band under them"> <img src="runs/release-1.2-routed.png" width="300" alt="Routed base of run rel-7 with its spare cells in red: macro columns at the edges and centre, wires of M2 to M7 in the spines and the south band"> <img src="runs/release-1.3-routed.png" width="300" alt="Routed 950 MHz grade of run rel-8 with its spare cells in red, in the same outline and macro columns">
 
 The design is specified in `doc/` (design plan, interface, integration notes,
 review table). The outline is frozen at a core of 243.108 x 252.720 um, and
@@ -16,19 +18,67 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
-**Release 1.4** (the wide-outline derivative `nce_wide`, die 285.930 x
-222.480 um, 850 MHz on the updated kit) is in progress and not signed off.
-Its flow, floorplan with two macro arrangements, tree regions per spine,
-floorplan check, target script and release script are in `wide/`
-(`make wide_STAGE`, `make signoff_wide`), and CI runs it through scan
-stitching. The two arrangements were compared at global route (runs wide-e1
-and wide-w1 at `8803bb5`, record *Wide-outline derivative*), and `act_west`
-was chosen (`d574e14`): no setup endpoint under +50 ps, 4,452 hold buffers
-at the tree stage against 5,869, local density 69.3% against 72.4%. Open:
-the routed trial, sign-off's power on it, and the release run; at global
-route its `core_clk` insertion (405.2 ps) and skew (61.2 ps) at SS were just
-over the 400 and 60 ps targets, which the clock balance after routing is to
-bring under them.
+**Release 1.4** (the wide-outline derivative `nce_wide`, tag
+`release-1.4`) is signed off. `nce_wide` is the block in a slot wider than
+it is tall (die 285.930 x 222.480 um), with the base's RTL, constraints and
+bench at 850 MHz, taped out on the updated kit from synthesis on. Its
+figures come from run rel-9: one `make signoff_wide THREADS=8` from an
+empty build folder in a clean clone of `d574e14`, with an empty HOME, 22:01
+UTC on 2026-12-26 to 00:42 UTC on 2026-12-27 (2 h 41 min; record *Wide-outline derivative*,
+section Run rel-9). In that run itself `nce_wide` gave **SIGNOFF PASS**
+with 28 checks passing, and every own script of the derivative passed: its
+floorplan and chain check and self-test, its target script and self-test,
+the hand-off views' timing in both modes at every corner, the scan shift and
+its self-test, the four-state run, and the spare report and its self-test.
+The tag is on the commit that adds the records; the commits after
+`d574e14` change no file that a stage of the derivative reads, but for one
+own check: `38130ab` adds to the derivative's floorplan check that every
+macro lies in the core and on the M4 track grid (in rel-9 that held through
+the floorplan stage, which stops otherwise), and that check and its
+self-test were run on rel-9's databases after the run.
+
+Two macro arrangements were taken to global route and compared (runs wide-e1
+and wide-w1 at `8803bb5`): `act_west`, the activations alone on a spine along
+the west edge, the weights and caches next, the codebooks' facing pair
+against the east edge, was chosen over the plan's first (`act_east`) for
+fewer hold buffers (4,452 against 5,869 at the tree stage), no setup
+endpoint under +50 ps, local density 69.3% against 72.4%, and a core clock
+40 ps earlier. Its routed trial (wide-t1) met every target, so no closure
+step was needed; rel-9's final DEF and netlist equal the trial's by SHA-256.
+
+Release 1.3's grade and release 1.2's three designs keep their verdicts: no
+file that their stages read has changed. rel-7's build holds 28 content
+stamps, which name 206 committed files, and rel-8's grade build 16 stamps,
+which name 300 committed files of the grade's run-time tree (the others are
+its own databases); every one of those files hashes the same at this
+release's commit, the grade's tree generated again from it. Since release
+1.3 the Makefile only includes `wide/wide.mk` as well, which defines no
+target of theirs, and `scripts/ci.sh` adds the derivative's steps.
+
+What changes with release 1.4:
+
+- `wide/`: the derivative's settings (the slot's frozen core, the macro
+  arrangements, the grade's early groups by Vt, the repair aim after
+  routing), a patch of the floorplan stage (five columns of two, placed west
+  to east from the arrangement's table), a patch of the clock tree stage
+  (one region per spine and one for the band, the no-leaf rule on the
+  longest trunk, with the grade's early groups by Vt), its sign-off
+  configuration generated from the base's by `wide/generate.py`, its
+  floorplan check (columns, spines, macros on the M4 grid, pin order), its
+  target script (the base's budgets at SS and FF), its release script, and
+  the comparison's own scripts; `make wide_STAGE` and `make signoff_wide`
+  run the base's flow scripts in a tree of its own under `build/wide`.
+- `signoff/nce_wide.limits.toml`, the derivative's locked limits.
+- CI runs the derivative through global placement and scan stitching, with
+  `signoff run --early` and its floorplan and chain check on it.
+- The specification's section *Wide-outline derivative*, the integration
+  notes' section of the same name, *Amazonite-NCE wide-outline pin places*,
+  and review cases 45 to 49.
+- The grade's global-route database bytes, which differed between runs with
+  an equal DEF, were traced once: a repeat of that stage from rel-8's own
+  tree database differs first in the library part of the file, with every
+  design object equal (record *950 MHz speed grade*, section Global-route
+  database bytes, traced).
 
 **Release 1.3** (the 950 MHz speed grade `nce_950`, tag `release-1.3`) is
 signed off. Its figures come from run rel-8: one `make signoff_950
@@ -178,6 +228,48 @@ run at `31c2452` of rel-4's final database, since rel-4's own frozen run
 failed only on a stale pending row). A second whole `make signoff` of
 `a0f04df` from an empty build folder repeated rel-4's frozen flow exactly but
 failed `rtl` as said above; that cause is fixed in release 1.1.
+
+## Targets and results: release 1.4
+
+The derivative `nce_wide` in release 1.4's run rel-9 (`runs/signoff.csv`,
+record *Wide-outline derivative*) beside release 1.2's base (rel-7) and
+kit-update ECO (eco-7), with extracted parasitics on the updated rules for
+the derivative and the ECO. Skew, insertion, density, SLVT, spares and
+banned cells are `wide/check_targets.py`'s figures. The derivative's limits
+are the base's but for the outline and the setup floor; SRAM paths, SRAM
+power and the IR figure are estimates, since the SRAM models have a typical
+view only. Every target of the derivative is met.
+
+| Target | Limit, derivative (release 1.2) | Derivative 1.4 (rel-9) | Base 1.2 (rel-7) | ECO 1.2 (eco-7) |
+|---|---|---|---|---|
+| `core_clk` | 850 MHz, 1.176 ns | 1.176 ns | 1.176 ns | 1.176 ns |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks |
+| Sign-off power on the workload, TT | <= 60.0 mW | 47.39 mW | 47.65 mW | 47.84 mW |
+| Standard-cell power | <= 13.3 mW | 12.87 mW | 13.08 mW | 13.26 mW |
+| Setup, `func`, SS | >= +10 ps (base >= 40 ps; ECO >= 0) | +48.3 ps | +75.1 ps | +56.4 ps |
+| Setup, `shift`, SS | >= 0 | +600.3 ps | +650.3 ps | +639.3 ps |
+| Hold, `func`, SS, TT, FF | >= 0 | +8.1, +6.5, +1.7 ps | +13.5, +7.6, +2.4 ps | +17.7, +14.2, +7.9 ps |
+| Hold, `shift`, SS, TT, FF | >= 0 | +8.1, +6.5, +5.1 ps | +16.6, +9.7, +0.9 ps | +18.4, +14.2, +6.9 ps |
+| Clock slew at TT; slew, capacitance, fanout | <= 60 ps; kit limits | 50.1 ps; no pin over | 55.4 ps; no pin over | 58.6 ps; no pin over |
+| `core_clk` skew at SS and FF, spares included | <= 60 ps at both | 49.7 ps, 41.6 ps | 49.5 ps, 41.8 ps | 51.4 ps, 42.9 ps |
+| `core_clk` insertion at SS and FF | <= 400 ps at both | 360.2 ps, 228.1 ps | 387.6 ps, 245.3 ps | 393.5 ps, not read here |
+| `apb_pclk`, `pcm_clk` skew at SS | <= 100 ps | 13.7, 15.8 ps | 4.2, 9.6 ps | not read here |
+| Local density, 10.8 um bins | <= 70% | 69.3% | 68.3% | 68.3% |
+| SLVT share | <= 35% | 21.4% | 21.4% | 21.4% |
+| Static IR drop | <= 3% per rail, macros at 3.5 and 2.0 mW | 1.59% VDD, 1.22% VSS | 1.07% | 1.06% |
+| Cells that the kit update bans | none | 0 | the installed kit | 0 |
+| Outline, die area | die 285.930 x 222.480 um, 63,613 to 63,615 um2 (base's outline) | 285.930 x 222.480 um, 63,613.7 um2 | 247.428 x 257.040 um | as frozen |
+| Utilization at floorplan; aspect ratio; spines | 56% within one point; <= 1.3; >= 30 um | 55.96%; die 1.285, core 1.291; 43.96 um | 55.96%; 1.04 | as frozen |
+| Macros, pins, layers | in the core on the M4 grid; each interface on its edge in the base's order, `core_clk` at the south edge's middle; M1 to M7, supply M8 and M9 | pass | pass | pass |
+| Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops, spares included; pass | pass | pass |
+| Spares | release 1.2's kinds and counts or more; logic cells within 60 um of a cluster | 67 clusters, 48 flops; 22.9 um | 67 clusters, 48 flops; 86.9 um over every cell | the base's |
+| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 | the same | the same |
+| Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 router violations | pass | pass |
+| Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4% lines | the same | the same |
+| Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | pass: 0 and 0 of 11,031 in both modes at every corner; 48 unused spare flops listed apart in `func` | pass | pass |
+
+Worst setup paths at SS that remain (rel-9's sign-off, +48.3 ps): see the
+record *Wide-outline derivative*, section Run rel-9.
 
 ## Targets and results: release 1.3
 
@@ -351,6 +443,27 @@ under 0.2 um), where the change asks for every other wire to be kept, and
 clock, and OpenSTA lists 45 of their scan inputs as unconstrained endpoints,
 which the hand-off timing lists apart and the integration notes explain.
 
+Release 1.4, closed: the wide-outline derivative `nce_wide`, signed off in
+one clean run with every own script passing: its files, floorplan with two
+arrangements compared at global route, tree regions per spine, flow,
+configuration and own checks, with the RTL and constraints the base's and
+no closure step needed after the routed trial (record *Wide-outline
+derivative*); and the grade's global-route database bytes, traced once.
+Open, as in release 1.3: the eight surviving mutants and the `tool:` row in
+`signoff/pending` (tried again on rel-9: 0 of 44,450 `shift` slack rows at
+FF end on an SRAM pin). Listed weaknesses of the derivative: its least hold
+is +1.7 ps at FF in `func` (sign-off) and in `shift` (the views' timing);
+local density is 69.3% against 70%; the macro-grid item of its floorplan
+check was added after the release commit and run on rel-9's databases
+afterwards, the floorplan stage's own legality stop having held it in the
+run; OpenROAD's drop analysis used for the comparison's maps reads about ten
+times sign-off's drop, so only the maps' shapes were used; and it has no
+metal-only change of its own, so its spares are unused. The duplicates
+tool lists nine pairs that the release adds, the largest
+`wide/signoff.sh` against `grade950/signoff.sh` (73 lines) and the
+self-test loop of `wide/check_targets.py` against the grade's; they were
+left so that the grade's released scripts stay as they were.
+
 Release 1.3, closed: the 950 MHz grade `nce_950`, signed off in one clean
 run with every own script passing: its files, flow, constraints,
 configuration and own checks, and its closure in two steps (record *950 MHz
@@ -376,7 +489,7 @@ needs `xvfb-run` (Debian's `xvfb`), which no release or CI step uses.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks, and for the 950 MHz grade the currency of its generated files, its flow through scan stitching, `signoff run --early` and the floorplan and chain check; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME, and the grade's four steps passed in a clean clone of `3be06c9` at 4 threads |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks, and for the 950 MHz grade and the wide-outline derivative each the currency of its generated files, its flow through scan stitching, `signoff run --early` and its floorplan and chain check; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME, the grade's four steps passed in a clean clone of `3be06c9` at 4 threads, and the derivative's four with the kit update in a clean clone of `9004e07` at 4 threads with an empty HOME in 16 min (the derivative's flow to scan stitching 14 min); on CI's own machine the whole of `make ci` took 27 min at stop 24, before the derivative's steps |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt`. Stages overlap where memory allows: the patched copy, its benches, the kit update and the patched synthesis run beside the base flow, the three detailed routes run one after another with no sign-off run beside them (a route takes up to 36 GB), then the base's and the kit-update ECO's sign-off runs go side by side, and the metal-only ECO's beside the other own checks |
@@ -397,7 +510,8 @@ needs `xvfb-run` (Debian's `xvfb`), which no release or CI step uses.
 `build/` is a scratch folder. Each flow stage saves its database there and is
 redone when the content of its inputs changes. A whole `make signoff` of the
 three designs took 5 h 12 min at 8 threads in run rel-7, and `make
-signoff_950` of the grade 2 h 32 min in run rel-8, and each detailed
+signoff_950` of the grade 2 h 32 min in run rel-8, `make signoff_wide` of
+the derivative 2 h 41 min in run rel-9, and each detailed
 route needs up to 33.5 GB, which is why no sign-off run goes beside one on a
 47 GB machine. The thread count is part of every stage's stamp, so one count
 serves a whole run.

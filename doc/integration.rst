@@ -42,12 +42,14 @@ Interrupt
 bit of IRQ_STATUS is set together with its enable in IRQ_ENABLE.
 
 FRAME_DONE
-  A frame has ended, and the packetizer has taken its fourth code word.
+  A frame has ended, and the packetizer has taken all its code words.
 PCM_TAG_ERROR
   A PCM word arrived with a tag out of order, and the frame being filled was
   dropped.
 DESC_ERROR
-  A descriptor had an unknown operation, which ended its channel.
+  A descriptor had an unknown operation, which ended its channel. Such a frame
+  sends fewer than four code words, so the handler resets the core, the DMA
+  channel and the packetizer and programs the block again.
 
 The handler reads IRQ_STATUS and writes back a 1 to each bit it has handled.
 ``irq`` shows the effect of that write by the time the write's ``apb_pready``
@@ -62,9 +64,9 @@ The DMA channel drives the weight port on ``core_clk`` at the west edge. The
 stream carries no framing, so the block relies on the order of the beats, which
 follows the descriptor table:
 
-1. After RUN is set, the first pass through the table takes the beats of every
-   LOAD at its place in the table, 2 x WWORDS beats each. Later passes skip the
-   LOADs, so the codebooks are sent once.
+1. After a core reset, the first pass through the table takes the beats of
+   every LOAD at its place in the table, 2 x WWORDS beats each. Later passes
+   skip the LOADs, so the codebooks are sent once.
 2. For every frame, and within it for channels 0 to 3 in turn, one pass through
    the table takes 2 x WWORDS beats for each CONV and PROJ with WWORDS above
    zero, in descriptor order.

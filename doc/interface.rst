@@ -54,7 +54,8 @@ Registers
 Every register is 32 bits wide at a word address. Reads of an address not in
 the table return 0 with ``apb_pslverr`` high, and writes there have no effect
 and end with ``apb_pslverr`` high. Writes to read-only registers are ignored
-without an error. Writes honour ``apb_pstrb``. Every access waits with
+without an error. Writes honour ``apb_pstrb``. Bits outside the fields read
+0, and writes to them are ignored. Every access waits with
 ``apb_pready`` low until the core side has answered. While the core is in reset
 every access ends with ``apb_pslverr`` high, reads return 0, and writes have no
 effect.
@@ -104,6 +105,10 @@ Descriptor write while a frame runs           The sequencer reads a descriptor w
                                               starts it, and the loader when it reaches
                                               it, so the write takes effect from the next
                                               such read. Which one sees it is free.
+                                              OP, WTILE, WWORDS and a LOAD's bank are
+                                              written only between a core reset and
+                                              setting RUN, since the DMA follows the
+                                              table.
 IRQ_STATUS write in the cycle an event sets   The event wins: the bit stays set.
 the same bit
 CTRL.RUN cleared during a frame               The frame in progress finishes, and the
@@ -119,6 +124,8 @@ cycles after ``core_rst_n`` rises             and writing nothing. From the four
                                               every access is answered normally.
 APB access after ``apb_presetn`` rises        The first access that can start after two
                                               ``apb_pclk`` edges is answered normally.
+                                              An access that starts earlier waits and
+                                              is then answered normally.
 ``pcm_ready`` after ``pcm_rst_n`` rises       Rises no earlier than the third ``pcm_clk``
                                               edge.
 ============================================= =============================================

@@ -167,8 +167,8 @@ Descriptor format
 -----------------
 
 The table has 16 descriptors of 64 bits. For each channel of a frame the
-sequencer starts at descriptor 0 and runs them in order up to an END. Fields
-that an operation does not use are ignored.
+sequencer starts at descriptor 0 and runs them in order up to an END, or
+through descriptor 15. Fields that an operation does not use are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ that an operation does not use are ignored.
      - requantizer shift, or for ATTN the softmax's score scale
    * - 19
      - RELU
-     - clamp negative outputs to zero
+     - clamp negative outputs to zero (CONV, PROJ, ATTN)
    * - 20
      - SAMPLES
      - CONV: the input is the frame buffer of samples
@@ -214,7 +214,8 @@ that an operation does not use are ignored.
        PROJ: bits 25:24 are DEST (0 ``u_act0``, 1 key cache, 2 value cache)
    * - 38:31
      - IN_BASE
-     - first word of the input
+     - first word of the input (SAMPLES: counted from the channel's frame
+       buffer, as is TAIL)
    * - 46:39
      - HIST_BASE
      - CONV: first word of the input's history slots
@@ -265,9 +266,9 @@ RVQ
   output FIFO is full.
 LOAD
   Loads WWORDS words into codebook bank STRIDE (bits 23:22) from word 0.
-  A LOAD runs only on the first pass through the table after RUN is set, and
-  is skipped afterwards. A LOAD of zero words writes nothing but still counts
-  as loading its bank.
+  A LOAD runs only on the first pass through the table after a core reset,
+  and is skipped afterwards. A LOAD of zero words writes nothing but still
+  counts as loading its bank.
 END
   Ends the channel.
 
@@ -280,8 +281,10 @@ until its tile is free, takes ``2*WWORDS`` beats from the weight port into
 words 0 upward (the first beat of a word is bits 127:0), and marks the tile
 full. The operation waits until its tile is full and frees it when its last
 pass has been issued. For a LOAD the loader writes the codebook bank, and an
-RVQ stage waits until its bank has been loaded since reset. The loader runs
-while RUN is set or a frame is in progress, so the DMA must deliver the beats in exactly this order (see
+RVQ stage waits until its bank has been loaded since reset. An operation with
+WWORDS 0 neither waits for nor frees its tile, so no operation in the table
+may load that tile. The loader runs while RUN is set or a frame is in
+progress, so the DMA must deliver the beats in exactly this order (see
 *Amazonite-NCE integration notes*).
 
 The reference program uses descriptors 0 to 3 for the four codebook loads,
@@ -293,16 +296,16 @@ Frames
 
 A frame starts when a complete frame buffer is waiting, RUN is set and the
 previous frame has ended. The frame buffer is released when channel 3's L1 has
-copied its tail, and the framer may then fill it with the next frame. The frame
-ends in the cycle in which its fourth code word is accepted on the code port.
-An unknown OP sets DESC_ERROR and ends its channel without a code word, and
-such a frame ends once channel 3 has ended and the code words that it did
-produce have been accepted.
+copied its tail, or when channel 3 ends if it ran no sample convolution, and
+the framer may then fill it with the next frame. The frame ends when channel 3
+has ended and every code word of the frame has been accepted on the code port.
+An unknown OP sets DESC_ERROR and ends its channel without a code word.
 
-When both frame buffers are taken, the framer stops reading the FIFO. The FIFO
-then fills and ``pcm_ready`` stays low until a buffer is released, so no sample
-is dropped. RUN is set once after each core reset. Clearing it stops new frames
-after the present one, and the chip starts again with a core reset.
+When both frame buffers are taken, the framer stops reading the FIFO. The
+FIFO's eight words and one word held by the framer then fill, and ``pcm_ready``
+stays low until a buffer is released, so no sample is dropped. RUN is set
+once after each core reset. Clearing it stops new frames after the present
+one, and the chip starts again with a core reset.
 
 Memory map
 ==========
@@ -449,7 +452,8 @@ After ``core_rst_n`` or ``pcm_rst_n`` the framer discards samples until one
 with tag 0, and starts every channel at sample 0 of an empty buffer. The source
 sends tags 0, 1, 2, 3 for each sample time. A tag out of that order sets
 PCM_TAG_ERROR, drops the frame being filled, and the framer again waits for
-tag 0 (a tag 0 that arrives out of order starts the new frame).
+tag 0, discarding other tags without an error (a tag 0 that arrives out of
+order starts the new frame).
 
 Modes
 -----
@@ -600,6 +604,10 @@ RVQ_STAGE_MAX       longest stage: cycles from its first codebook address to the
 RVQ_TURN_MAX        longest turnaround, as counted above
 FRAME_CYCLES        cycles from the frame's start to its end
 =================== =================================================================
+
+Layer n is the n-th CONV of the channel's program, counted from 0, and later
+CONVs count in layer 3. RVQ_STAGE_MAX reads 264 at 32 lanes and 521 at 16
+lanes, set by stage 3.
 
 At 32 lanes a pass is a cycle. At 16 lanes CONV_BUSY counts cycles in which
 the array takes half a pass, so the busy share stays comparable.
@@ -1059,7 +1067,7 @@ The grade's RTL is the base's, ``rtl/`` unchanged: every pipeline table,
 latency and cycle figure of this plan holds for it as written, and its
 pipeline table is the one in section Units and pipeline. No register was
 added, so the quantizer's turnaround stays at 11 cycles and its stage at 521
-cycles at 16 lanes (9 and 260.5 at 32 lanes); the one budget of three
+cycles at 16 lanes (9 and 264 at 32 lanes); the one budget of three
 cycles between the codebook address and the compare is unused.
 
 Budgets at 1.052 ns

@@ -166,7 +166,7 @@ the same cycle), and takes the status levels ``busy``, ``ready`` and
 Event               Cycle
 =================== =================================================================
 ev_frame_start      the frame starts
-ev_frame_end        the frame's fourth code word is accepted
+ev_frame_end        channel 3 has ended and the frame's code words have been accepted
 ev_tag_error        from the framer
 ev_desc_error       an unknown operation
 ev_conv_pass        a pass of a CONV is issued, with ``ev_layer`` (0 to 3)

@@ -383,7 +383,7 @@ Results are kept with the run records and the sign-off reports, not here.
      - The grade keeps the base's RTL: no register is added, and the
        pipeline table is the base's.
      - ``goals`` of the grade's sign-off: turnaround 11 and stage 521 cycles
-       at 16 lanes (260.5 at 32)
+       at 16 lanes (264 at 32 lanes in run lanes-32)
    * - 43
      - A 60 um spare reach over every standard cell cannot be met under the
        68% bin rule, since the farthest cell is an SRAM clock gate north of

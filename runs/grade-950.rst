@@ -163,7 +163,8 @@ stage, and ``signoff run signoff/nce_950.toml`` judged its final database
   clusters and 48 spare flops, every logic cell in a bin at least a quarter
   full within 19.5 um of a cluster.
 - The bench figures: 16 lanes, conv busy 100%, quantizer stage 521 cycles
-  (260.5 at 32 lanes) and turnaround 11 cycles, the base's.
+  (260.5 as sign-off scales it to 32 lanes) and turnaround 11 cycles, the
+  base's.
 
 The hand-off views, their constraints and their timing, the scan shift and
 its self-test, the four-state run and the spare report with its self-test
@@ -419,4 +420,5 @@ Sign-off's other figures: mutants 86.7% and 80.0% (26 of 30 and 16 of
 20), coverage 99.4% and 99.2%, equivalence of 70 outputs and 10,983
 registers, gate simulation from three seeds and all ones, 0 routing
 violations, DRC and LVS passing; bench figures 16 lanes, conv busy 100%,
-quantizer stage 521 cycles (260.5 at 32 lanes), turnaround 11 cycles.
+quantizer stage 521 cycles (260.5 as sign-off scales it to 32 lanes),
+turnaround 11 cycles.

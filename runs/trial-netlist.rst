@@ -52,6 +52,13 @@ synthesized cells. At 16 lanes a pass takes two cycles, and the bench figures
 conv_busy_pct 100, rvq_stage_cycles 521 (260.5 when scaled to 32 lanes, limit
 270) and rvq_turnaround_cycles 11 (limit 14).
 
+The same bench on the RTL of ``4299f59`` with ``LANES`` set to 32 in a
+scratch copy (run lanes-32, ``signoff run --only design,bench``, 17 of 17
+runs passing) reads lanes 32, conv_busy_pct 100, rvq_stage_cycles 264 and
+rvq_turnaround_cycles 9. RVQ_STAGE_MAX counts stage 3 up to the cycle its
+index is final, so the 32-lane stage is not half the 16-lane one. Both meet
+the goal of 270 cycles at 32 lanes, scaled with the lane count.
+
 Placement
 =========
 

@@ -18,6 +18,15 @@ the RTL at `5e253d8` with the changes after the freeze that the plan lists
 (`8a920d8`; `1dc68f6`, which is equivalent to it; and `1e98b3d` and
 `c3b58c7` of release 1.1).
 
+Since release 1.4 the documents alone have changed, so every verdict and
+figure below stands. The specification now says that a frame ends when
+channel 3 has ended and every code word of the frame has been accepted,
+gives the quantizer stage as read (521 cycles at 16 lanes, 264 at 32 lanes
+in run lanes-32 of the bench, record *Trial netlist*), and closes gaps in
+the descriptor fields, weight loading, frame buffers, the framer after a tag
+error, the counters' layers, reserved bits, APB access after a reset, the
+fields that may change while RUN is set, and the handling of DESC_ERROR.
+
 **Release 1.4** (the wide-outline derivative `nce_wide`, tag
 `release-1.4`) is signed off. `nce_wide` is the block in a slot wider than
 it is tall (die 285.930 x 222.480 um), with the base's RTL, constraints and
@@ -263,7 +272,7 @@ view only. Every target of the derivative is met.
 | Macros, pins, layers | in the core on the M4 grid; each interface on its edge in the base's order, `core_clk` at the south edge's middle; M1 to M7, supply M8 and M9 | pass | pass | pass |
 | Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops, spares included; pass | pass | pass |
 | Spares | release 1.2's kinds and counts or more; logic cells within 60 um of a cluster | 67 clusters, 48 flops; 22.9 um | 67 clusters, 48 flops; 86.9 um over every cell | the base's |
-| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 | the same | the same |
+| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 521 cycles at 16 lanes (264 at 32 lanes), 11 | the same | the same |
 | Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 router violations | pass | pass |
 | Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4% lines | the same | the same |
 | Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | pass: 0 and 0 of 11,031 in both modes at every corner; 48 unused spare flops listed apart in `func` | pass | pass |
@@ -303,7 +312,7 @@ target of the grade is met.
 | Outline, pins, utilization at floorplan, layers | the 850 MHz part's; 56%; M1 to M7, supply M8 and M9 | the same; 55.96%; pass | 55.96% | as frozen |
 | Scan | 8 balanced chains with spares; shift and four-state runs pass | 8 chains of 1,376 to 1,377 flops, spares included; pass | pass | pass |
 | Spares | release 1.2's kinds and counts or more; logic cells within 60 um of a cluster | 67 clusters, 48 flops; 19.5 um | 67 clusters, 48 flops; 86.9 um over every cell | the base's |
-| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 260.5 (521 at 16), 11 | the same | the same |
+| Bench goals | 16 to 32 lanes, conv busy >= 90%, stage <= 270 cycles at 32 lanes, turnaround <= 14 cycles | 16 lanes, 100%, 521 cycles at 16 lanes (264 at 32 lanes), 11 | the same | the same |
 | Routing, DRC, LVS, equivalence, gate simulation | clean | pass; 0 router violations | pass | pass |
 | Bench, mutants, coverage | all pass; 85%/70%; 90% | pass; 86.7%, 80.0%; 99.4%, 99.2% | the same | the same |
 | Hand-off timing from the views alone | no unconstrained endpoint, every register clocked | pass: 0 and 0 of 11,031 in both modes at every corner; 48 unused spare flops listed apart in `func` | pass | pass |
@@ -367,7 +376,7 @@ estimates, since the SRAM models have a typical view only.
 | SLVT share | <= 35% | 21.6% | 21.8% | met |
 | Signal and supply layers | M1 to M7, supply M8 and M9 | met | M2 to M7 signals, mesh on M8 and M9 | met |
 | Scan shift, four-state run | pass | pass | 8 chains, 10,965 flops; pass | met |
-| Lanes, conv busy share, quantizer | 16 to 32, >= 90%, <= 270 cycles at 32 lanes | 16, 100%, 260.5 | the same | met |
+| Lanes, conv busy share, quantizer | 16 to 32, >= 90%, <= 270 cycles at 32 lanes | 16, 100%, 521 cycles at 16 lanes (264 at 32 lanes) | the same | met |
 
 Skew and insertion are `check_targets`' figures, over every register and
 SRAM clock pin of `core_clk` with sign-off's parasitics. Sign-off's own
@@ -462,7 +471,11 @@ metal-only change of its own, so its spares are unused. The duplicates
 tool lists nine pairs that the release adds, the largest
 `wide/signoff.sh` against `grade950/signoff.sh` (73 lines) and the
 self-test loop of `wide/check_targets.py` against the grade's; they were
-left so that the grade's released scripts stay as they were.
+left so that the grade's released scripts stay as they were. The comment
+on the frame's end in `rtl/nce_seq.sv` says that the frame ends with the
+acceptance of its last code word, which holds only when channel 3 has ended
+before that word is taken. It stays, since the RTL of the released designs
+is kept as it is.
 
 Release 1.3, closed: the 950 MHz grade `nce_950`, signed off in one clean
 run with every own script passing: its files, flow, constraints,
@@ -489,7 +502,7 @@ needs `xvfb-run` (Debian's `xvfb`), which no release or CI step uses.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks, and for the 950 MHz grade and the wide-outline derivative each the currency of its generated files, its flow through scan stitching, `signoff run --early` and its floorplan and chain check; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME, the grade's four steps passed in a clean clone of `3be06c9` at 4 threads, and the derivative's four with the kit update in a clean clone of `9004e07` at 4 threads with an empty HOME in 16 min (the derivative's flow to scan stitching 14 min); on CI's own machine the whole of `make ci` took 27 min at stop 24, before the derivative's steps |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement and scan stitching, `signoff run --early` on that database and the floorplan and chain check, for the metal-only ECO's patched copy its model tests, the register file's unit bench and the same sign-off checks, and for the 950 MHz grade and the wide-outline derivative each the currency of its generated files, its flow through scan stitching, `signoff run --early` and its floorplan and chain check; a clean clone of `8f66316` passed it (10 of 10 steps) in 31 min at 4 threads with an empty HOME, the grade's four steps passed in a clean clone of `3be06c9` at 4 threads, and the derivative's four with the kit update in a clean clone of `9004e07` at 4 threads with an empty HOME in 16 min (the derivative's flow to scan stitching 14 min); on CI's own machine the whole of `make ci` took 27 min before the derivative's steps were added and 45 min with them |
 | `make place` | synthesis, floorplan, power grid, scan flops, global placement, scan stitching and detailed placement under `build/flow` |
 | `make all` | the flow to `build/flow/final.odb` and `final.gds`, and the hand-off views (timing model and SPEF per corner, abstract, netlist, constraints) under `build/flow/views` |
 | `make signoff` | the base: `make all`, the whole `signoff run --record`, the views with their timing and IR results, `check_targets`, `scan_shift`, `four_state` and the spare report; then the kit-update ECO on its final database: `check_kit`, `make eco`, `signoff run signoff/nce_eco.toml --record`, its views, `check_eco`, scan shift and spare report; then the metal-only ECO on the kit-update ECO's database: the patched copy and its benches' self-test, `make metal_eco`, `signoff run signoff/nce_metal_eco.toml --record`, its views, `check_metal_eco`, its targets, the port bench on its netlist, scan shift and spare report; stage times in `build/signoff/stages.txt`. Stages overlap where memory allows: the patched copy, its benches, the kit update and the patched synthesis run beside the base flow, the three detailed routes run one after another with no sign-off run beside them (a route takes up to 36 GB), then the base's and the kit-update ECO's sign-off runs go side by side, and the metal-only ECO's beside the other own checks |
